@@ -1,0 +1,549 @@
+.. ===========================================================================
+.. specification.rst: Carnforth-MLSE block specification
+.. ===========================================================================
+
+==========================================
+Carnforth-MLSE Sequence Detector Datasheet
+==========================================
+
+1. Design
+=========
+
+Carnforth-MLSE is the joint two-lane PAM4 maximum-likelihood sequence
+detector of one adjacent-wavelength lane pair in an 800G eight-wavelength
+receive DSP. It accepts 12 joint samples per cycle from the equalizer and
+delivers 12 Gray-coded symbol pairs per cycle to the FEC. The core clock is
+885.4 MHz (1129.4 ps), the 53.125 GBd symbol rate over 60, and the block is
+built in ASAP7.
+
+Sixteen detector engines each decode one overlapping window of 128 trellis
+steps at a time, one step per clock, and keep 96 decisions of each window,
+so that 16 x 0.75 = 12 symbols are decided per cycle. The block is hardened
+as two levels. The tile ``mlse_tile`` holds two engines and is placed eight
+times (``u_tile0`` to ``u_tile7``). The top ``mlse_top`` holds the
+corner-turn memory, the survivor memories, the traceback units, the reorder
+buffer, the AHB-Lite registers and the core reset synchronizer, with all 20
+SRAM macros in a spine between two rows of four tiles.
+
+The data flow is shown in the table below, in the order in which a sample
+passes through the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Level
+     - Function
+   * - Input stage
+     - top
+     - captures ``smp_data`` in each accepted cycle (west edge)
+   * - Corner-turn
+     - top
+     - 8 banks of ``fakeregfile_64x64``, 3 words written per step, one word
+       read per engine every 4 steps
+   * - Tile feed
+     - top
+     - one 112-bit bus per tile with step, load and start strobes and the
+       configuration in force
+   * - Detector engine
+     - tile
+     - level table, branch metrics, parallel minimum, add-compare-select
+   * - Survivor memory
+     - top
+     - one ``fakeregfile_128x64`` per tile, written in masked half-words
+   * - Traceback
+     - top
+     - 16 units, one per engine, one trellis step per cycle
+   * - Reorder buffer
+     - top
+     - 4 banks of ``fakeregfile_64x64``, packs 16 symbols per word and reads
+       in stream order
+   * - Output stage
+     - top
+     - drives ``dec_valid`` and ``dec_data`` (east edge)
+   * - Registers
+     - top
+     - AHB-Lite slave in the ``hclk`` domain: identification, control,
+       status, segment length and six taps
+
+2. Clocks and Modes
+===================
+
+The block has two clocks, which are asynchronous to each other. Their
+figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 16 24
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk``
+     - 1129.4 ps
+     - 10 ns
+     - 34 ps
+     - 8 ps
+     - core: input stage to output stage, tiles
+   * - ``hclk``
+     - 2000 ps
+     - 10 ns
+     - 60 ps
+     - 8 ps
+     - fabric: AHB-Lite slave and registers (top only)
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation on cells
+and nets, early and late, and 10% on the SRAM macros, which have a typical
+view only. The mode ``func`` is the main mode. In ``shift`` both clocks run
+at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and the scan chains shift.
+Every register stage has an ICGx1 clock gate whose SE pin is driven by
+``scan_en``.
+
+3. Data Formats
+===============
+
+3.1 Symbols and levels
+----------------------
+
+A PAM4 symbol has an index u from 0 to 3 and the level 2u - 3, so the levels
+are -3, -1, +1 and +3. The subset of a symbol is u[0] and its within-subset
+bit is u[1]. The subsets are {-3, +1} and {-1, +3}, which keeps the larger
+distance inside a subset. The Gray code of a symbol is u ^ (u >> 1): -3 is
+00, -1 is 01, +1 is 11 and +3 is 10.
+
+3.2 Ports
+---------
+
+Sample k of an input cycle (k = 0 to 11) occupies ``smp_data[14k+13:14k]``,
+with the lane A sample in bits [14k+6:14k] and the lane B sample in bits
+[14k+13:14k+7]. Samples are 7-bit two's complement. Samples are numbered by
+acceptance: accepted cycle q carries samples 12q to 12q+11, with sample 12q in
+bits [13:0].
+
+Decision k of an output group (k = 0 to 11) occupies ``dec_data[4k+3:4k]``,
+with the Gray code of the lane A symbol in bits [4k+1:4k] and that of lane B
+in bits [4k+3:4k+2]. Output group g carries the decisions for samples 12g to
+12g+11.
+
+3.3 Arithmetic
+--------------
+
+The number formats are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Tap
+     - 8-bit signed
+     - main, post-cursor and crosstalk tap of each lane
+   * - Level
+     - 7-bit signed
+     - sat7((S + 2) >>> 2), S the tap sum below
+   * - Error
+     - 7-bit unsigned
+     - \|x - level\|, from 0 to 127
+   * - Branch metric
+     - 7-bit unsigned
+     - min(eA + eB, 127)
+   * - Path metric
+     - 9-bit modulo
+     - sum taken modulo 512, compared by wrapped difference
+
+Here sat7 clamps to the range -64 to 63, >>> is an arithmetic shift (a floor
+division by 4), and the wrapped difference of two path metrics is their
+difference modulo 512 read as a 9-bit two's-complement number.
+
+4. Detector Algorithm
+=====================
+
+4.1 Levels
+----------
+
+Let a and b be the current symbols of lanes A and B, and a' and b' the
+previous ones. The expected lane A sample is built from lane A's main tap
+``mA``, post-cursor tap ``pA`` and crosstalk tap ``xA``, and likewise for
+lane B::
+
+    LA[a][a'][b] = sat7((mA*(2a-3) + pA*(2a'-3) + xA*(2b-3) + 2) >>> 2)
+    LB[b][b'][a] = sat7((mB*(2b-3) + pB*(2b'-3) + xB*(2a-3) + 2) >>> 2)
+
+Each table has 64 entries. The tile computes both tables from the taps in
+force for the window pair and shares them between its engines.
+
+4.2 Branch metrics and parallel minimum
+---------------------------------------
+
+For a joint sample (xA, xB) the errors are ``eA[a][a'][b] = |xA -
+LA[a][a'][b]|`` and ``eB[b][b'][a] = |xB - LB[b][b'][a]|``. The branch metric
+of current pair (a, b) after previous pair (a', b') is::
+
+    BM[a][b][a'][b'] = min(eA[a][a'][b] + eB[b][b'][a], 127)
+
+The trellis state is the pair of subsets of the previous symbols, numbered
+s = 2 pA + pB. A transition into next state n = 2 qA + qB can be made by
+four parallel symbol pairs, a = 2 hA + qA and b = 2 hB + qB. For each
+previous pair (a', b') and each next state n the engine keeps the least of
+the four branch metrics and its index h = 2 hA + hB::
+
+    BMmin[a'][b'][n] = min over h of BM[2hA+qA][2hB+qB][a'][b']
+
+A tie goes to the lowest h.
+
+4.3 Add-compare-select
+----------------------
+
+Each state s holds a path metric PM[s] and the within-subset bits (wA[s],
+wB[s]) of the symbols on its survivor, which resolve the previous pair of
+that survivor as a' = 2 wA[s] + pA and b' = 2 wB[s] + pB. In each step and
+for each next state n, the four candidates are::
+
+    C[s][n] = (PM[s] + BMmin[a'(s)][b'(s)][n]) mod 512
+
+The winner s* is the lowest-numbered s whose candidate has a wrapped
+difference of 0 or less against every other candidate. The new PM[n] is
+C[s*][n], the new (wA[n], wB[n]) is (hA, hB) of the BMmin entry that s* used,
+and the predecessor of n is s*.
+
+Before step 0 of every window, PM[s] is 0 and (wA[s], wB[s]) is (0, 0) for
+every s. Every branch metric is at most 127 and every state can reach every
+next state, so the spread of the path metrics after any step is at most 127
+and the spread of the candidates at most 254. Both are below the 256 that
+the wrapped difference resolves. The model asserts the first bound in every
+step.
+
+4.4 Survivor entry and best state
+---------------------------------
+
+Each step of each engine produces a 16-bit survivor entry. The entry of next
+state n occupies bits [4n+3:4n] as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [4n+1:4n]
+     - predecessor s* of state n
+   * - [4n+2]
+     - new wA[n]
+   * - [4n+3]
+     - new wB[n]
+
+After step 127 the engine reports its best state, the lowest-numbered n whose
+path metric has a wrapped difference of 0 or less against every other.
+
+4.5 Traceback
+-------------
+
+Traceback starts at step 127 from the best state. At step t in state n = 2
+qA + qB, the entry of step t gives the decided pair a = 2 wA + qA and b = 2
+wB + qB from bits [4n+3:4n+2], and the state for step t-1 from bits
+[4n+1:4n]. The decisions of steps 111 down to 16 are kept. Steps 127 to 112
+only let the traceback converge.
+
+5. Stream, Windows and Schedule
+===============================
+
+5.1 Advance qualifier
+---------------------
+
+A cycle in which ``smp_valid`` is 1 and the core is out of reset is an
+accepted cycle. The input stage captures ``smp_data`` at the end of every
+accepted cycle. Every unit after the input stage advances on one qualifier,
+the accepted flag delayed by a fixed number of cycles, and a stepped unit
+changes state only in a qualified cycle, its step. Repeater registers between
+units run freely and carry the qualifier with the data. A gap in
+``smp_valid`` therefore stalls the block as a whole and reappears as the same
+gap in ``dec_valid``.
+
+Steps are counted from 0 after each core reset. Step q of the top writes the
+samples of accepted cycle q into the corner-turn. It happens IN_DELAY cycles
+after accepted cycle q ends.
+
+5.2 Windows and window pairs
+----------------------------
+
+Window w covers samples 96w - 16 to 96w + 111 as its steps 0 to 127. Steps 0
+to 15 (head) let the path metrics converge, steps 16 to 111 give the 96 kept
+decisions for samples 96w to 96w + 95, and steps 112 to 127 (tail) let
+traceback converge.
+
+Windows are assigned in pairs. Windows 2p and 2p+1 form pair p and go to
+engines 0 and 1 of tile p mod 8. The top issues the first corner-turn read of
+pair p at step ``START(p) = S0 + 16p + (p mod 4)``, and each engine of the
+pair then receives one 4-sample word every 4 steps. A tile therefore starts
+a pair every 128 steps, and the offset (p mod 4) spreads the corner-turn
+reads to exactly four per step.
+
+5.3 Segments and zero samples
+-----------------------------
+
+A sample that a window uses is replaced by zero in both lanes in two cases:
+
+* the head samples of the first window of a segment, and
+* the tail samples of the last window of a segment.
+
+Window 0 after a core reset is the first window of a segment, so its head
+samples -16 to -1 are zero. With ``SEGMENT`` = 0 there are no further
+segments. With ``SEGMENT`` = N (1 to 255), a segment is N windows long, and a
+new segment begins every N windows from window 0 after a core reset, and
+again from the first window of the first pair that uses a new configuration
+(section 6). The equalizer of a die that shares one lane pair among five
+blocks sends each block runs of 96 N consecutive symbols, aligned to these
+segments. Decisions near a segment joint are then made without samples from
+the other side of the joint, instead of with unrelated ones.
+
+5.4 Corner-turn
+---------------
+
+A corner-turn word holds 4 samples (56 bits), sample 4i + m of word i in bits
+[14m+13:14m], in the low 56 bits of a 64-bit macro word. Word i, taken modulo
+512, is stored in bank ``(i + i/8) mod 8`` at address ``(i/8) mod 64``, with
+integer division. Step q writes words 3q, 3q+1 and 3q+2, which always lie in
+three different banks. At step START(p) + 4j (j = 0 to 31) the corner-turn
+reads word 24(2p + e) - 4 + j for engine e of pair p, or sends a zero word
+where section 5.3 requires. The reads of one step are exactly four, in four
+different banks. With S0 = 8, a word is read at least 2 steps after it is
+written and at least 44 steps before it is overwritten, and about 1,510
+samples of the 2,048 are in flight.
+
+5.5 Tile feed and tile latency
+------------------------------
+
+Each tile receives its words, a step strobe, a load strobe, a start strobe
+and the configuration in force over its feed. The feed pipeline of a tile is
+a fixed number of free-running register stages. The tile takes the taps on
+``cfg_taps`` with ``smp_start``, and the first step of a new pair uses the
+new levels while the last step of the old pair uses the old ones. The tile
+presents the survivor entries of window step s with ``srv_valid`` one cycle
+after its step number k0 + s + TILE_STEPS, where k0 is the tile step that
+carried ``smp_start``. The best state of each engine's last window is held
+on ``srv_best`` from one step after window step 127 until the next window
+ends.
+
+5.6 Survivor memory
+-------------------
+
+The survivor memory of tile i is one ``fakeregfile_128x64``. Its two halves
+of 64 words alternate between the tile's successive pairs, half 0 for the
+first pair after a core reset. Word j of a half holds window steps 2j and
+2j+1 of both engines, as shown in the table below. Each step of a tile is
+written as one masked half-word as its entries arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [15:0]
+     - engine 0, step 2j
+   * - [31:16]
+     - engine 1, step 2j
+   * - [47:32]
+     - engine 0, step 2j+1
+   * - [63:48]
+     - engine 1, step 2j+1
+
+5.7 Traceback schedule
+----------------------
+
+The traceback unit of engine e on tile i handles window step 127 - m of pair
+p at step ``TB(p, e) + m``, m = 0 to 111, where::
+
+    TB(p, e) = S0 + 16p + 128 + TB_BASE + 2i + e
+
+Engine 0 of a tile reads a survivor word on even offsets and engine 1 on odd
+ones, so each survivor macro serves one read per step. Each traceback unit
+sends one symbol pair and a strobe per step for steps 111 down to 16. The
+sixteen units complete 16-symbol words in distinct steps modulo 16.
+
+5.8 Reorder buffer and output
+-----------------------------
+
+Stream word W holds the decisions of samples 16W to 16W + 15 in the
+``dec_data`` format, sample 16W + m in bits [4m+3:4m]. Word W, taken modulo
+256, is stored in bank ``W mod 4`` at address ``(W/4) mod 64``. At most one
+word is written per step. Output group g is issued at step g + D_OUT and
+reaches the port DEC_DELAY cycles after accepted cycle g + D_OUT ends. Hence
+``dec_valid`` is the accepted-cycle pattern delayed by IN_DELAY + the output
+pipeline, from accepted cycle D_OUT on. The last D_OUT groups of a stream
+stay inside the block until further samples are accepted.
+
+5.9 Schedule constants
+----------------------
+
+The schedule constants are listed in the table below. They are set in
+``rtl/mlse_pkg.sv``, and ``model/schedule.py`` proves the bank and overwrite
+rules for them over a whole schedule period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Name
+     - Value
+     - Meaning
+   * - S0
+     - 8
+     - step of the first corner-turn read of pair 0
+   * - TB_BASE
+     - 20
+     - traceback offset after the pair's last step
+   * - D_OUT
+     - 296
+     - steps from a group's samples to its decisions
+   * - IN_DELAY
+     - 2
+     - cycles from an accepted cycle to its step
+   * - DEC_DELAY
+     - 4
+     - cycles from accepted cycle g + D_OUT to output group g
+   * - TILE_STEPS
+     - 5
+     - tile steps from a pair's start to its first survivor entry
+
+6. Configuration
+================
+
+The taps and ``SEGMENT`` are written over AHB-Lite into registers in the
+``hclk`` domain. They reach the core only through a commit. A write of 1 to
+``CONTROL.COMMIT`` copies them into a hold register and raises a request to
+the core. The core takes the held values as its new configuration, applies
+them to the next window pair that it issues, records the index of that pair,
+and acknowledges. The fabric then copies the pair index into ``FIRST_PAIR``.
+``STATUS.COMMIT_PENDING`` is 1 from the commit write until the handshake has
+ended.
+
+Neither an AHB write nor ``hresetn`` changes the hold register while a commit
+is pending. A write to ``CONTROL`` while a commit is pending gets an ERROR
+response and changes nothing. A commit made while the core is in reset stays
+pending and is applied to pair 0 after the core reset ends. A commit also
+stays pending while no samples arrive, because the core applies it only at a
+pair start.
+
+The core keeps its configuration through a core reset. After power-up it is
+undefined until the first commit, so the configuration must be committed
+before the first samples.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and may be released at any time. It
+clears a two-flop synchronizer at once, and the synchronizer's output passes
+through two further flops before any synchronous use, so the core reset
+asserts at the second rising ``clk`` edge after ``rst_n`` falls and releases
+at the fourth rising edge after ``rst_n`` rises. If ``rst_n`` rises ahead of
+a rising edge with setup time, that edge is the first, and ``smp_valid`` is
+accepted from the cycle that ends at the fifth rising edge. ``test_mode``
+bypasses the synchronizer.
+
+A core reset alone clears every stepped unit, the step count, the window and
+pair count, the segment count, the survivor half selection and every output
+valid flag. ``dec_valid`` is 0 from the third rising edge after ``rst_n``
+falls until decisions of the new stream arrive. Samples presented during the
+core reset are dropped. The core's configuration is kept. ``STATUS.CORE_RESET``
+reads 1 within three ``hclk`` cycles of the core reset asserting.
+
+7.2 Fabric reset
+----------------
+
+``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of
+the system, and may be asserted at any time. Its assertion passes through a
+two-flop synchronizer, so the fabric reset asserts at the second rising
+``hclk`` edge after ``hresetn`` falls. Its release acts directly, so a
+transfer whose address phase is in the first cycle with ``hresetn`` high is
+served.
+
+A fabric reset alone clears the AHB-Lite slave and the registers to their
+reset values. It leaves a commit in flight to complete, leaves the hold
+register and the core's configuration unchanged, and does not disturb the
+core. A commit that completes while ``hresetn`` is low still updates
+``FIRST_PAIR``. While the fabric reset is asserted, ``ahb_readyout`` is 1 and
+``ahb_resp`` is OKAY.
+
+7.3 Both resets
+---------------
+
+When both resets are asserted together for at least 8 ``hclk`` cycles, a
+pending commit is abandoned.
+
+7.4 Minimum lengths
+-------------------
+
+The minimum assertion of each reset is given in the table below. The figure
+covers the synchronizers, the reset pipeline and the crossing of
+``STATUS.CORE_RESET`` into ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 2 edges to assert, 1 to clear, and 3 ``hclk`` cycles (5.3 ``clk``
+       cycles) for the status crossing, with margin
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - 2 edges to assert, 1 to clear, 1 margin
+   * - both
+     - 8 ``hclk`` cycles overlap
+     - core reset to ``hclk`` (about 4 ``hclk`` cycles) before a pending
+       commit is abandoned
+
+8. AHB-Lite Slave
+=================
+
+The slave serves 32-bit transfers (``ahb_size`` = 2) at word-aligned
+addresses in the map of ``doc/interface.rst``. A transfer of another size,
+to an unaligned or unmapped address, a write to a read-only register, and a
+write to ``CONTROL`` while a commit is pending get the two-cycle ERROR
+response and change nothing. Every OKAY transfer completes with no wait
+state. ``ahb_burst`` and ``ahb_prot`` are ignored, and each beat of a burst
+is decoded alone. A read that follows a write to the same register returns
+the written value.
+
+9. Test
+=======
+
+Every flop except the four reset-synchronizer flops of the core reset and
+the two of the fabric reset assertion is a scan flop (SDFHx1 or larger).
+Scan flops are swapped in after floorplan and stitched by placement after
+global placement. Chains never mix clock domains and never end on a
+synchronizer's first stage. The tile has 4 chains. The top has 16 core
+chains, each through two tile chains and a share of the top's own core
+flops, and one fabric chain. ``test_mode`` = 1 bypasses the core reset
+synchronizer, so that ``rst_n`` drives the core reset directly.
+
+10. Tile Budgets
+================
+
+Every tile port is registered just inside the tile. The tile's input delay
+and output delay are each 65% of the ``clk`` period (734 ps), which leaves
+395 ps to the tile's side. That is enough for a port flop and a buffer on
+each side, and leaves the top up to about 200 um of buffered spine wire.
+Longer top routes get a repeater stage, which the feed latency absorbs.
+
+11. Verification
+================
+
+A bit-exact Python model (``model/``) of the detector and the schedule comes
+before the RTL and generates the testbench vectors in ``tests/cases/``. The
+top testbench is self-checking against them, has at most twelve runs, and
+takes under 40 seconds in all. Its sustained workload prints ``FIGURE
+engine_throughput`` and ``FIGURE block_throughput``.
