@@ -181,9 +181,9 @@ except ``clk`` is registered just inside the tile.
      - engine 0 word in [55:0], engine 1 word in [111:56]
    * - ``cfg_taps[47:0]``
      - in
-     - taps in force, taken with ``smp_start``; ``mA`` in [7:0], ``pA``
-       [15:8], ``xA`` [23:16], ``mB`` [31:24], ``pB`` [39:32], ``xB``
-       [47:40]
+     - taps in force, taken with ``smp_start``; ``main_a`` in [7:0], ``post_a``
+       [15:8], ``xtalk_a`` [23:16], ``main_b`` [31:24], ``post_b``
+       [39:32], ``xtalk_b`` [47:40]
    * - ``srv_valid``
      - out
      - one cycle for each step's survivor entries
@@ -236,7 +236,7 @@ unmapped.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - see text
      - [0] COMMIT_PENDING, [1] CORE_RESET
    * - 0x00C
      - ``FIRST_PAIR``
@@ -252,35 +252,38 @@ unmapped.
      - ``TAP_MAIN_A``
      - RW
      - 0
-     - [7:0] ``mA``, signed
+     - [7:0] ``main_a``, signed
    * - 0x024
      - ``TAP_POST_A``
      - RW
      - 0
-     - [7:0] ``pA``, signed
+     - [7:0] ``post_a``, signed
    * - 0x028
      - ``TAP_XTALK_A``
      - RW
      - 0
-     - [7:0] ``xA``, signed
+     - [7:0] ``xtalk_a``, signed
    * - 0x02C
      - ``TAP_MAIN_B``
      - RW
      - 0
-     - [7:0] ``mB``, signed
+     - [7:0] ``main_b``, signed
    * - 0x030
      - ``TAP_POST_B``
      - RW
      - 0
-     - [7:0] ``pB``, signed
+     - [7:0] ``post_b``, signed
    * - 0x034
      - ``TAP_XTALK_B``
      - RW
      - 0
-     - [7:0] ``xB``, signed
+     - [7:0] ``xtalk_b``, signed
 
 ``CONTROL`` is write-only: a read of it returns 0 with an OKAY response.
-``FIRST_PAIR`` counts pairs from 0 after the core reset that preceded the
+``STATUS`` is not cleared by ``hresetn``: COMMIT_PENDING follows the commit
+handshake and CORE_RESET follows the core reset. ``FIRST_PAIR`` is cleared
+only when both resets are asserted together, so a commit that completes during
+a fabric reset keeps its pair index. ``FIRST_PAIR`` counts pairs from 0 after the core reset that preceded the
 commit and wraps at 2^32.
 
 4. Ordering
@@ -307,7 +310,10 @@ shown in the table below.
      - the commit completes with the held values and updates
        ``FIRST_PAIR``
    * - ``rst_n`` during a commit
-     - the commit completes at pair 0 after the core reset
+     - the commit completes with the new configuration, at pair 0 after
+       the core reset unless the core applied it before the reset
+   * - ``CONTROL`` write or ``STATUS`` read right after a commit write
+     - the commit is seen as pending
    * - both resets during a commit, overlapping by 8 ``hclk`` cycles
      - the commit is abandoned, the core keeps its configuration
    * - commit that meets a pair start in the core

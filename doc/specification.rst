@@ -169,11 +169,11 @@ difference modulo 512 read as a 9-bit two's-complement number.
 
 Let a and b be the current symbols of lanes A and B, and a' and b' the
 previous ones. The expected lane A sample is built from lane A's main tap
-``mA``, post-cursor tap ``pA`` and crosstalk tap ``xA``, and likewise for
-lane B::
+``main_a``, post-cursor tap ``post_a`` and crosstalk tap ``xtalk_a``, and
+likewise for lane B::
 
-    LA[a][a'][b] = sat7((mA*(2a-3) + pA*(2a'-3) + xA*(2b-3) + 2) >>> 2)
-    LB[b][b'][a] = sat7((mB*(2b-3) + pB*(2b'-3) + xB*(2a-3) + 2) >>> 2)
+    LA[a][a'][b] = sat7((main_a*(2a-3) + post_a*(2a'-3) + xtalk_a*(2b-3) + 2) >>> 2)
+    LB[b][b'][a] = sat7((main_b*(2b-3) + post_b*(2b'-3) + xtalk_b*(2a-3) + 2) >>> 2)
 
 Each table has 64 entries. The tile computes both tables from the taps in
 force for the window pair and shares them between its engines.
@@ -287,20 +287,21 @@ reads to exactly four per step.
 5.3 Segments and zero samples
 -----------------------------
 
-A sample that a window uses is replaced by zero in both lanes in two cases:
+A sample that a window uses is replaced by zero in both lanes in the head of
+a window at position 0 of its segment and in the tail of a window at position
+N - 1, where N is the ``SEGMENT`` value of the window's pair configuration.
 
-* the head samples of the first window of a segment, and
-* the tail samples of the last window of a segment.
+Window 0 after a core reset has position 0. The first window of a pair whose
+configuration changes ``SEGMENT`` (section 6) also has position 0. Every other
+window has the position of the window before it plus 1, taken modulo N. A
+commit that changes only the taps leaves the positions as they are. With N =
+0 the positions stop mattering, and only window 0 after a core reset has a
+zero head.
 
-Window 0 after a core reset is the first window of a segment, so its head
-samples -16 to -1 are zero. With ``SEGMENT`` = 0 there are no further
-segments. With ``SEGMENT`` = N (1 to 255), a segment is N windows long, and a
-new segment begins every N windows from window 0 after a core reset, and
-again from the first window of the first pair that uses a new configuration
-(section 6). The equalizer of a die that shares one lane pair among five
-blocks sends each block runs of 96 N consecutive symbols, aligned to these
-segments. Decisions near a segment joint are then made without samples from
-the other side of the joint, instead of with unrelated ones.
+The equalizer of a die that shares one lane pair among five blocks sends each
+block runs of 96 N consecutive symbols, aligned to these segments. Decisions
+near a segment joint are then made without samples from the other side of
+the joint, instead of with unrelated ones.
 
 5.4 Corner-turn
 ---------------
@@ -427,7 +428,11 @@ ended.
 Neither an AHB write nor ``hresetn`` changes the hold register while a commit
 is pending. A write to ``CONTROL`` while a commit is pending gets an ERROR
 response and changes nothing. A commit made while the core is in reset stays
-pending and is applied to pair 0 after the core reset ends. A commit also
+pending and is applied to pair 0 after the core reset ends. A core reset
+during a commit that the core has already applied keeps the new
+configuration and ends the commit with the pair index from before the reset.
+A write to ``CONTROL`` or a read of ``STATUS`` in the transfer right after a
+commit write already sees the commit as pending. A commit also
 stays pending while no samples arrive, because the core applies it only at a
 pair start.
 
@@ -444,7 +449,8 @@ before the first samples.
 ``rst_n`` is asserted asynchronously and may be released at any time. It
 clears a two-flop synchronizer at once, and the synchronizer's output passes
 through two further flops before any synchronous use, so the core reset
-asserts at the second rising ``clk`` edge after ``rst_n`` falls and releases
+asserts at the second rising ``clk`` edge after ``rst_n`` falls (the third if
+``rst_n`` falls inside the setup window of a flop of the reset pipeline) and releases
 at the fourth rising edge after ``rst_n`` rises. If ``rst_n`` rises ahead of
 a rising edge with setup time, that edge is the first, and ``smp_valid`` is
 accepted from the cycle that ends at the fifth rising edge. ``test_mode``
@@ -467,6 +473,10 @@ two-flop synchronizer, so the fabric reset asserts at the second rising
 transfer whose address phase is in the first cycle with ``hresetn`` high is
 served.
 
+Between two fabric resets ``hresetn`` must stay high for at least 2
+``hclk`` cycles, so that the assertion synchronizer has seen the release
+before the next assertion.
+
 A fabric reset alone clears the AHB-Lite slave and the registers to their
 reset values. It leaves a commit in flight to complete, leaves the hold
 register and the core's configuration unchanged, and does not disturb the
@@ -478,7 +488,12 @@ core. A commit that completes while ``hresetn`` is low still updates
 ---------------
 
 When both resets are asserted together for at least 8 ``hclk`` cycles, a
-pending commit is abandoned.
+pending commit is abandoned. ``STATUS.CORE_RESET`` follows the core reset with
+up to 3 ``hclk`` cycles of delay, so a fabric reset that overlaps the core
+reset, or begins within 3 ``hclk`` cycles after it ends, may also abandon a
+pending commit. Software that must keep a commit across a fabric reset must
+therefore wait until ``STATUS.CORE_RESET`` reads 0. With less than 8 cycles
+of overlap the commit is either abandoned or kept.
 
 7.4 Minimum lengths
 -------------------
