@@ -143,7 +143,9 @@ from the block.
      - chain outputs, 0 until the chains are stitched
 
 ``smp_valid`` and ``smp_data`` are sampled at every rising edge of ``clk``.
-A cycle with ``smp_valid`` = 1 is accepted unless the core is in reset.
+A cycle with ``smp_valid`` = 1 is accepted unless the core is in reset or the
+cycle before was accepted. ``smp_valid`` in the cycle right after an accepted
+cycle is ignored.
 ``dec_valid`` and ``dec_data`` change only at rising edges of ``clk``, and
 ``dec_data`` holds its last value while ``dec_valid`` is 0.
 
@@ -151,7 +153,7 @@ A cycle with ``smp_valid`` = 1 is accepted unless the core is in reset.
 =============
 
 The ports of ``mlse_tile`` are listed in the table below, for
-``ENGINES_PER_TILE`` = 2. All lie on the spine-facing edge, and every one
+``ENGINES_PER_TILE`` = 1. All lie on the spine-facing edge, and every one
 except ``clk`` is registered just inside the tile.
 
 .. list-table::
@@ -172,13 +174,13 @@ except ``clk`` is registered just inside the tile.
      - the tile's qualifier: this cycle is a step
    * - ``smp_load``
      - in
-     - a word for each engine is on ``smp_data`` (with ``smp_step``)
+     - a word is on ``smp_data`` (with ``smp_step``)
    * - ``smp_start``
      - in
-     - the word is the first of a window pair (with ``smp_load``)
-   * - ``smp_data[111:0]``
+     - the word is the first of a window (with ``smp_load``)
+   * - ``smp_data[55:0]``
      - in
-     - engine 0 word in [55:0], engine 1 word in [111:56]
+     - 4 joint samples, the earliest in [13:0]
    * - ``cfg_taps[47:0]``
      - in
      - taps in force, taken with ``smp_start``; ``main_a`` in [7:0], ``post_a``
@@ -186,17 +188,16 @@ except ``clk`` is registered just inside the tile.
        [39:32], ``xtalk_b`` [47:40]
    * - ``srv_valid``
      - out
-     - one cycle for each step's survivor entries
+     - one cycle for each step's survivor entry
    * - ``srv_start``
      - out
-     - the entries are those of window step 0 (with ``srv_valid``)
-   * - ``srv_data[31:0]``
+     - the entry is that of window step 0 (with ``srv_valid``)
+   * - ``srv_data[15:0]``
      - out
-     - engine 0 entry in [15:0], engine 1 entry in [31:16]
-   * - ``srv_best[3:0]``
+     - survivor entry
+   * - ``srv_best[1:0]``
      - out
-     - best state of the last finished window, engine 0 in [1:0], engine
-       1 in [3:2], held
+     - best state of the last finished window, held
    * - ``scan_en``
      - in
      - scan shift enable and clock-gate SE
@@ -239,10 +240,10 @@ unmapped.
      - see text
      - [0] COMMIT_PENDING, [1] CORE_RESET
    * - 0x00C
-     - ``FIRST_PAIR``
+     - ``FIRST_WINDOW``
      - RO
      - 0
-     - [31:0] index of the first window pair of the last commit
+     - [31:0] index of the first window of the last commit
    * - 0x010
      - ``SEGMENT``
      - RW
@@ -281,9 +282,9 @@ unmapped.
 
 ``CONTROL`` is write-only: a read of it returns 0 with an OKAY response.
 ``STATUS`` is not cleared by ``hresetn``: COMMIT_PENDING follows the commit
-handshake and CORE_RESET follows the core reset. ``FIRST_PAIR`` is cleared
-only when both resets are asserted together, so a commit that completes during
-a fabric reset keeps its pair index. ``FIRST_PAIR`` counts pairs from 0 after the core reset that preceded the
+handshake and CORE_RESET follows the core reset. ``FIRST_WINDOW`` is cleared by
+``hresetn``, except that a commit that is still pending while the fabric reset
+is asserted completes and leaves its window index in ``FIRST_WINDOW``. ``FIRST_WINDOW`` counts windows from 0 after the core reset that preceded the
 commit and wraps at 2^32.
 
 4. Ordering
@@ -308,16 +309,18 @@ shown in the table below.
      - the register changes, the pending commit keeps its held values
    * - ``hresetn`` during a commit
      - the commit completes with the held values and updates
-       ``FIRST_PAIR``
+       ``FIRST_WINDOW``
    * - ``rst_n`` during a commit
-     - the commit completes with the new configuration, at pair 0 after
+     - the commit completes with the new configuration, at window 0 after
        the core reset unless the core applied it before the reset
    * - ``CONTROL`` write or ``STATUS`` read right after a commit write
      - the commit is seen as pending
    * - both resets during a commit, overlapping by 8 ``hclk`` cycles
      - the commit is abandoned, the core keeps its configuration
-   * - commit that meets a pair start in the core
-     - that pair or the next uses the new configuration, as ``FIRST_PAIR``
-       reports
+   * - commit that meets a window start in the core
+     - that window or the next uses the new configuration, as
+       ``FIRST_WINDOW`` reports
+   * - ``smp_valid`` in the cycle after an accepted cycle
+     - the samples are dropped
    * - ``smp_valid`` during a core reset
      - the samples are dropped

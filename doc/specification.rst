@@ -11,16 +11,20 @@ Carnforth-MLSE Sequence Detector Datasheet
 
 Carnforth-MLSE is the joint two-lane PAM4 maximum-likelihood sequence
 detector of one adjacent-wavelength lane pair in an 800G eight-wavelength
-receive DSP. It accepts 12 joint samples per cycle from the equalizer and
-delivers 12 Gray-coded symbol pairs per cycle to the FEC. The core clock is
-885.4 MHz (1129.4 ps), the 53.125 GBd symbol rate over 60, and the block is
-built in ASAP7.
+receive DSP. It accepts 12 joint samples from the equalizer in at most every
+second cycle and delivers 12 Gray-coded symbol pairs to the FEC for each
+accepted cycle. The core clock is 885.4 MHz (1129.4 ps), the 53.125 GBd symbol
+rate over 60, and the block is built in ASAP7.
 
-Sixteen detector engines each decode one overlapping window of 128 trellis
+Eight detector engines each decode one overlapping window of 128 trellis
 steps at a time, one step per clock, and keep 96 decisions of each window,
-so that 16 x 0.75 = 12 symbols are decided per cycle. The block is hardened
-as two levels. The tile ``mlse_tile`` holds two engines and is placed eight
-times (``u_tile0`` to ``u_tile7``). The top ``mlse_top`` holds the
+so that 8 x 0.75 = 6 symbols are decided per cycle. The block is hardened as
+two levels. The tile ``mlse_tile`` holds one engine
+(``ENGINES_PER_TILE`` = 1) and is placed eight times (``u_tile0`` to
+``u_tile7``). The first synthesis counted 36,388 logic cells for a tile of one
+engine and about 65,000 for two, so one engine per tile is the size nearest
+the planned 24,000 cells. The block therefore decides 6 symbols per cycle, and
+a die needs ten blocks for each lane pair instead of five. The top ``mlse_top`` holds the
 corner-turn memory, the survivor memories, the traceback units, the reorder
 buffer, the AHB-Lite registers and the core reset synchronizer, with all 20
 SRAM macros in a spine between two rows of four tiles.
@@ -176,7 +180,7 @@ likewise for lane B::
     LB[b][b'][a] = sat7((main_b*(2b-3) + post_b*(2b'-3) + xtalk_b*(2a-3) + 2) >>> 2)
 
 Each table has 64 entries. The tile computes both tables from the taps in
-force for the window pair and shares them between its engines.
+force for the window.
 
 4.2 Branch metrics and parallel minimum
 ---------------------------------------
@@ -253,55 +257,56 @@ only let the traceback converge.
 5. Stream, Windows and Schedule
 ===============================
 
-5.1 Advance qualifier
----------------------
+5.1 Accepted cycles and steps
+-----------------------------
 
-A cycle in which ``smp_valid`` is 1 and the core is out of reset is an
-accepted cycle. The input stage captures ``smp_data`` at the end of every
-accepted cycle. Every unit after the input stage advances on one qualifier,
-the accepted flag delayed by a fixed number of cycles, and a stepped unit
-changes state only in a qualified cycle, its step. Repeater registers between
-units run freely and carry the qualifier with the data. A gap in
-``smp_valid`` therefore stalls the block as a whole and reappears as the same
-gap in ``dec_valid``.
+A cycle in which ``smp_valid`` is 1, the core is out of reset and the cycle
+before was not accepted is an accepted cycle. ``smp_valid`` in the cycle right
+after an accepted cycle is ignored and its samples are dropped, so the source
+must leave at least one cycle between two valid cycles. The input stage
+captures ``smp_data`` at the end of every accepted cycle.
 
-Steps are counted from 0 after each core reset. Step q of the top writes the
-samples of accepted cycle q into the corner-turn. It happens IN_DELAY cycles
-after accepted cycle q ends.
+Accepted cycles are counted from 0 after each core reset. Accepted cycle q
+grants two steps, 2q and 2q + 1, which happen IN_DELAY and IN_DELAY + 1
+cycles after it ends. Every unit after the input stage changes state only in
+a step. Repeater registers between units run freely and carry the step strobe
+with the data. A gap in ``smp_valid`` therefore stalls the block as a whole
+and reappears as the same gap in ``dec_valid``. Step 2q writes the samples of
+accepted cycle q into the corner-turn.
 
-5.2 Windows and window pairs
-----------------------------
+5.2 Windows
+-----------
 
 Window w covers samples 96w - 16 to 96w + 111 as its steps 0 to 127. Steps 0
 to 15 (head) let the path metrics converge, steps 16 to 111 give the 96 kept
 decisions for samples 96w to 96w + 95, and steps 112 to 127 (tail) let
 traceback converge.
 
-Windows are assigned in pairs. Windows 2p and 2p+1 form pair p and go to
-engines 0 and 1 of tile p mod 8. The top issues the first corner-turn read of
-pair p at step ``START(p) = S0 + 16p + (p mod 4)``, and each engine of the
-pair then receives one 4-sample word every 4 steps. A tile therefore starts
-a pair every 128 steps, and the offset (p mod 4) spreads the corner-turn
-reads to exactly four per step.
+Window w goes to the engine of tile w mod 8. The top issues its first
+corner-turn read at step ``START(w) = S0 + 16w + (w mod 4)``, and the engine
+then receives one 4-sample word every 4 steps. A tile therefore starts a
+window every 128 steps, and the offset (w mod 4) spreads the corner-turn
+reads to exactly two per step.
 
 5.3 Segments and zero samples
 -----------------------------
 
 A sample that a window uses is replaced by zero in both lanes in the head of
-a window at position 0 of its segment and in the tail of a window at position
-N - 1, where N is the ``SEGMENT`` value of the window's pair configuration.
+a window at position 0 of its segment, and in the tail of the window just
+before such a window.
 
-Window 0 after a core reset has position 0. The first window of a pair whose
-configuration changes ``SEGMENT`` (section 6) also has position 0. Every other
-window has the position of the window before it plus 1, taken modulo N. A
-commit that changes only the taps leaves the positions as they are. With N =
-0 the positions stop mattering, and only window 0 after a core reset has a
-zero head.
+Window 0 after a core reset has position 0. A window whose configuration is
+new and changes ``SEGMENT`` to a value N other than 0 (section 6) also has
+position 0. Every other window has the position of the window before it plus
+1, taken modulo N, where N is the ``SEGMENT`` value of the window's own
+configuration. A commit that changes only the taps leaves the positions as
+they are. With N = 0 the positions stop mattering, and only window 0 after a
+core reset has a zero head.
 
-The equalizer of a die that shares one lane pair among five blocks sends each
-block runs of 96 N consecutive symbols, aligned to these segments. Decisions
-near a segment joint are then made without samples from the other side of
-the joint, instead of with unrelated ones.
+The equalizer of a die that shares one lane pair among several blocks sends
+each block runs of 96 N consecutive symbols, aligned to these segments.
+Decisions near a segment joint are then made without samples from the other
+side of the joint, instead of with unrelated ones.
 
 5.4 Corner-turn
 ---------------
@@ -309,13 +314,10 @@ the joint, instead of with unrelated ones.
 A corner-turn word holds 4 samples (56 bits), sample 4i + m of word i in bits
 [14m+13:14m], in the low 56 bits of a 64-bit macro word. Word i, taken modulo
 512, is stored in bank ``(i + i/8) mod 8`` at address ``(i/8) mod 64``, with
-integer division. Step q writes words 3q, 3q+1 and 3q+2, which always lie in
-three different banks. At step START(p) + 4j (j = 0 to 31) the corner-turn
-reads word 24(2p + e) - 4 + j for engine e of pair p, or sends a zero word
-where section 5.3 requires. The reads of one step are exactly four, in four
-different banks. With S0 = 8, a word is read at least 2 steps after it is
-written and at least 44 steps before it is overwritten, and about 1,510
-samples of the 2,048 are in flight.
+integer division. Step 2q writes words 3q, 3q+1 and 3q+2, which always lie in
+three different banks. At step START(w) + 4j (j = 0 to 31) the corner-turn
+reads word 24w - 4 + j for window w, or sends a zero word where section 5.3
+requires. The reads of one step are at most two, in two different banks.
 
 5.5 Tile feed and tile latency
 ------------------------------
@@ -323,22 +325,21 @@ samples of the 2,048 are in flight.
 Each tile receives its words, a step strobe, a load strobe, a start strobe
 and the configuration in force over its feed. The feed pipeline of a tile is
 a fixed number of free-running register stages. The tile takes the taps on
-``cfg_taps`` with ``smp_start``, and the first step of a new pair uses the
-new levels while the last step of the old pair uses the old ones. The tile
-presents the survivor entries of window step s with ``srv_valid`` one cycle
+``cfg_taps`` with ``smp_start``, and the first step of a new window uses the
+new levels while the last step of the old window uses the old ones. The tile
+presents the survivor entry of window step s with ``srv_valid`` one cycle
 after its step number k0 + s + TILE_STEPS, where k0 is the tile step that
-carried ``smp_start``. The best state of each engine's last window is held
-on ``srv_best`` from one step after window step 127 until the next window
-ends.
+carried ``smp_start``. The best state of the engine's last window is held on
+``srv_best`` from one step after window step 127 until the next window ends.
 
 5.6 Survivor memory
 -------------------
 
 The survivor memory of tile i is one ``fakeregfile_128x64``. Its two halves
-of 64 words alternate between the tile's successive pairs, half 0 for the
-first pair after a core reset. Word j of a half holds window steps 2j and
-2j+1 of both engines, as shown in the table below. Each step of a tile is
-written as one masked half-word as its entries arrive.
+of 64 words alternate between the tile's successive windows, half 0 for the
+first window after a core reset. Word j of a half holds window steps 2j and
+2j+1, as shown in the table below. Each step is written as one masked
+quarter-word as its entry arrives.
 
 .. list-table::
    :header-rows: 1
@@ -347,26 +348,23 @@ written as one masked half-word as its entries arrive.
    * - Bits
      - Content
    * - [15:0]
-     - engine 0, step 2j
-   * - [31:16]
-     - engine 1, step 2j
+     - step 2j
    * - [47:32]
-     - engine 0, step 2j+1
-   * - [63:48]
-     - engine 1, step 2j+1
+     - step 2j+1
+   * - [31:16], [63:48]
+     - not used
 
 5.7 Traceback schedule
 ----------------------
 
-The traceback unit of engine e on tile i handles window step 127 - m of pair
-p at step ``TB(p, e) + m``, m = 0 to 111, where::
+The traceback unit of tile i handles window step 127 - m of window w at step
+``TB(w) + m``, m = 0 to 111, where::
 
-    TB(p, e) = S0 + 16p + 128 + TB_BASE + 2i + e
+    TB(w) = S0 + 16w + 128 + TB_BASE + 2i - (w mod 4)
 
-Engine 0 of a tile reads a survivor word on even offsets and engine 1 on odd
-ones, so each survivor macro serves one read per step. Each traceback unit
-sends one symbol pair and a strobe per step for steps 111 down to 16. The
-sixteen units complete 16-symbol words in distinct steps modulo 16.
+It reads a survivor word every second step and sends one symbol pair and a
+strobe per step for steps 111 down to 16. The eight units complete 16-symbol
+words in distinct steps modulo 16.
 
 5.8 Reorder buffer and output
 -----------------------------
@@ -374,11 +372,12 @@ sixteen units complete 16-symbol words in distinct steps modulo 16.
 Stream word W holds the decisions of samples 16W to 16W + 15 in the
 ``dec_data`` format, sample 16W + m in bits [4m+3:4m]. Word W, taken modulo
 256, is stored in bank ``W mod 4`` at address ``(W/4) mod 64``. At most one
-word is written per step. Output group g is issued at step g + D_OUT and
-reaches the port DEC_DELAY cycles after accepted cycle g + D_OUT ends. Hence
-``dec_valid`` is the accepted-cycle pattern delayed by IN_DELAY + the output
-pipeline, from accepted cycle D_OUT on. The last D_OUT groups of a stream
-stay inside the block until further samples are accepted.
+word is written per step. Output group g is issued at step 2(g + D_OUT) + 1,
+the second step of accepted cycle g + D_OUT, and reaches the port DEC_DELAY
+cycles after accepted cycle g + D_OUT ends. Hence ``dec_valid`` is the
+accepted-cycle pattern delayed by DEC_DELAY cycles, from accepted cycle D_OUT
+on. The last D_OUT groups of a stream stay inside the block until further
+samples are accepted.
 
 5.9 Schedule constants
 ----------------------
@@ -396,22 +395,22 @@ rules for them over a whole schedule period.
      - Meaning
    * - S0
      - 8
-     - step of the first corner-turn read of pair 0
+     - step of the first corner-turn read of window 0
    * - TB_BASE
      - 20
-     - traceback offset after the pair's last step
+     - traceback offset after the window's last step
    * - D_OUT
-     - 296
-     - steps from a group's samples to its decisions
+     - 148
+     - accepted cycles from a group's samples to its decisions
    * - IN_DELAY
      - 2
-     - cycles from an accepted cycle to its step
+     - cycles from an accepted cycle to its first step
    * - DEC_DELAY
      - 4
      - cycles from accepted cycle g + D_OUT to output group g
    * - TILE_STEPS
      - 5
-     - tile steps from a pair's start to its first survivor entry
+     - tile steps from a window's start to its first survivor entry
 
 6. Configuration
 ================
@@ -420,21 +419,21 @@ The taps and ``SEGMENT`` are written over AHB-Lite into registers in the
 ``hclk`` domain. They reach the core only through a commit. A write of 1 to
 ``CONTROL.COMMIT`` copies them into a hold register and raises a request to
 the core. The core takes the held values as its new configuration, applies
-them to the next window pair that it issues, records the index of that pair,
-and acknowledges. The fabric then copies the pair index into ``FIRST_PAIR``.
+them to the next window that it issues, records the index of that window, and
+acknowledges. The fabric then copies the window index into ``FIRST_WINDOW``.
 ``STATUS.COMMIT_PENDING`` is 1 from the commit write until the handshake has
 ended.
 
 Neither an AHB write nor ``hresetn`` changes the hold register while a commit
 is pending. A write to ``CONTROL`` while a commit is pending gets an ERROR
 response and changes nothing. A commit made while the core is in reset stays
-pending and is applied to pair 0 after the core reset ends. A core reset
+pending and is applied to window 0 after the core reset ends. A core reset
 during a commit that the core has already applied keeps the new
-configuration and ends the commit with the pair index from before the reset.
+configuration and ends the commit with the window index from before the reset.
 A write to ``CONTROL`` or a read of ``STATUS`` in the transfer right after a
 commit write already sees the commit as pending. A commit also
 stays pending while no samples arrive, because the core applies it only at a
-pair start.
+window start.
 
 The core keeps its configuration through a core reset. After power-up it is
 undefined until the first commit, so the configuration must be committed
@@ -457,11 +456,12 @@ accepted from the cycle that ends at the fifth rising edge. ``test_mode``
 bypasses the synchronizer.
 
 A core reset alone clears every stepped unit, the step count, the window and
-pair count, the segment count, the survivor half selection and every output
+window count, the segment count, the survivor half selection and every output
 valid flag. ``dec_valid`` is 0 from the third rising edge after ``rst_n``
 falls until decisions of the new stream arrive. Samples presented during the
 core reset are dropped. The core's configuration is kept. ``STATUS.CORE_RESET``
-reads 1 within three ``hclk`` cycles of the core reset asserting.
+reads 1 within one ``clk`` cycle and three ``hclk`` cycles of the core reset
+asserting.
 
 7.2 Fabric reset
 ----------------
@@ -481,7 +481,7 @@ A fabric reset alone clears the AHB-Lite slave and the registers to their
 reset values. It leaves a commit in flight to complete, leaves the hold
 register and the core's configuration unchanged, and does not disturb the
 core. A commit that completes while ``hresetn`` is low still updates
-``FIRST_PAIR``. While the fabric reset is asserted, ``ahb_readyout`` is 1 and
+``FIRST_WINDOW``. While the fabric reset is asserted, ``ahb_readyout`` is 1 and
 ``ahb_resp`` is OKAY.
 
 7.3 Both resets
@@ -489,7 +489,7 @@ core. A commit that completes while ``hresetn`` is low still updates
 
 When both resets are asserted together for at least 8 ``hclk`` cycles, a
 pending commit is abandoned. ``STATUS.CORE_RESET`` follows the core reset with
-up to 3 ``hclk`` cycles of delay, so a fabric reset that overlaps the core
+up to one ``clk`` cycle and 3 ``hclk`` cycles of delay, so a fabric reset that overlaps the core
 reset, or begins within 3 ``hclk`` cycles after it ends, may also abandon a
 pending commit. Software that must keep a commit across a fabric reset must
 therefore wait until ``STATUS.CORE_RESET`` reads 0. With less than 8 cycles
@@ -536,8 +536,8 @@ the written value.
 9. Test
 =======
 
-Every flop except the four reset-synchronizer flops of the core reset and
-the two of the fabric reset assertion is a scan flop (SDFHx1 or larger).
+Every flop except the two flops with an asynchronous clear at the head of
+the core reset synchronizer is a scan flop (SDFHx1 or larger).
 Scan flops are swapped in after floorplan and stitched by placement after
 global placement. Chains never mix clock domains and never end on a
 synchronizer's first stage. The tile has 4 chains. The top has 16 core

@@ -136,7 +136,7 @@ def generate(out_dir):
                 decoded[key] = decode_symbols(samples, config, windows)
             write_hex(folder / f"expected_{index}.hex", pack_groups(decoded[key]), 12,
                       f"Case {case.name}: dec_data[47:0] of output group g on line g, "
-                      f"every window pair with configuration {index}.")
+                      f"every window with configuration {index}.")
             errors.append(symbol_errors(decoded[key], symbols))
 
             total = sum(errors[-1])
@@ -160,7 +160,7 @@ def write_info(path, case, count, output_groups, errors):
         f"seed                 {case.seed}",
         f"input groups         {INPUT_GROUPS} ({count} joint samples)",
         f"output groups        {output_groups} ({decided} decisions per lane), "
-        "group g issued at step g + D_OUT",
+        "group g issued at step 2(g + D_OUT) + 1",
         f"channel taps A       main {CHANNEL_TAPS[0]}, post {CHANNEL_TAPS[1]}, xtalk {CHANNEL_TAPS[2]} (sample units)",
         f"channel taps B       main {CHANNEL_TAPS[3]}, post {CHANNEL_TAPS[4]}, xtalk {CHANNEL_TAPS[5]} (sample units)",
         f"noise sigma          {NOISE_SIGMA} sample units, sum of 12 uniform draws",

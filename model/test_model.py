@@ -214,6 +214,20 @@ def test_noise_free_stream_decodes(monkeypatch):
 
 # ================================================================ schedule
 
+ENGINE_CASES = {
+    "package":     {},
+    "one engine":  {"ENGINES_PER_TILE": 1, "D_OUT": 148},
+    "two engines": {"ENGINES_PER_TILE": 2, "D_OUT": 296},
+}
+
+TOP_LATENCY = schedule.Latency(sram_read=2, feed=(0, 2), ret=(0, 1), tb_lead=(0, 0), pack=(2, 2))
+
+
+def failed_rules(overrides, latency=None):
+    _, rules = schedule.prove(schedule.read_package(overrides=overrides), latency)
+    return [rule.name for rule in rules if not rule.ok]
+
+
 def test_package_constants_parsed():
     constants = schedule.read_package()
     assert constants["ENGINES"] == constants["TILES"] * constants["ENGINES_PER_TILE"]
@@ -221,35 +235,68 @@ def test_package_constants_parsed():
         assert name in constants
 
 
-def test_schedule_proofs_pass():
-    proof, rules = schedule.prove(schedule.read_package())
+def test_package_override_follows_derived_constants():
+    constants = schedule.read_package(overrides={"ENGINES_PER_TILE": 1})
+    assert constants["ENGINES"] == constants["TILES"]
+    with pytest.raises(ValueError):
+        schedule.read_package(overrides={"ENGINE_PER_TILE": 1})
+
+
+@pytest.mark.parametrize("case", ENGINE_CASES)
+@pytest.mark.parametrize("latency", [None, TOP_LATENCY], ids=["default", "top"])
+def test_schedule_proofs_pass(case, latency):
+    proof, rules = schedule.prove(schedule.read_package(overrides=ENGINE_CASES[case]), latency)
     failed = [rule.name for rule in rules if not rule.ok]
     assert not failed
     assert proof.throughput() == pytest.approx(0.75)
     assert proof.d_out_min <= proof.constants["D_OUT"] <= proof.d_out_max
 
 
-@pytest.mark.parametrize("name, value, rule", [
-    ("S0", 6, "corner-turn read after write"),
-    ("TB_BASE", 40, "survivor overwrite after last read"),
+def test_one_engine_rates():
+    proof, _ = schedule.prove(schedule.read_package(overrides=ENGINE_CASES["one engine"]))
+    assert proof.ct_written(3 * 10 + 2) == 20
+    assert proof.output_step(10, 148) == 2 * (10 + 148) + 1
+    assert proof.tb_start(5, 0) == 8 + 16 * 5 + 128 + 20 + 2 * 5 - 1
+    block = proof.throughput() * proof.tiles * proof.engines
+    assert block == pytest.approx(6.0)
+    assert block * proof.steps_per_cycle == pytest.approx(proof.group)
+
+
+@pytest.mark.parametrize("case", ["one engine", "two engines"])
+def test_d_out_range_is_exact(case):
+    overrides = ENGINE_CASES[case]
+    proof, _ = schedule.prove(schedule.read_package(overrides=overrides))
+    for d_out in (proof.d_out_min, proof.d_out_max):
+        assert not failed_rules({**overrides, "D_OUT": d_out})
+    assert failed_rules({**overrides, "D_OUT": proof.d_out_min - 1}) == ["reorder read after write"]
+    assert failed_rules({**overrides, "D_OUT": proof.d_out_max + 1}) == ["reorder overwrite after read"]
+
+
+@pytest.mark.parametrize("case, name, value, rule", [
+    ("one engine", "TB_BASE", 10, "survivor read after write"),
+    ("one engine", "TB_BASE", 40, "survivor overwrite after last read"),
+    ("one engine", "D_OUT", 140, "reorder read after write"),
+    ("two engines", "S0", 6, "corner-turn read after write"),
+    ("two engines", "TB_BASE", 40, "survivor overwrite after last read"),
 ])
-def test_bad_constant_fails(name, value, rule):
-    constants = schedule.read_package()
-    constants[name] = value
-    _, rules = schedule.prove(constants)
-    failed = [item.name for item in rules if not item.ok]
-    assert rule in failed
+def test_bad_constant_fails(case, name, value, rule):
+    assert rule in failed_rules({**ENGINE_CASES[case], name: value})
 
 
 def test_schedule_exit_code():
-    script = Path(schedule.__file__)
-    good = subprocess.run([sys.executable, str(script)], capture_output=True, text=True)
-    bad = subprocess.run([sys.executable, str(script), "--set", "S0=6"],
-                         capture_output=True, text=True)
+    script = [sys.executable, str(Path(schedule.__file__))]
+    one_engine = ["--set", "ENGINES_PER_TILE=1"]
+    good = subprocess.run(script, capture_output=True, text=True)
+    good_one = subprocess.run(script + one_engine + ["--set", "D_OUT=148"],
+                              capture_output=True, text=True)
+    bad_one = subprocess.run(script + one_engine + ["--set", "D_OUT=140"],
+                             capture_output=True, text=True)
     assert good.returncode == 0
     assert "SCHEDULE PASS" in good.stdout
-    assert bad.returncode == 1
-    assert "SCHEDULE FAIL" in bad.stdout
+    assert good_one.returncode == 0
+    assert "SCHEDULE PASS" in good_one.stdout
+    assert bad_one.returncode == 1
+    assert "SCHEDULE FAIL" in bad_one.stdout
 
 
 # ================================================================ vectors

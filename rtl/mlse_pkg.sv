@@ -5,7 +5,7 @@
 package mlse_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int ENGINES_PER_TILE = 2;
+  localparam int ENGINES_PER_TILE = 1;
   localparam int TILES            = 8;
   localparam int ENGINES          = TILES * ENGINES_PER_TILE;
 
@@ -31,7 +31,7 @@ package mlse_pkg;
   // -------------------------------------------------------------- schedule
   localparam int S0               = 8;
   localparam int TB_BASE          = 20;
-  localparam int D_OUT            = 296;
+  localparam int D_OUT            = 148;
   localparam int IN_DELAY         = 2;
   localparam int DEC_DELAY        = 4;
   localparam int TILE_STEPS       = 5;
