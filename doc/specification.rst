@@ -48,7 +48,7 @@ passes through the block.
        read per engine every 4 steps
    * - Tile feed
      - top
-     - one 112-bit bus per tile with step, load and start strobes and the
+     - one 56-bit bus per tile with step, load and start strobes and the
        configuration in force
    * - Detector engine
      - tile
@@ -58,7 +58,7 @@ passes through the block.
      - one ``fakeregfile_128x64`` per tile, written in masked half-words
    * - Traceback
      - top
-     - 16 units, one per engine, one trellis step per cycle
+     - 8 units, one per engine, one trellis step per cycle
    * - Reorder buffer
      - top
      - 4 banks of ``fakeregfile_64x64``, packs 16 symbols per word and reads
@@ -372,9 +372,9 @@ words in distinct steps modulo 16.
 Stream word W holds the decisions of samples 16W to 16W + 15 in the
 ``dec_data`` format, sample 16W + m in bits [4m+3:4m]. Word W, taken modulo
 256, is stored in bank ``W mod 4`` at address ``(W/4) mod 64``. At most one
-word is written per step. Output group g is issued at step 2(g + D_OUT) + 1,
-the second step of accepted cycle g + D_OUT, and reaches the port DEC_DELAY
-cycles after accepted cycle g + D_OUT ends. Hence ``dec_valid`` is the
+word is written per step. Output group g is read at step 2(g + D_OUT), the
+first step of accepted cycle g + D_OUT, and reaches the port DEC_DELAY cycles
+after accepted cycle g + D_OUT ends. Hence ``dec_valid`` is the
 accepted-cycle pattern delayed by DEC_DELAY cycles, from accepted cycle D_OUT
 on. The last D_OUT groups of a stream stay inside the block until further
 samples are accepted.
@@ -488,7 +488,9 @@ core. A commit that completes while ``hresetn`` is low still updates
 ---------------
 
 When both resets are asserted together for at least 8 ``hclk`` cycles, a
-pending commit is abandoned. ``STATUS.CORE_RESET`` follows the core reset with
+pending commit is abandoned. At power-up both resets must be asserted
+together for at least that long, because the commit handshake starts in an
+unknown state. ``STATUS.CORE_RESET`` follows the core reset with
 up to one ``clk`` cycle and 3 ``hclk`` cycles of delay, so a fabric reset that overlaps the core
 reset, or begins within 3 ``hclk`` cycles after it ends, may also abandon a
 pending commit. Software that must keep a commit across a fabric reset must

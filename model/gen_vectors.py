@@ -160,7 +160,7 @@ def write_info(path, case, count, output_groups, errors):
         f"seed                 {case.seed}",
         f"input groups         {INPUT_GROUPS} ({count} joint samples)",
         f"output groups        {output_groups} ({decided} decisions per lane), "
-        "group g issued at step 2(g + D_OUT) + 1",
+        "group g read at step 2(g + D_OUT)",
         f"channel taps A       main {CHANNEL_TAPS[0]}, post {CHANNEL_TAPS[1]}, xtalk {CHANNEL_TAPS[2]} (sample units)",
         f"channel taps B       main {CHANNEL_TAPS[3]}, post {CHANNEL_TAPS[4]}, xtalk {CHANNEL_TAPS[5]} (sample units)",
         f"noise sigma          {NOISE_SIGMA} sample units, sum of 12 uniform draws",

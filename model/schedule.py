@@ -158,8 +158,8 @@ class Schedule:
         return early, late
 
     def output_step(self, group, d_out):
-        """Step in which output group g is read, the last step of its accepted cycle."""
-        return self.steps_per_cycle * (group + d_out + 1) - 1
+        """Step in which output group g is read, the first step of its accepted cycle."""
+        return self.steps_per_cycle * (group + d_out)
 
     # ---------------------------------------------------------- corner-turn
     @staticmethod

@@ -255,7 +255,7 @@ def test_schedule_proofs_pass(case, latency):
 def test_one_engine_rates():
     proof, _ = schedule.prove(schedule.read_package(overrides=ENGINE_CASES["one engine"]))
     assert proof.ct_written(3 * 10 + 2) == 20
-    assert proof.output_step(10, 148) == 2 * (10 + 148) + 1
+    assert proof.output_step(10, 148) == 2 * (10 + 148)
     assert proof.tb_start(5, 0) == 8 + 16 * 5 + 128 + 20 + 2 * 5 - 1
     block = proof.throughput() * proof.tiles * proof.engines
     assert block == pytest.approx(6.0)
