@@ -1,0 +1,97 @@
+# ============================================================================
+# Makefile: Carnforth-MLSE build, placement and checks
+# ============================================================================
+
+THREADS  ?= 8
+STAGE    := python3 flow/common/stage.py
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+CHECK    := openroad -no_init -exit -python scripts/check_floorplan.py
+SETUP    := flow/common/setup.tcl
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+.PHONY: all tile synth-tile floorplan-tile pdn-tile pins-tile bitslice-tile global-place-tile \
+        repair-tile place-tile bitslice-report-tile timing-tile image-tile ci-tile early-tile \
+        clean-build rebuild
+
+all: tile top
+
+# A stage of a level: $(call level_stage,LEVEL,STAGE,AFTER,SCRIPT,INPUTS,OPTIONS)
+# It runs the script in OpenROAD when the content of its inputs, or the
+# stage before it, has changed, and leaves build/LEVEL/STAGE.odb.
+level_stage = $(STAGE) $(1) $(2) --after $(3) --inputs $(4) $(SETUP) $(5) $(6) \
+    --outputs build/$(1)/$(2).odb -- env BUILD_DIR=build/$(1) $(OPENROAD) $(4)
+
+# ================================================================== mlse_tile
+TILE     := flow/mlse_tile
+TILE_SDC := constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
+TILE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/mlse_tile.json)
+
+tile: place-tile bitslice-report-tile timing-tile image-tile
+
+synth-tile:
+	$(STAGE) mlse_tile synth --inputs $(TILE_RTL) $(TILE)/config.mk flow/common/synth.sh \
+	    flow/common/synth_summary.py \
+	    --outputs build/mlse_tile/1_synth.v -- flow/common/synth.sh mlse_tile
+	@cat build/mlse_tile/synth_summary.rpt
+
+floorplan-tile: synth-tile
+	$(call level_stage,mlse_tile,floorplan,synth,$(TILE)/floorplan.tcl,flow/common/scan_swap.tcl,--env TILE_UTILIZATION)
+
+pdn-tile: floorplan-tile
+	$(call level_stage,mlse_tile,pdn,floorplan,$(TILE)/pdn.tcl)
+
+pins-tile: pdn-tile
+	$(call level_stage,mlse_tile,pins,pdn,$(TILE)/pins.tcl)
+
+bitslice-tile: pins-tile
+	$(call level_stage,mlse_tile,bitslice,pins,$(TILE)/bitslice.tcl)
+
+global-place-tile: bitslice-tile
+	$(call level_stage,mlse_tile,global_place,bitslice,$(TILE)/global_place.tcl,flow/common/scan_stitch.tcl $(TILE_SDC))
+
+repair-tile: global-place-tile
+	$(call level_stage,mlse_tile,repair,global_place,$(TILE)/repair.tcl,$(TILE_SDC))
+
+place-tile: repair-tile
+	$(call level_stage,mlse_tile,detail_place,repair,$(TILE)/detail_place.tcl)
+
+bitslice-report-tile: place-tile
+	$(STAGE) mlse_tile bitslice_report --after detail_place --inputs $(TILE)/bitslice_report.tcl $(SETUP) \
+	    --outputs build/mlse_tile/bitslice.rpt -- env BUILD_DIR=build/mlse_tile $(OPENROAD) $(TILE)/bitslice_report.tcl
+	@tail -2 build/mlse_tile/bitslice.rpt
+
+timing-tile: place-tile
+	for mode in func shift; do \
+	    $(STAGE) mlse_tile timing_$$mode --after detail_place --inputs flow/common/timing_report.tcl $(SETUP) $(TILE_SDC) \
+	        --outputs build/mlse_tile/timing_$$mode.rpt -- env BUILD_DIR=build/mlse_tile LEVEL=mlse_tile MODE=$$mode \
+	        TIMING_STAGE=detail_place $(OPENROAD) flow/common/timing_report.tcl || exit 1; \
+	    sed -n 2,3p build/mlse_tile/timing_$$mode.rpt; \
+	done
+
+image-tile: place-tile
+	$(STAGE) mlse_tile image --after detail_place --inputs flow/common/image.tcl $(SETUP) \
+	    --outputs build/mlse_tile/detail_place.png -- env BUILD_DIR=build/mlse_tile IMAGE_STAGE=detail_place $(GUI) flow/common/image.tcl
+
+# CI takes the tile through global placement and then checks constraints,
+# supplies, the floorplan and the scan targets on that database.
+ci-tile: global-place-tile
+	env BUILD_DIR=build/mlse_tile python3 flow/common/ci_check.py mlse_tile global_place --threads $(THREADS)
+	$(CHECK) mlse_tile build/mlse_tile/global_place.odb --floorplan build/mlse_tile/floorplan.odb
+
+early-tile: global-place-tile
+	signoff run signoff/mlse_tile.toml --early build/mlse_tile/global_place.odb
+
+# ================================================================== mlse_top
+-include flow/mlse_top/top.mk
+
+# ================================================================== cleaning
+clean-build:
+	rm -rf build/mlse_tile build/mlse_top
+
+# Every stage again, as from a clean checkout.
+rebuild:
+	$(MAKE) clean-build
+	$(MAKE) all

@@ -1,0 +1,77 @@
+{
+  "top": "mlse_tile",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_levels.sv",
+    "rtl/mlse_engine_compare.sv",
+    "rtl/mlse_engine_minimum.sv",
+    "rtl/mlse_acs.sv",
+    "rtl/mlse_engine.sv",
+    "rtl/mlse_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.1294,
+      "target_ns": 1.1294
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mlse_tb",
+    "files": [
+      "rtl/mlse_sync2.sv",
+      "rtl/mlse_reset_sync.sv",
+      "rtl/mlse_fabric.sv",
+      "rtl/mlse_commit_core.sv",
+      "rtl/mlse_regfile_64x64.sv",
+      "rtl/mlse_regfile_128x64.sv",
+      "rtl/mlse_input_stage.sv",
+      "rtl/mlse_scheduler.sv",
+      "rtl/mlse_corner_turn.sv",
+      "rtl/mlse_tile_feed.sv",
+      "rtl/mlse_survivor_memory.sv",
+      "rtl/mlse_traceback.sv",
+      "rtl/mlse_reorder.sv",
+      "rtl/mlse_output_stage.sv",
+      "rtl/mlse_top.sv",
+      "rtl/sim/fakeregfile_64x64.v",
+      "rtl/sim/fakeregfile_128x64.v",
+      "tb/mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mlse_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mlse_tile/config.mk",
+    "sdc": [
+      "constraints/mlse_tile.func.sdc",
+      "constraints/mlse_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_engine_throughput",
+    "claimed": 0.75
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,30 @@
+# ============================================================================
+# pdn.tcl: tile power grid, M1/M2 rails and M5/M6 straps
+# ============================================================================
+
+source flow/common/setup.tcl
+open_database floorplan
+
+# ------------------------------------------------------------ supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+
+# ------------------------------------------------------------------- grid
+# The M6 straps are the tile's supply pins, which the top joins from M7.
+define_pdn_grid -name core -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+pdngen
+
+write_db $build_dir/pdn.odb
