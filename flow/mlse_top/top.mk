@@ -1,0 +1,72 @@
+# ============================================================================
+# top.mk: mlse_top synthesis, floorplan and placement
+# ============================================================================
+# Included by the Makefile, whose STAGE, OPENROAD, GUI, SETUP and
+# level_stage it uses.
+
+TOP       := flow/mlse_top
+TOP_SETUP := $(TOP)/setup.tcl $(TOP)/views.tcl
+TOP_RTL   := $(sort $(wildcard rtl/*.sv))
+TOP_SDC   := constraints/mlse_top.sdc constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
+
+# The tile views are written here from the tile's placed database, unless
+# TILE_VIEWS names a folder that already holds them.
+TILE_DB           ?= build/mlse_tile/detail_place.odb
+export TILE_VIEWS ?= build/mlse_top/tile
+TILE_VIEW_FILES   := $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ff.lib
+TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) \
+                     constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
+TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
+
+.PHONY: top synth-top tile-views-top floorplan-top place-top timing-top image-top congestion-top
+
+top: place-top timing-top image-top
+
+# ---------------------------------------------------------------- synthesis
+synth-top:
+	$(STAGE) mlse_top synth --inputs $(TOP_RTL) $(TOP)/config.mk flow/common/synth.sh flow/common/synth_summary.py \
+	    --outputs build/mlse_top/1_synth.v -- flow/common/synth.sh mlse_top
+	@cat build/mlse_top/synth_summary.rpt
+
+# --------------------------------------------------------------- tile views
+# One corner in each session, so that each view keeps its own clock-to-output.
+tile-views-top:
+	$(STAGE) mlse_top tile_views_ss --inputs $(TILE_VIEW_SOURCES) \
+	    --outputs $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib \
+	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=slow TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
+	$(STAGE) mlse_top tile_views_ff --inputs $(TILE_VIEW_SOURCES) \
+	    --outputs $(TILE_VIEWS)/mlse_tile_ff.lib \
+	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=fast TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
+
+# ---------------------------------------------------------------- floorplan
+floorplan-top: synth-top $(TILE_VIEW_TARGET)
+	$(call level_stage,mlse_top,floorplan,synth,$(TOP)/floorplan.tcl,$(TOP_SETUP) build/mlse_top/1_synth.v \
+	    $(TILE_VIEW_FILES) flow/common/scan_swap.tcl)
+	$(call level_stage,mlse_top,pins,floorplan,$(TOP)/pins.tcl,$(TOP_SETUP))
+	$(call level_stage,mlse_top,pdn,pins,$(TOP)/pdn.tcl,$(TOP_SETUP))
+
+# ---------------------------------------------------------------- placement
+place-top: floorplan-top
+	$(call level_stage,mlse_top,global_place,pdn,$(TOP)/global_place.tcl,$(TOP_SETUP) $(TOP_SDC) \
+	    flow/common/scan_stitch.tcl)
+	$(call level_stage,mlse_top,repair,global_place,$(TOP)/repair.tcl,$(TOP_SETUP) $(TOP_SDC))
+	$(call level_stage,mlse_top,detail_place,repair,$(TOP)/detail_place.tcl,$(TOP_SETUP))
+
+# ------------------------------------------------------------------ reports
+timing-top: place-top
+	for mode in func shift; do \
+	    $(STAGE) mlse_top timing_$$mode --after detail_place \
+	        --inputs $(TOP)/timing.tcl $(TOP)/views.tcl flow/common/timing_report.tcl $(SETUP) $(TOP_SDC) \
+	        --outputs build/mlse_top/timing_$$mode.rpt -- env BUILD_DIR=build/mlse_top LEVEL=mlse_top MODE=$$mode \
+	        TIMING_STAGE=detail_place $(OPENROAD) $(TOP)/timing.tcl || exit 1; \
+	    sed -n 2,3p build/mlse_top/timing_$$mode.rpt; \
+	done
+
+image-top: place-top
+	$(STAGE) mlse_top image --after detail_place --inputs $(TOP)/image.tcl $(TOP_SETUP) $(SETUP) \
+	    --outputs build/mlse_top/detail_place.png -- env BUILD_DIR=build/mlse_top $(GUI) $(TOP)/image.tcl
+
+congestion-top: place-top
+	$(STAGE) mlse_top global_route --after detail_place --inputs $(TOP)/global_route.tcl $(TOP_SETUP) $(SETUP) \
+	    --outputs build/mlse_top/congestion_spine.rpt -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/global_route.tcl
+	@cat build/mlse_top/congestion_spine.rpt
