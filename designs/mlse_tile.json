@@ -49,10 +49,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 4,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=fabric_reset +seed=4",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=commit +seed=6",
+      "+test=core_commit +seed=7",
+      "+test=ahb +seed=8",
+      "+test=segment +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
