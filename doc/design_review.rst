@@ -18,6 +18,11 @@ recomputed. A finding is recorded only with a failing case, that is a
 sequence or a number that breaks the design as written. A later change to the
 architecture is checked the same way and added to these tables.
 
+The failing cases are kept as they were found, so several of them describe
+the plan's two engines per tile. The first synthesis set ``ENGINES_PER_TILE``
+to 1 (R15), and every fix and every figure below is given for the design as
+it is now built with one engine per tile.
+
 Severities are used as defined in the table below.
 
 .. list-table::
@@ -35,8 +40,31 @@ Severities are used as defined in the table below.
      - text that is wrong or open to two readings, with no effect on the
        decisions
 
-Tests named below are the testbench runs (numbered as in the testbench),
-the checks of the reference model and the signoff checks.
+A finding is fixed when the specification and the design carry the fix,
+applied when a rule of the plan was carried out as written, and not adopted
+when the design was left as it was for the reason given. The tests named in
+the last column are of the kinds listed in the table below. Where nothing
+covers a case yet, the entry says open and names what would cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Kind
+     - Named as
+   * - testbench run
+     - the ``+test=`` name of a run of ``tb/mlse_tb.sv``, for example
+       ``gaps``
+   * - model test
+     - a test function of ``model/test_model.py``
+   * - schedule proof
+     - a rule of ``model/schedule.py``, which the model tests also run
+   * - RTL assertion
+     - the module whose assertion block holds it
+   * - signoff check
+     - the check name of the ``signoff`` command
+   * - run record
+     - a file in ``runs/``
 
 2. Architecture Findings
 ========================
@@ -46,11 +74,12 @@ change that was made to the plan or the reason for making none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 39 9 28 19
+   :widths: 5 32 9 9 26 19
 
    * - No.
      - Failing case
      - Severity
+     - Status
      - Fix or reason for none
      - Covered by
    * - R1
@@ -60,145 +89,181 @@ change that was made to the plan or the reason for making none.
        with word i in bank i mod 8 the two engines of a tile (24 words
        apart) read the same bank.
      - serious
-     - Pair p starts at S0 + 16p + (p mod 4), and word i is placed in bank
-       (i + i/8) mod 8 (specification 5.2 and 5.4). Four reads fall in each
-       step, in four different banks.
-     - Model bank check over a whole schedule period. RTL assertion on
-       every corner-turn bank port.
+     - fixed
+     - Window w starts at S0 + 16w + (w mod 4), and word i is placed in
+       bank (i + i/8) mod 8 (specification 5.2 and 5.4). With one engine
+       per tile exactly two reads fall in each step, in two different
+       banks.
+     - Schedule proof of the corner-turn reads per bank and per step.
+       RTL assertions in ``mlse_corner_turn`` on the banks of every write
+       and read.
    * - R2
      - Every traceback unit completes a 16-symbol word in the same step of
        every 16, so 12 word writes meet on the 4 write ports of the reorder
        buffer.
      - serious
-     - Traceback of engine e on tile i starts at step
-       S0 + 16p + 128 + TB_BASE + 2i + e (specification 5.7), so the 16
-       units complete words in distinct steps modulo 16.
-     - Model reorder-port check. RTL assertion of at most one reorder
-       write per step.
+     - fixed
+     - The traceback of tile i starts window w at step
+       S0 + 16w + 128 + TB_BASE + 2i - (w mod 4) (specification 5.7), so
+       the 8 units complete words in distinct steps modulo 16.
+     - Schedule proof of the reorder writes per step. RTL assertion in
+       ``mlse_reorder`` that at most one unit completes a word in a step,
+       in its own slot.
    * - R3
      - With packed 64-bit words sent from the traceback units to the
        eastern reorder banks, the spine cut at x = 160 um carries about
        1,200 nets against about 1,090 usable tracks on M4 and M6. The
        stacked-bank layout also relied on M5, which is vertical.
      - serious
+     - fixed
      - Each traceback unit sends one symbol pair and a strobe per step, and
-       the reorder buffer packs them. About 720 nets cross the cut. Stacked
-       banks are crossed on M6.
-     - Global route of the top with zero overflow along the spine.
+       the reorder buffer packs them. With one engine per tile the tile
+       feeds and survivor buses are half as wide, and the macros fit in one
+       row without stacking (specification 11.3).
+     - Global route of the top (``make congestion-top``) with zero
+       overflow along the spine. Detailed routing is not built yet.
    * - R4
      - The registers of the plan come to about 6,900 scan flops per tile,
        about 2,500 um2 of the 2,880 um2 that 0.12 um2 per cell allowed, so a
        70 um tile cannot hold 24,000 cells at 62% utilization.
      - serious
-     - Sizes use 0.16 um2 per cell, giving a 79 um tile and a 356 x 235 um
-       top. Registers are placed only where timing needs them. All sizes are
-       derived again from the first synthesis.
-     - Cell and area counts of the first synthesis. Placed utilization from
-       the floorplan check script.
+     - fixed
+     - The tile is sized from its own synthesis. Its 3,876.4 um2 of cells
+       after scan insertion give a 79.11 um core at 61.9% and an 81.27 um
+       die (specification 11.1). Registers are placed only where timing
+       needs them.
+     - Run records ``01_tile_sizing.rst`` and ``02_tile_placement.rst``.
+       Start utilization in ``scripts/check_floorplan.py``.
    * - R5
      - One feed point per bump at a 50 um pitch gives 2.7% IR drop at
        1.6 W/mm2 in ASAP7. The top is estimated at about 2 W/mm2, which
        gives about 3.4% against a top share of 2.0%.
      - serious
-     - Each bump feeds the M9 straps under its 16 um pad at several points.
-       The 3% limit is split as 0.5% in the tile and 2.5% at the top.
-     - signoff IR check at both levels with the bump sources. Sum of the two
-       levels per rail in the README.
+     - fixed
+     - Each bump feeds the M9 straps under its 16 um pad at several points
+       (specification 10.2). The 3% limit is split as 0.5% in the tile and
+       2.5% at the top (specification 11.6).
+     - signoff ``ir`` at both levels with the bump sources, which needs
+       the routed levels. Sum of the two levels per rail in the README.
    * - R6
      - With ``hresetn`` released through a two-flop synchronizer, a NONSEQ
        write in the first cycle after release meets address-phase flops
        still in reset while ``ahb_readyout`` is 1, so the write completes
        OKAY and is lost.
      - serious
+     - fixed
      - ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
        requires of the system, and its release acts directly
        (specification 7.2). The port has the AHB budget of 1.0 ns.
-     - Run 4 (fabric reset) with a write and a read in the first cycle
-       after ``hresetn`` rises. Run 5 with ``rst_n`` also low.
+     - Testbench ``fabric_reset``, with a write and its read from the
+       first cycle after ``hresetn`` rises, and ``resets``, the same with
+       ``rst_n`` also low.
    * - R7
      - ``hresetn`` falls 0.3 ns after a commit, and the core loads the taps
        2.3 to 3.4 ns later, taking the reset values or a mix of old and new
        bits.
      - serious
+     - fixed
      - A commit copies the taps into a hold register that neither
        ``hresetn`` nor an AHB write changes while the commit is pending
        (specification 6). An interrupted commit leaves the old or the new
        configuration.
-     - Runs 5 and 6, with ``hresetn`` and with a tap write in each
-       ``hclk`` cycle of a commit.
+     - Testbench ``commit``, with ``hresetn`` in each ``hclk`` cycle of a
+       commit and a tap or ``SEGMENT`` write in every cycle of a commit.
    * - R8
      - Tiles start pairs 16 steps apart, so switching the taps in a single
        cycle changes the levels in the middle of 14 of the 16 windows in
        flight, and the result cannot be matched by the model.
      - serious
-     - Each tile takes new taps with its next pair start (specification
-       5.5), and ``FIRST_PAIR`` reports the first pair that uses them.
-     - Run 6 (commit), bit-exact per window pair from ``FIRST_PAIR`` on.
+     - fixed
+     - Each tile takes new taps with its next window start (specification
+       5.5), and ``FIRST_WINDOW`` reports the first window that uses them
+       (specification 6).
+     - Testbench ``commit`` and ``fabric_reset``, bit-exact against the
+       model from ``FIRST_WINDOW`` on.
    * - R9
      - At the earliest start an engine reads its first word one step after
        it is written, so a single idle cycle makes it read the word left
        there 512 words earlier.
      - moderate
+     - fixed
      - Every unit after the input stage advances on one qualifier, so a
        gap in ``smp_valid`` stalls the whole block and reappears in
        ``dec_valid`` (specification 5.1).
-     - Run 2 (gaps), with random gaps and a long stop and restart.
+     - Testbench ``gaps``, with random gaps, a long stop and a restart.
    * - R10
      - With the survivor half chosen by pair parity, a tile runs pairs p,
        p + 8 and p + 16 of one parity, so pair p + 8 writes the half that
        the traceback of pair p is still reading.
      - moderate
-     - The two halves alternate between the successive pairs of a tile
+     - fixed
+     - The two halves alternate between the successive windows of a tile
        (specification 5.6).
-     - Model overwrite check. RTL assertion that traceback reads no word
+     - Schedule proof of the survivor overwrite after the last read. RTL
+       assertions in ``mlse_survivor_memory`` that traceback reads no word
        rewritten since its window.
    * - R11
      - While ``rst_n`` is low a tap commit completes OKAY and stays
        pending, and ``STATUS`` shows values from before the reset, so a
        core reset cannot be seen from ``hclk``.
      - moderate
+     - fixed
      - ``STATUS.CORE_RESET`` carries a synchronized core-in-reset level. A
-       commit made during a core reset stays pending and is applied at
-       pair 0 after it.
-     - Run 7 (commit during a core reset).
+       commit made during a core reset stays pending and is applied to
+       window 0 after it (specification 6).
+     - Testbench ``core_commit`` (commit during a core reset) and
+       ``core_reset`` (``STATUS`` read throughout the reset).
    * - R12
      - With the pair schedule kept for one engine per tile, a stream of 128
        valid cycles followed by 128 idle ones rewrites sample 975 at cycle
        379, before its last read at cycle 394.
      - moderate
-     - With one engine, window w goes to tile w mod 8 with tiles 16 steps
-       apart, and the rate of ``smp_valid`` is bounded. This does not hold
-       under the single qualifier of R9 (see R17).
-     - See R17.
+     - fixed
+     - Fixed differently from the plan. Each accepted cycle grants two
+       steps, and input is accepted in at most every second cycle
+       (specification 5.1). The eight engines take the 12 samples of an
+       accepted cycle in its two steps, so the steps keep pace with the
+       samples, and a gap delays writes and reads alike. The schedule proof
+       passes for one engine with D_OUT = 148 (section 5).
+     - Schedule proof for one engine, and the model tests
+       ``test_schedule_proofs_pass``, ``test_one_engine_rates`` and
+       ``test_d_out_range_is_exact``. Testbench ``gaps``.
    * - R13
      - Every port budget was bound in ``func`` only, so ``shift`` had no
        delay, driver or load at the ports.
      - moderate
+     - fixed
      - The ``smp_*``, ``dec_*``, ``ahb_*`` and ``hresetn`` budgets bind in
-       ``func`` and ``shift``.
-     - signoff SDC check in both modes.
+       ``func`` and ``shift`` (specification 11.5).
+     - signoff ``sdc`` in both modes.
    * - R14
      - The locked cell counts (48,000 for the tile, 28,000 for the top) are
        twice the estimates of 24,000 and 14,000, so the size check passes a
        tile far above its estimate.
      - moderate
-     - Not adopted. The locked figure is a ceiling at twice each estimate,
-       because synthesis settings alone move the count by half. The planned
-       sizes stay at the estimates, the sizing rule aims the tile at
-       24,000, and the outline target added at RTL freeze bounds the area.
-     - Counts of the first synthesis, recorded against the estimates in
-       ``runs/``.
+     - not adopted
+     - The locked figure is a ceiling at twice each estimate, because
+       synthesis settings alone move the count by a large share. The first
+       synthesis showed this, with 61,205 and 48,508 logic cells for the
+       same two-engine tile under two settings. The planned sizes stay at
+       the estimates, the sizing rule aimed the tile at 24,000 (R15), and
+       the outline target added at RTL freeze bounds the area.
+     - Run record ``01_tile_sizing.rst``. signoff ``size`` against the
+       locked counts.
    * - R15
      - A two-engine tile may exceed 36,000 cells, and the nearest-size rule
        would then pick one engine and halve the block to 6 decisions per
        cycle.
      - moderate
-     - Not adopted. The requirements accept 1 to 3 engines per tile with
-       the block count of the die following, and the throughput limit of
-       0.75 is per engine, which holds either way. The counted size sets
-       the parameter.
-     - Counts of the first synthesis for one and two engines, both recorded
-       in ``runs/``.
+     - applied
+     - The rule was applied at the first synthesis. One engine came to
+       36,388 logic cells with the first settings and 28,856 with the
+       flow's present ones, two engines to 61,205 and 48,508, so
+       ``ENGINES_PER_TILE`` is 1. The block decides 6 symbols per cycle at
+       full input rate, and a die needs ten blocks per lane pair. The
+       throughput of 0.75 per engine holds.
+     - Run record ``01_tile_sizing.rst``. Testbench ``workload``
+       (``FIGURE engine_throughput`` and ``FIGURE block_throughput``).
 
 3. Further Architecture Findings
 ================================
@@ -207,11 +272,12 @@ A second reading of the plan found the cases in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 39 9 28 19
+   :widths: 5 32 9 9 26 19
 
    * - No.
      - Failing case
      - Severity
+     - Status
      - Fix or reason for none
      - Covered by
    * - R16
@@ -220,53 +286,65 @@ A second reading of the plan found the cases in the table below.
        window that spans the end of a run takes its head or tail samples
        from an unrelated run.
      - serious
-     - ``SEGMENT`` sets the run length in windows, and the head of the
-       first window and the tail of the last window of each segment are
-       replaced by zero (specification 5.3). See R20 and R21.
-     - Segment case of the model. Run 9 (segment).
+     - fixed
+     - ``SEGMENT`` sets the run length in windows. The head of a window at
+       position 0 of its segment and the tail of the window before it are
+       replaced by zero (specification 5.3). With one engine per tile, ten
+       blocks share a lane pair.
+     - Model test ``test_window_zero_samples``. Testbench ``segment``
+       (``SEGMENT`` = 3 from the first samples).
    * - R17
      - With one engine per tile, windows 16 steps apart and the single
        qualifier of R9, each step writes 12 samples while the engines take
        6. Word 171 (samples 684 to 687) is rewritten at step 227, before its
        last read at step 228.
      - serious
-     - Not built, because two engines per tile are used. A one-engine
-       schedule would need a count of owed steps that lets the reads run
-       ahead of the writes. This stays open if one engine is ever chosen.
-     - None while two engines are used.
+     - fixed
+     - Fixed with R12. An accepted cycle writes its 12 samples in the
+       first of its two steps, and the next accepted cycle comes two steps
+       later at the earliest, so the engines take 12 samples in the time
+       that 12 are written. The corner-turn holds at most 708 of its 2,048
+       samples (section 5).
+     - Schedule proof of the corner-turn overwrite after the last read.
+       Testbench ``workload`` and ``gaps``.
    * - R18
      - A second commit written while one is pending either reloads the hold
        register under a raised request or is lost without notice. The two
        outcomes contradict each other.
      - moderate
+     - fixed
      - ``STATUS.COMMIT_PENDING`` shows the pending commit, and a
        ``CONTROL`` write while it is 1 gets an ERROR response and changes
        nothing (specification 6).
-     - Runs 6 (commit) and 8 (AHB-Lite).
+     - Testbench ``ahb`` and ``commit``.
    * - R19
      - ``rst_n`` and ``hresetn`` can fall at any time. Fed straight to
        synchronously reset flops, a falling edge inside their setup window
        resets part of a register group in one cycle and the rest in the
        next.
      - moderate
+     - fixed
      - The core reset synchronizer is followed by two plain flops, and the
        assertion of ``hresetn`` is synchronized while its release acts
        directly (specification 7).
-     - Runs 3 to 5 (resets). signoff timing of the reset paths.
+     - Testbench ``core_reset``, ``fabric_reset`` and ``resets``. signoff
+       ``crossings`` and ``constrained`` on the reset paths.
 
 4. Specification Findings
 =========================
 
 The findings on the specification and the register interface are listed in
-the table below. They are open until the fix is recorded.
+the table below. Each fix is now part of the specification or the interface
+at the place given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 39 9 28 19
+   :widths: 5 32 9 9 26 19
 
    * - No.
      - Failing case
      - Severity
+     - Status
      - Fix or reason for none
      - Covered by
    * - R20
@@ -279,11 +357,15 @@ the table below. They are open until the fix is recorded.
        until the next core reset. The equalizer cannot follow, because the
        pair that first uses a commit is known only afterwards.
      - serious
-     - Open. Proposed: a commit keeps the position count running when its
-       ``SEGMENT`` equals the value in force, and restarts it only when
-       ``SEGMENT`` changes.
-     - Segment case of the model and run 9, both with a tap commit in
-       mid-traffic.
+     - fixed
+     - A commit restarts the segment positions only when it changes
+       ``SEGMENT`` to a value other than 0. A commit of the taps alone
+       leaves the positions as they are (specification 5.3, and
+       ``mlse_scheduler``).
+     - Open. The model takes one configuration for a whole stream, so
+       neither the model tests nor the testbench ``segment`` run commit in
+       mid-traffic. A segment case with a tap commit in mid-traffic, in the
+       model and the testbench, would cover it.
    * - R21
      - ``SEGMENT`` = 5 from the core reset, then a commit of ``SEGMENT`` = 3
        first used by pair 4. Window 7 has position 2 and window 8 has
@@ -291,12 +373,11 @@ the table below. They are open until the fix is recorded.
        list in section 5.3 zeroes its tail (samples 768 to 783). The
        position rule zeroes a tail only at position N - 1 = 4 and does not.
      - minor
-     - Open. Proposed: a window has a zero tail when N is not 0 and the
-       next window has position 0. The corner-turn knows this in time,
-       because the tail of window 2p - 1 is read at least 95 steps after
-       START(p).
-     - Segment case of the model with a change of ``SEGMENT`` in
-       mid-traffic.
+     - fixed
+     - The tail of the window just before a window at position 0 is
+       replaced by zero, whatever its own position (specification 5.3).
+     - Open. A segment case that changes ``SEGMENT`` in mid-traffic, in the
+       model and the testbench, would cover it.
    * - R22
      - A commit is pending and no samples arrive. ``rst_n`` is low for 16
        ``clk`` cycles and ``hresetn`` for 4 ``hclk`` cycles, falling 2 ns
@@ -307,12 +388,17 @@ the table below. They are open until the fix is recorded.
        its synchronizer for several cycles longer. Section 7.3 fixes the
        outcome only for 8 ``hclk`` cycles of overlap.
      - moderate
-     - Open. Proposed: a pending commit is abandoned when the fabric reset
-       is asserted while ``STATUS.CORE_RESET`` is 1. For shorter overlaps
-       the outcome is free, and ``STATUS.COMMIT_PENDING`` after the resets
-       shows which one occurred.
-     - Run 5 (both resets), accepting either outcome where it is free and
-       checking it against ``STATUS``.
+     - fixed
+     - Specification 7.3 states that both resets together for at least 8
+       ``hclk`` cycles abandon a pending commit, that ``STATUS.CORE_RESET``
+       lags the core reset by up to one ``clk`` cycle and 3 ``hclk``
+       cycles, that a shorter overlap either abandons or keeps the commit,
+       and that software waits for ``STATUS.CORE_RESET`` = 0 to keep a
+       commit across a fabric reset. At power-up both resets must overlap
+       for the 8 cycles.
+     - Testbench ``resets``, with both resets at their minimum lengths in
+       each ``hclk`` cycle of a commit and either outcome accepted, never a
+       mix.
    * - R23
      - The core applies a commit at pair 2 and ``rst_n`` falls two ``clk``
        cycles later, before the acknowledge reaches ``hclk``. The commit
@@ -322,11 +408,13 @@ the table below. They are open until the fix is recorded.
        cleared by the core reset, some clock phases give 2 and others apply
        the commit again at pair 0 and give 0.
      - minor
-     - Open. Proposed: a commit that the core applied before the core reset
-       reports that pair, otherwise pair 0 after the reset. The ordering
-       table states that the two outcomes meet in the cycles around the
-       apply.
-     - Run 5, sweeping ``rst_n`` over the ``clk`` cycles around the apply.
+     - fixed
+     - A commit that the core applied before a core reset keeps the new
+       configuration and reports its window from before the reset.
+       Otherwise it is applied to window 0 after the reset (specification
+       6, interface section 4).
+     - Testbench ``core_commit``, with ``rst_n`` alone in each ``hclk``
+       cycle of a commit.
    * - R24
      - A commit is pending with no samples arriving, and ``hresetn`` is low
        for 4 ``hclk`` cycles. The register map gives ``STATUS`` a reset
@@ -337,10 +425,13 @@ the table below. They are open until the fix is recorded.
        request, which is the failure of R7. ``CORE_RESET`` also reads 1, not
        0, when ``rst_n`` is low during the fabric reset.
      - moderate
-     - Open. Proposed: the register map shows both ``STATUS`` bits as live
-       values that ``hresetn`` does not clear.
-     - Run 4 with a commit pending across the fabric reset, followed by a
-       ``STATUS`` read and a ``CONTROL`` write.
+     - fixed
+     - ``STATUS`` is not cleared by ``hresetn``. Both bits are live values
+       that follow the commit handshake and the core reset (interface
+       section 3).
+     - Testbench ``commit``, with ``hresetn`` in the first cycles of a
+       commit while no samples arrive, followed by a ``STATUS`` read.
+       Testbench ``fabric_reset``.
    * - R25
      - ``hresetn`` is low for 6 ``hclk`` cycles and the acknowledge of a
        pending commit reaches the fabric in the third. Section 7.2 says
@@ -348,9 +439,12 @@ the table below. They are open until the fix is recorded.
        while the fabric reset is asserted, so cycles 4 to 6 clear the value
        again unless it is kept.
      - minor
-     - Open. Proposed: a value loaded into ``FIRST_PAIR`` during the fabric
-       reset is kept until the reset ends.
-     - Run 4 with the acknowledge arriving inside the fabric reset.
+     - fixed
+     - ``FIRST_WINDOW`` is cleared by ``hresetn``, except that a commit
+       still pending during the fabric reset completes and leaves its
+       window index there (interface section 3).
+     - Testbench ``commit``, with ``hresetn`` swept over each ``hclk``
+       cycle of a commit in mid-traffic.
    * - R26
      - A ``CONTROL`` write with COMMIT = 1 is followed in the next transfer
        by a second ``CONTROL`` write or by a ``STATUS`` read. The second
@@ -360,10 +454,12 @@ the table below. They are open until the fix is recorded.
        the read returns 1 or 0. A read of 0 ends a polling loop at once
        with a stale ``FIRST_PAIR``.
      - minor
-     - Open. Proposed: ``COMMIT_PENDING`` counts as 1 from the data phase
-       of the commit write, so the second write gets ERROR and the read
-       returns 1. Both cases are added to the ordering table.
-     - Run 8 (AHB-Lite) with both back-to-back cases.
+     - fixed
+     - A ``CONTROL`` write or a ``STATUS`` read in the transfer right after
+       a commit write sees the commit as pending (specification 6,
+       interface section 4). ``mlse_fabric`` counts the commit as pending
+       from the data phase of the commit write.
+     - Testbench ``ahb``, with both back-to-back cases.
    * - R27
      - ``hresetn`` rises just after ``hclk`` edge E and falls again 0.5 ns
        before edge E + 1. The assertion synchronizer still holds 0, so the
@@ -371,19 +467,26 @@ the table below. They are open until the fix is recorded.
        setup window of edge E + 1, and part of the fabric resets at E + 1
        while the rest resets at E + 2.
      - minor
-     - Open. Proposed: ``hresetn`` stays high for at least 2 ``hclk``
-       cycles after a release (sections 7.2 and 7.4).
-     - None in simulation. The rule binds the system that drives
-       ``hresetn``.
+     - fixed
+     - ``hresetn`` must stay high for at least 2 ``hclk`` cycles between
+       two fabric resets (specification 7.2).
+     - Open. The rule binds the system that drives ``hresetn``, and the
+       testbench keeps it by construction. A check on ``hresetn`` in the
+       chip's own verification would cover it.
    * - R28
      - ``rst_n`` falls inside the setup window of a ``clk`` edge. The first
        plain flop after the synchronizer may resolve to 1 at that edge, so
        the core reset asserts at the third edge rather than the second, and
        ``dec_valid`` can still be 1 at the third edge (section 7.1).
      - minor
-     - Open. Proposed: the assertion is counted from the first edge after
-       ``rst_n`` falls with setup time, as the release already is.
-     - None in simulation. Text only.
+     - fixed
+     - Specification 7.1 states that the core reset asserts at the second
+       rising ``clk`` edge after ``rst_n`` falls, or at the third if
+       ``rst_n`` falls inside the setup window of a flop of the reset
+       pipeline, and that ``dec_valid`` is 0 from the third edge.
+     - Open. A zero-delay simulation cannot place ``rst_n`` inside a setup
+       window. A timing simulation of the reset synchronizer would cover
+       it.
    * - R29
      - Section 4.1 names the post-cursor and crosstalk taps of lane A
        ``pA`` and ``xA``. Section 4.2 uses ``pA`` for the subset of the
@@ -391,17 +494,24 @@ the table below. They are open until the fix is recorded.
        4.3 resolves a' = 2 wA[s] + pA. Read with the tap (``pA`` = 32), a'
        falls outside 0 to 3.
      - minor
-     - Open. Proposed: the subset bits and the samples get names of their
-       own (for example sA and yA).
-     - Model code checked against the renamed text.
+     - fixed
+     - The taps are named ``main_a``, ``post_a``, ``xtalk_a``, ``main_b``,
+       ``post_b`` and ``xtalk_b`` (specification 4.1, interface sections 2
+       and 3), which leaves ``pA`` and ``pB`` to the subsets and ``xA`` and
+       ``xB`` to the samples.
+     - Model tests ``test_levels_hand_worked`` and
+       ``test_engine_matches_reference``.
 
 5. Figures Checked Without Finding
 ==================================
 
-The figures in the table below were recomputed from the formulas of the
-specification with S0 = 8, TB_BASE = 20 and D_OUT = 296 over 400 window
-pairs, and from the sizes of the plan and the macro and track data of the
-kit. None of them gives a failing case.
+The figures in the table below were recomputed with
+``python3 model/schedule.py`` for the one-engine schedule of
+``rtl/mlse_pkg.sv`` (S0 = 8, TB_BASE = 20, D_OUT = 148) over 24 periods of
+128 steps (192 windows), with the script's default latency ranges, and from
+the placed floorplan and the track pitches of the kit. A margin is the
+number of spare steps between two events, so 0 is the least that works.
+None of the figures gives a failing case.
 
 .. list-table::
    :header-rows: 1
@@ -410,52 +520,65 @@ kit. None of them gives a failing case.
    * - Figure
      - Recomputed
      - Needed
-   * - Corner-turn bank clashes per step
-     - 0 for writes, 0 for reads
-     - 0
-   * - Corner-turn reads per step, steady state
-     - 4
+   * - Corner-turn writes and reads per bank and step
+     - at most 1 each
+     - at most 1
+   * - Corner-turn reads per step, steps 123 to 3079
+     - exactly 2
      - at most 8
    * - Corner-turn read after write
-     - at least 2 steps (word 20)
-     - at least 1 step
+     - margin 11 (word 92)
+     - margin 0 or more
    * - Corner-turn rewrite after last read
-     - at least 44 steps (word 171)
-     - at least 1 step
+     - margin 222 (word 99)
+     - margin 0 or more
    * - Corner-turn samples in flight
-     - at most 1,524
+     - at most 708
      - at most 2,048
-   * - Survivor reads per macro and step
-     - at most 1
+   * - Survivor reads and writes per macro and step
+     - at most 1 each
      - at most 1
    * - Survivor read after write
-     - at least 16 steps
-     - at least 1 step
+     - margin 4 (window 0, word 63)
+     - margin 0 or more
    * - Survivor rewrite after last traceback read
-     - at least 7 steps (tile 7, step 16)
-     - at least 1 step
+     - margin 12 (window 4, word 8)
+     - margin 0 or more
+   * - Best state held at traceback start
+     - margin 5 (window 0)
+     - margin 0 or more
    * - Reorder word writes per step
      - at most 1
      - at most 1 per bank
-   * - Reorder read after word completion
-     - at least 15 steps (least D_OUT 282)
-     - at least 1 step
+   * - Reorder read after write
+     - margin 14 (group 56, word 42)
+     - margin 0 or more
    * - Reorder rewrite after last read
-     - at least 218 steps
-     - at least 1 step
+     - margin 559 (word 37)
+     - margin 0 or more
+   * - D_OUT values that pass every rule
+     - 141 to 427
+     - 148 among them
+   * - Engine throughput
+     - 0.75 decisions per step
+     - 0.75 per engine
    * - Block throughput
-     - 16 x 96 / 128 = 12 per cycle
+     - 8 x 96 / 128 = 6 per step, 12 per accepted cycle
      - 0.75 per engine
    * - Tile port budget, top side and tile side
      - 734 ps and 395 ps
      - sum 1129.4 ps
-   * - Tile signal pins on the 79 um spine-facing edge
-     - 212 against 1,645 M5 tracks
+   * - Tile signal pins on the 81.27 um north edge
+     - 138 against about 1,690 M5 tracks
      - fit
-   * - Top sample pins within the 65 um spine height
-     - 169 against 1,354 M4 tracks
+   * - Top sample pins within the 65.07 um spine height
+     - 169 against 1,355 M4 tracks
      - fit
-   * - Spine macro row, 10 face-to-face pairs of 8.36 um macros with 12 um
-       pin channels
-     - 287 um
-     - about 290 um
+   * - Spine macro row, 10 face-to-face pairs of 8.36 um macros with
+       12 um pin channels
+     - 287.2 um
+     - about 331 um between the input and output bands
+
+With the narrower latencies of the RTL (``TOP_LATENCY`` in
+``model/test_model.py``) the survivor read after write has a margin of 9,
+the best state a margin of 8, and D_OUT from 140 to 427 passes.

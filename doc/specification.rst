@@ -22,12 +22,14 @@ so that 8 x 0.75 = 6 symbols are decided per cycle. The block is hardened as
 two levels. The tile ``mlse_tile`` holds one engine
 (``ENGINES_PER_TILE`` = 1) and is placed eight times (``u_tile0`` to
 ``u_tile7``). The first synthesis counted 36,388 logic cells for a tile of one
-engine and about 65,000 for two, so one engine per tile is the size nearest
-the planned 24,000 cells. The block therefore decides 6 symbols per cycle, and
-a die needs ten blocks for each lane pair instead of five. The top ``mlse_top`` holds the
-corner-turn memory, the survivor memories, the traceback units, the reorder
-buffer, the AHB-Lite registers and the core reset synchronizer, with all 20
-SRAM macros in a spine between two rows of four tiles.
+engine and 61,205 for two, and the flow's present settings give 28,856 and
+48,508 (``runs/01_tile_sizing.rst``), so one engine per tile is the size
+nearest the planned 24,000 cells. The block therefore decides 6 symbols per
+cycle, and a die needs ten blocks for each lane pair instead of five. The top
+``mlse_top`` holds the corner-turn memory, the survivor memories, the
+traceback units, the reorder buffer, the AHB-Lite registers and the core
+reset synchronizer, with all 20 SRAM macros in a spine between two rows of
+four tiles.
 
 The data flow is shown in the table below, in the order in which a sample
 passes through the block.
@@ -104,8 +106,9 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation on cells
 and nets, early and late, and 10% on the SRAM macros, which have a typical
 view only. The mode ``func`` is the main mode. In ``shift`` both clocks run
 at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and the scan chains shift.
-Every register stage has an ICGx1 clock gate whose SE pin is driven by
-``scan_en``.
+Every group of registers that shares an enable, such as all registers of a
+tile that advance on its step strobe, is clocked through an ICGx1 clock gate
+whose SE pin is driven by ``scan_en``.
 
 3. Data Formats
 ===============
@@ -547,16 +550,336 @@ chains, each through two tile chains and a share of the top's own core
 flops, and one fabric chain. ``test_mode`` = 1 bypasses the core reset
 synchronizer, so that ``rst_n`` drives the core reset directly.
 
-10. Tile Budgets
-================
+10. Floorplan
+=============
 
-Every tile port is registered just inside the tile. The tile's input delay
-and output delay are each 65% of the ``clk`` period (734 ps), which leaves
-395 ps to the tile's side. That is enough for a port flop and a buffer on
-each side, and leaves the top up to about 200 um of buffered spine wire.
-Longer top routes get a repeater stage, which the feed latency absorbs.
+10.1 Tile
+---------
 
-11. Verification
+The tile is a square of 81.27 um, whose 79.11 um core is inset by four rows
+(1.08 um) on every side (section 11.1). All 138 signal pins lie on M5 at the
+north edge of the tile's own frame, which faces the spine in both rows of
+the top. The shared pins (``clk``, ``rst_n``, the strobes, ``cfg_taps`` and
+the scan pins) take the middle fifth of the edge, with ``clk`` between the
+two halves of the taps. The engine's ``smp_data``, ``srv_data`` and
+``srv_best`` pins take the rest of the edge, 6% clear of each corner. Every
+pin sits on an M5 track clear of the M5 straps (``flow/mlse_tile/pins.tcl``).
+
+Before global placement, ``flow/mlse_tile/bitslice.tcl`` places the
+engine's add-compare-select registers (576 BMmin, 36 path-metric, 16
+survivor-entry and 16 survivor-pick flops) in bit-ordered columns, one bank
+per next state, and holds them there while the logic is placed around them.
+After detailed placement the report of ``flow/mlse_tile/bitslice_report.tcl``
+must show each of the 644 registers within 2 um of its planned site.
+
+The tile uses M1 to M6. Signals are routed on M2 to M6 and clocks on M4 to
+M6, so that the top can run M7 over the tile. Tap cells are placed every
+25 um. The layers of the tile's power grid are listed in the table below
+(``flow/mlse_tile/pdn.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - row
+     - rails along the cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - vertical straps
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - horizontal straps, which are also the tile's supply pins
+
+10.2 Top
+--------
+
+The top is 365.09 um wide and 237.87 um high (1.53:1, section 11.2). The
+tiles stand in two rows of four. ``u_tile0`` to ``u_tile3`` form the south
+row at R0 and ``u_tile4`` to ``u_tile7`` the north row at MX, so that every
+tile's pin edge faces the spine between the rows. Tile k lies in column
+k mod 4, counted from the west. The channels between the tiles are at most
+10 um wide, and the margins to the die edge are 5 um.
+
+The spine is 65.07 um high. Its twenty SRAM macros stand upright in one row,
+centred on the spine's mid-line, in ten face-to-face pairs around 12 um pin
+channels. The west macro of each pair is mirrored (MY), so that both pin
+edges face the channel. The row leaves logic bands north and south of it for
+the top's own cells. The pairs are listed from west to east in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Pairs
+     - Macros
+     - Master
+   * - 1, 2
+     - survivor memories of ``u_tile0`` and ``u_tile4``, then of ``u_tile1``
+       and ``u_tile5``
+     - ``fakeregfile_128x64``
+   * - 3 to 6
+     - corner-turn banks 0 to 7, two to a pair
+     - ``fakeregfile_64x64``
+   * - 7, 8
+     - survivor memories of ``u_tile2`` and ``u_tile6``, then of
+       ``u_tile3`` and ``u_tile7``
+     - ``fakeregfile_128x64``
+   * - 9, 10
+     - reorder banks 0 to 3, two to a pair
+     - ``fakeregfile_64x64``
+
+The order follows the data. The samples enter at the west end, the
+corner-turn banks lie at the centre within reach of every tile, and the
+reorder banks lie at the east end next to the decision pins. A tile's
+survivor memory is found from the netlist as the ``fakeregfile_128x64`` that
+its ``srv_*`` outputs reach first (``flow/mlse_top/floorplan.tcl``).
+
+The top's pins are placed on three edges, as given in the table below
+(``flow/mlse_top/pins.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Place
+   * - west
+     - ``smp_valid``, ``smp_data``
+     - 169
+     - within the spine's height, on M4 and M6
+   * - east
+     - ``dec_valid``, ``dec_data``
+     - 49
+     - within the spine's height, on M4 and M6
+   * - south
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 133
+     - in the middle channel, between ``u_tile1`` and ``u_tile2``, on M5
+       and M7
+
+Signals use M1 to M7, with M7 running over the tiles for the nets from the
+south edge. M8 and M9 carry power only. The layers of the top's power grid
+are listed in the table below (``flow/mlse_top/pdn.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - row
+     - rails in the spine and the channels
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - straps as in the tile. M5 reaches the M4 supply bars of the macros.
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps across the whole core, joined to the M6 supply pins of every
+       tile
+   * - M8, M9
+     - 1.6 um
+     - 10 um
+     - mesh under the bumps. M9 holds the top's supply pins.
+
+The die's bumps are taken as one VDD and one VSS bump every 50 um in each
+direction, staggered, each on a 16 um pad. The 10 um pitch of M9 puts a
+strap of each net under every pad, and the static IR-drop check feeds each
+bump at several points on the M9 straps under its pad.
+
+10.3 Clocking
+-------------
+
+``clk`` and ``hclk`` enter on the south edge through the middle channel.
+``clk`` clocks the eight tiles (3,030 flops each) and 3,037 flops of the
+top, and ``hclk`` clocks the 194 flops of the AHB-Lite slave and its
+registers (scan chain reports of the placed levels). The two clocks meet
+only in the commit handshake and the status crossing, each through two-flop
+synchronizers. Synthesis inserts an
+ICGx1 clock gate for each register group with an enable (9 in the tile and
+110 in the top, ``make synth-tile`` and ``make synth-top``), and the SE pin
+of every gate is driven by ``scan_en`` so that shift reaches every flop.
+
+No clock tree has been built yet at either level. Placement and the timing
+figures of section 11 use ideal clocks. Each tile will carry its own tree
+from its ``clk`` pin. The top's tree must reach each tile's ``clk`` pin
+earlier than the top's own flops by the tile's insertion delay, taken from
+the tile's timing model, so that the port flops inside the tile and the top's
+flops at the far end of each feed are clocked together. A flat timing run of
+both levels will check the result. Until the tile has a tree, its timing
+models are written without clock-tree paths (``flow/mlse_top/tile_views.tcl``).
+The clock gates drive their registers unbuffered until then, so the model's
+clock-tree path reaches about 2.3 ns and would move every tile output about
+2 ns early in a top timed with ideal clocks.
+
+11. Sizes and Margins
+=====================
+
+11.1 Tile
+---------
+
+The tile of one engine came out of synthesis with the counts in the table
+below (flow settings of ``flow/mlse_tile/config.mk``,
+``runs/01_tile_sizing.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Synthesis
+   * - cells
+     - 29,329
+   * - logic cells (without buffers and ties)
+     - 28,856
+   * - flops
+     - 3,030
+   * - cell area
+     - 3,655.4 um2
+
+The scan swap after floorplan replaces the 3,030 flops with SDFH scan flops
+and raises the cell area to 3,876.4 um2 (``flow/mlse_tile/floorplan.tcl``).
+The core side is the square root of that area over the starting utilization
+of 62%, rounded up to whole rows of 0.27 um. The die adds four rows on each
+side, which keeps the pins clear of the strap ends at the core edge::
+
+    core = sqrt(3,876.4 / 0.62) = sqrt(6,252.3) = 79.07 um, 293 rows = 79.11 um
+    die  = 79.11 + 2 x 4 x 0.27                                        = 81.27 um
+
+The placed utilization after scan insertion is 3,876.4 / 79.11^2 = 61.9%
+(``runs/02_tile_placement.rst``).
+
+11.2 Top outline
+----------------
+
+The outline holds four tiles and three channels across, with a margin on
+each side, and two tiles and the spine from south to north::
+
+    width  = 2 x 5 + 4 x 81.27 + 3 x 10 = 365.08 um
+    height = 2 x 5 + 2 x 81.27 + 65     = 237.54 um
+
+``flow/mlse_top/floorplan.tcl`` holds the north and south margins and the
+spine to whole rows (5.13 um and 65.07 um) and the tile origins to the
+placement grid, with the channels rounded down. The outline comes to
+365.09 x 237.87 um, an aspect ratio of 1.53.
+
+11.3 Spine
+----------
+
+The 65.07 um spine holds the 33.6 um high ``fakeregfile_128x64`` with a
+logic band of 15.7 um on either side, and the 28.0 um high
+``fakeregfile_64x64`` with 18.5 um. The macro row is
+10 x (2 x 8.36 + 12) = 287.2 um long. It starts and ends 12 um inside the
+core, which leaves room for the input and output stages and about 331 um for
+the row, and the remaining 44 um are spread evenly between the pairs (about
+4.9 um each). The spine without its macros has about 18,000 um2 for the
+top's own logic, which took 1,650.5 um2 at synthesis (``make synth-top``),
+so the top's cells can be placed near the macros that they serve.
+
+11.4 Pins
+---------
+
+The tile's 138 signal pins share its 81.27 um north edge with about 1,690 M5
+tracks at a pitch of 0.048 um. The top's 169 sample pins lie within the
+65.07 um height of the spine, which has 1,355 M4 tracks at 0.048 um and
+1,016 M6 tracks at 0.064 um. The 133 south pins lie in the 10 um middle
+channel on M5 and M7 (about 360 tracks).
+
+11.5 Port budgets
+-----------------
+
+The top's port budgets are listed in the table below. They bind in
+``func`` and ``shift`` (``signoff/mlse_top.limits.toml``,
+``signoff/mlse_top.toml`` and ``constraints/mlse_top.sdc``). The samples and decisions are registered at
+the edge, and the AHB slave registers its response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Reason
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - 450 ps in
+     - the equalizer abuts
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     - 510 ps out
+     - the FEC lies farther off
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1.0 ns in and out
+     - system bus
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (0 to 15), ``hclk`` (16)
+     - 50% of the period
+     - test controller
+
+Every tile port except ``clk`` is registered just inside the tile. The
+tile's input and output delays give the top 65% of the ``clk`` period
+(``constraints/mlse_tile.sdc``)::
+
+    top side  = 0.65 x 1129.4 ps     = 734 ps
+    tile side = 1129.4 ps - 734 ps   = 395 ps
+
+The tile's 395 ps hold one port flop and a buffer. The top's 734 ps cover the
+launching or capturing flop and up to about 200 um of buffered spine wire.
+A longer top route gets a repeater stage, which the feed latency absorbs
+(section 5.5).
+
+The placed tile has the timing margins given in the table below, at SS with
+placement parasitics and ideal clocks (``runs/02_tile_placement.rst``). They
+are not yet routed figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Margin
+   * - setup WNS, ``func``
+     - +34.0 ps (branch-metric adder into ``bm_min_q``)
+   * - add-compare-select loop, ``func``
+     - +99 ps
+   * - hold WNS, ``func``
+     - +10.9 ps
+   * - setup WNS, ``shift``
+     - +3,293 ps
+   * - SLVT share
+     - 6.1% of 29,573 cells, against at most 32%
+
+11.6 Power and IR drop
+----------------------
+
+The static IR-drop limit of 3% per rail is shared out as 0.5% in the tile
+and 2.5% at the top, because the drops of the two levels add
+(``signoff/mlse_tile.limits.toml``, ``signoff/mlse_top.limits.toml``).
+The macros are taken as 1.1 mW for each ``fakeregfile_64x64`` and 1.8 mW for
+each ``fakeregfile_128x64`` (``signoff/mlse_top.limits.toml``), which gives
+12 x 1.1 + 8 x 1.8 = 27.6 mW for the twenty macros. No power or IR-drop
+figure has been measured yet, since both need the routed levels.
+
+12. Verification
 ================
 
 A bit-exact Python model (``model/``) of the detector and the schedule comes
