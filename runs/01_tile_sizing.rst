@@ -10,10 +10,10 @@ Run 01: First Synthesis and Sizing
 ==========
 
 The plan sets ``ENGINES_PER_TILE`` at the first synthesis to the value, 1 or
-2, whose tile cell count comes nearest 24,000. The tile was synthesized with
-the flow's settings (``flow/mlse_tile/config.mk``: ORFS synthesis at the WC
-corner, LVT and SLVT, no adder map, ``SYNTH_ARGS = -noabc``) for both values,
-from the same RTL.
+2, whose tile cell count comes nearest 24,000. The tile was synthesized by
+ORFS at the WC corner with LVT and SLVT cells for both values, from the same
+RTL, first with ``SYNTH_ARGS = -noabc`` and an empty adder map and then with
+the flow's present settings (``flow/mlse_tile/config.mk``).
 
 2. Results
 ==========
