@@ -87,6 +87,13 @@ early-tile: global-place-tile
 # ================================================================== mlse_top
 -include flow/mlse_top/top.mk
 
+# ======================================================================== CI
+# Model tests, function sign-off of both levels, the tile through global
+# placement with its checks, and early sign-off of both levels.
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
 # ================================================================== cleaning
 clean-build:
 	rm -rf build/mlse_tile build/mlse_top

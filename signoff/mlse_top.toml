@@ -31,9 +31,23 @@ model = ["rtl/sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "mlse_tile"
-lef  = "build/mlse_tile/views/mlse_tile.lef"
+lef  = "build/mlse_top/tile/mlse_tile.lef"
 gds  = "build/mlse_tile/final.gds"
-lib  = { slow = "build/mlse_tile/views/mlse_tile_ss.lib", fast = "build/mlse_tile/views/mlse_tile_ff.lib" }
+lib  = { slow = "build/mlse_top/tile/mlse_tile_ss.lib", typical = "build/mlse_top/tile/mlse_tile_tt.lib", fast = "build/mlse_top/tile/mlse_tile_ff.lib" }
+
+# ---------------------------------------------------------- port budgets
+# The test controller gets half of the period on each side of a chain.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+# Clocks, rst_n and test_mode need only their driver.
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_L"
 
 # ----------------------------------------------------------------- scan
 [[inserted]]
@@ -41,3 +55,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

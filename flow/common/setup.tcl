@@ -12,7 +12,7 @@ set build_dir    $::env(BUILD_DIR)
 # ----------------------------------------------------------------- corners
 # LVT is named first, so it gives the flops and the clock buffers.
 set vt_flavours  {LVT SLVT}
-set corner_files {slow SS fast FF}
+set corner_files {slow SS typical TT fast FF}
 set corners      [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
 
 # Each ASAP7 library repeats a timing group on an output pin (STA-1212).

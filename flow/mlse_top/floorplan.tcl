@@ -35,13 +35,16 @@ proc instances_of {master_name {pattern *}} {
 }
 
 # ------------------------------------------------------------------ outline
-# Margins, channels and the spine are held to the site grid (0.054 by
-# 0.27 um), so that the tiles stand on the core's rows.
-set site_width   0.054
+# The spine and the vertical margins are held to the row height (0.27 um).
+# Tile origins in x are placed on a 0.432 um grid, the least common multiple
+# of the site width (0.054 um) and the M5 track pitch (0.048 um). place_macro
+# moves a macro until its M5 pins lie on tracks, and on this grid it has
+# nothing to move, so the tiles stay on the site grid and the channels stay
+# as computed.
 set row_height   0.27
-set margin_x     [snap 5.0 $site_width]
+set tile_grid    0.432
+set margin_x     [snap 5.0 $tile_grid]
 set margin_y     [snap 5.0 $row_height]
-set channel      [snap 10.0 $site_width down]
 set spine_height [snap 65.0 $row_height]
 
 set tile_master [[ord::get_db] findMaster mlse_tile]
@@ -49,6 +52,8 @@ set tile_size   [microns [$tile_master getWidth]]
 if {abs($tile_size - [microns [$tile_master getHeight]]) > 0.1} {
     utl::error FLW 311 "the mlse_tile abstract is not square"
 }
+set tile_pitch [snap [expr {$tile_size + 10.0}] $tile_grid down]
+set channel    [expr {$tile_pitch - $tile_size}]
 
 set die_width  [expr {2 * $margin_x + 4 * $tile_size + 3 * $channel}]
 set die_height [expr {2 * $margin_y + 2 * $tile_size + $spine_height}]
@@ -57,6 +62,10 @@ initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Signals route on M2 to M7, with M7 over the tiles. M8 and M9 carry power
+# only.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 utl::info FLW 312 [format "outline %.3f x %.3f um, tile %.3f um, channel %.3f um, spine %.3f um" \
     $die_width $die_height $tile_size $channel $spine_height]
@@ -74,12 +83,21 @@ set spine_centre [expr {$spine_bottom + $spine_height / 2.0}]
 
 foreach tile $tiles {
     regexp {u_tile(\d+)$} [$tile getName] -> index
-    set x [expr {$margin_x + ($index % 4) * ($tile_size + $channel)}]
+    set x [expr {$margin_x + ($index % 4) * $tile_pitch}]
     if {$index < 4} {
-        place_macro -macro_name [$tile getName] -location [list $x $margin_y] -orientation R0
+        set y      $margin_y
+        set orient R0
     } else {
-        place_macro -macro_name [$tile getName] -location [list $x [expr {$spine_bottom + $spine_height}]] \
-            -orientation MX
+        set y      [expr {$spine_bottom + $spine_height}]
+        set orient MX
+    }
+    place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orient
+
+    # A tile that place_macro moved would change a channel.
+    lassign [$tile getLocation] placed_x placed_y
+    if {abs([microns $placed_x] - $x) > 0.0005 || abs([microns $placed_y] - $y) > 0.0005} {
+        utl::error FLW 318 [format "%s placed at (%.3f, %.3f) um instead of (%.3f, %.3f) um" \
+            [$tile getName] [microns $placed_x] [microns $placed_y] $x $y]
     }
 }
 

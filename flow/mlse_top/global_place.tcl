@@ -5,11 +5,7 @@
 source flow/mlse_top/setup.tcl
 
 open_database pdn
-read_sdc constraints/mlse_top.func.sdc
-
-# The flow leaves scan_en and test_mode free, so that shift paths are
-# repaired along with the functional ones.
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
 # ---------------------------------------------------------------- placement
 global_placement -timing_driven -routability_driven -density 0.60

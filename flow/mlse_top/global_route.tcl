@@ -5,8 +5,7 @@
 source flow/mlse_top/setup.tcl
 open_database detail_place
 
-# Signals stay on M2 to M7, since M8 and M9 carry power only.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The routing layers come with the database from floorplan.
 set_global_routing_layer_adjustment M2-M7 0.25
 
 file delete -force $build_dir/congestion.rpt

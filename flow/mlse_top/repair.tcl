@@ -5,8 +5,7 @@
 source flow/mlse_top/setup.tcl
 
 open_database global_place
-read_sdc constraints/mlse_top.func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -9,7 +9,7 @@ source flow/common/setup.tcl
 if {[llength $corners] != 1} {
     utl::error FLW 301 "write the tile views with one corner loaded, not $corners"
 }
-set suffix [dict get {slow ss fast ff} $corners]
+set suffix [dict get {slow ss typical tt fast ff} $corners]
 file mkdir $tile_views
 
 read_db $::env(TILE_DB)

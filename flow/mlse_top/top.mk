@@ -1,7 +1,7 @@
 # ============================================================================
-# top.mk: mlse_top synthesis, floorplan and placement
+# top.mk: mlse_top synthesis, placement and checks
 # ============================================================================
-# Included by the Makefile, whose STAGE, OPENROAD, GUI, SETUP and
+# Included by the Makefile, whose STAGE, OPENROAD, GUI, CHECK, SETUP and
 # level_stage it uses.
 
 TOP       := flow/mlse_top
@@ -18,7 +18,8 @@ TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) 
                      constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
 TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
 
-.PHONY: top synth-top tile-views-top floorplan-top place-top timing-top image-top congestion-top
+.PHONY: top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
+        congestion-top check-top early-top
 
 top: place-top timing-top image-top
 
@@ -37,6 +38,13 @@ tile-views-top:
 	$(STAGE) mlse_top tile_views_ff --inputs $(TILE_VIEW_SOURCES) \
 	    --outputs $(TILE_VIEWS)/mlse_tile_ff.lib \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=fast TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
+
+# No flow stage times the top at the typical corner, so only sign-off needs
+# this view.
+tile-view-typical-top:
+	$(STAGE) mlse_top tile_views_tt --inputs $(TILE_VIEW_SOURCES) \
+	    --outputs $(TILE_VIEWS)/mlse_tile_tt.lib \
+	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=typical TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
 
 # ---------------------------------------------------------------- floorplan
 floorplan-top: synth-top $(TILE_VIEW_TARGET)
@@ -70,3 +78,10 @@ congestion-top: place-top
 	$(STAGE) mlse_top global_route --after detail_place --inputs $(TOP)/global_route.tcl $(TOP_SETUP) $(SETUP) \
 	    --outputs build/mlse_top/congestion_spine.rpt -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/global_route.tcl
 	@cat build/mlse_top/congestion_spine.rpt
+
+# ------------------------------------------------------------------- checks
+check-top: place-top
+	$(CHECK) mlse_top build/mlse_top/detail_place.odb
+
+early-top: place-top tile-view-typical-top
+	signoff run signoff/mlse_top.toml --early build/mlse_top/detail_place.odb
