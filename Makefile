@@ -3,6 +3,7 @@
 # ============================================================================
 
 THREADS  ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 STAGE    := python3 flow/common/stage.py
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
@@ -92,7 +93,7 @@ early-tile: global-place-tile
 # placement with its checks, and early sign-off of both levels.
 .PHONY: ci
 ci:
-	THREADS=$(THREADS) scripts/ci.sh
+	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/ci.sh
 
 # ================================================================== cleaning
 clean-build:

@@ -5,6 +5,7 @@
 set -uo pipefail
 
 threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-$threads}
 passed=0
 failed=0
 failures=()
@@ -26,8 +27,8 @@ step model-tests env PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cachep
 step schedule-proof python3 model/schedule.py
 
 # Function at both levels; signoff exits 1 only on a failure that is not pending
-step signoff-tile signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff-ci/mlse_tile
-step signoff-top signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff-ci/mlse_top
+step signoff-tile signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff-ci/mlse_tile
+step signoff-top signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff-ci/mlse_top
 
 # Tile through global placement, its checks and early sign-off
 step tile-placement make --no-print-directory ci-tile THREADS="$threads"
