@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. runs.rst: table of implementation runs
+.. ===========================================================================
+
+====================
+Carnforth-MLSE Runs
+====================
+
+Every run that decided something has a record in this folder. The table
+below gives each run's last stage and its figures. Timing is at SS with 5%
+OCV, setup and hold in ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 19 10 8 9 10 8 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - tile
+     - synthesis, 1 and 2 engines
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,655 (1 engine)
+   * - 02
+     - tile
+     - detailed placement
+     - +34.0
+     - 0
+     - +10.9
+     - 
+     - not run
+     - 3,655 at synthesis
+   * - 03
+     - top
+     - detailed placement, global route
+     - +101.5
+     - 0
+     - +16.7
+     - 0
+     - not run
+     - 1,650 at synthesis
