@@ -61,3 +61,48 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode drives the core reset from the pin directly during scan test"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric.commit_req"]
+reason = "commit request level into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_core.commit_ack"]
+reason = "commit acknowledge level into the fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_in_reset_q"]
+reason = "core reset level into the fabric status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric.commit_cfg"]
+reason = "held configuration, captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_commit_core.commit_window"]
+reason = "held window index, captured under the synchronized acknowledge"
+
+# --------------------------------------------------------------- netlist
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_burst", "ahb_prot", "ahb_trans[0]",
+          "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the slave decodes every beat alone and every register is at most 8 bits wide"
