@@ -311,3 +311,44 @@ def test_vectors_match_fresh_generation(tmp_path):
         match, mismatch, errors = filecmp.cmpfiles(committed / case.name, tmp_path / case.name,
                                                    fresh, shallow=False)
         assert not mismatch and not errors
+
+
+# ========================================================= shared lane pair
+
+def _lane_pair_runs(blocks, runs_per_block, run_windows, seed):
+    generator = np.random.default_rng(seed)
+    run_samples = 96 * run_windows
+    stream = generator.integers(-40, 40, size=(blocks * runs_per_block * run_samples, 2))
+    return [stream[start:start + run_samples] for start in range(0, len(stream), run_samples)]
+
+
+def _block_decisions(runs, blocks, block, config):
+    own = np.concatenate(runs[block::blocks])
+    return decode_symbols(own, config)
+
+
+@pytest.mark.parametrize("segment", [1, 2])
+def test_lane_pair_shared_by_blocks_in_segment_runs(segment):
+    blocks = 10
+    runs = _lane_pair_runs(blocks, 3, segment, seed=55)
+    config = Config(taps=NOMINAL, segment=segment)
+    run_decisions = 96 * segment
+
+    # Each block decides its runs exactly as if each run were a stream of its own.
+    for block in range(blocks):
+        decided = _block_decisions(runs, blocks, block, config)
+        for index, run in enumerate(runs[block::blocks][:-1]):
+            alone = decode_symbols(np.concatenate([run, np.zeros((16, 2), dtype=run.dtype)]), config)
+            assert decided[index * run_decisions:(index + 1) * run_decisions] == alone[:run_decisions]
+
+
+def test_lane_pair_without_segments_mixes_runs():
+    blocks = 10
+    runs = _lane_pair_runs(blocks, 3, 1, seed=55)
+    joined = Config(taps=NOMINAL, segment=0)
+    cut = Config(taps=NOMINAL, segment=1)
+
+    # Without segments the windows at a joint see the other run's samples.
+    differs = sum(_block_decisions(runs, blocks, block, joined) != _block_decisions(runs, blocks, block, cut)
+                  for block in range(blocks))
+    assert differs > 0

@@ -1,0 +1,83 @@
+# Carnforth-MLSE
+
+Carnforth-MLSE is the joint two-lane PAM4 maximum-likelihood sequence detector
+of an 800G eight-wavelength receive DSP, built in ASAP7 at 885.4 MHz. Eight
+tiles of one detector engine each sit in two rows around a spine of 20 SRAM
+macros that holds the corner-turn, the survivor memories, eight traceback
+units, the reorder buffer and the AHB-Lite registers. The block takes 12 joint
+samples in at most every second cycle and returns 12 Gray-coded symbol pairs
+for each of them, 6 decisions per cycle at full rate.
+
+![Placed top level](runs/top_placed.png)
+
+The placed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
+to `u_tile7` mirrored in the north row, and the macro spine between them.
+
+## Targets and results
+
+The figures below come from commit `FIGURES_COMMIT` and the runs named. Timing is
+at SS (0.63 V, 100 C) with 5% OCV, scan flops and clock gates, after
+detailed placement with ideal clocks: the clock tree and routing are not built
+yet.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Core clock | 1129.4 ps | tile setup WNS +34.0 ps, top +101.5 ps | runs/02, runs/03 |
+| Hold at placement | 0 ps or more | tile +10.9 ps, top +16.7 ps | runs/02, runs/03 |
+| Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench workload |
+| Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench workload |
+| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | runs/01 |
+| Top's own size | plan 14,000 cells | 10,213 logic cells | runs/03 |
+| Tile start utilization | 62% | 61.9% in a 79.11 um square core | runs/02 |
+| Top outline | about 3:2 | 365.09 x 237.87 um, 1.53 | runs/03 |
+| Channels between tiles | at most 10 um | 9.88 um | runs/03 |
+| SLVT share | at most 32% per level | tile 6.1%, top 4.0% | runs/02, runs/03 |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um | runs/02 |
+| Line and branch coverage | 90% | 100%, 100% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | signoff mutants |
+| Static IR drop | 0.5% tile, 2.5% top | not measured | |
+| DRC, LVS, routing | clean | not run | |
+
+## Status
+
+Closed: specification, register interface and review table (`doc/`), the
+bit-exact model with its schedule proofs and vectors (`model/`,
+`tests/cases/`), the RTL of both levels at full size, the self-checking
+testbench, constraints by level and mode, and both levels placed at 885.4 MHz
+within 5% of the period.
+
+Open: the clock trees, routing, GDS, the tile's abstract and timing views from
+a routed database, IR drop, DRC and LVS, gate-level simulation, equivalence and
+the scan shift simulation. The design is not signed off. Items that a check
+fails stand in `signoff/pending`.
+
+## Use
+
+The project needs the tools of this machine: OpenROAD, OpenROAD-flow-scripts
+in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3
+with NumPy and pytest, and the `signoff` command, which is the project's
+sign-off.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: model tests, schedule proof, sign-off of function at both levels, the tile through global placement with its checks, early sign-off of both levels |
+| `make tile` | the tile from synthesis through detailed placement, reports and picture |
+| `make top` | the top level likewise, with tile views from the placed tile |
+| `make rebuild` | every stage from a clean build folder |
+
+Builds go to `build/`. A stage is run again when the content of its inputs
+changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, integration notes, review table |
+| `rtl/` | SystemVerilog of both levels, SRAM models in `rtl/sim/` |
+| `tb/` | top-level testbench |
+| `model/` | reference model, schedule proofs, vector generator |
+| `tests/cases/` | generated test vectors |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS synthesis settings and the project's own stages |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | run records, pictures and the table of runs |
