@@ -582,3 +582,80 @@ None of the figures gives a failing case.
 With the narrower latencies of the RTL (``TOP_LATENCY`` in
 ``model/test_model.py``) the survivor read after write has a margin of 9,
 the best state a margin of 8, and D_OUT from 140 to 427 passes.
+
+6. One-Engine Change Findings
+=============================
+
+The change to one engine per tile was checked again after the first
+synthesis. It covers two steps per accepted cycle, input in at most every
+second cycle, one window per tile, eight traceback units and
+``FIRST_WINDOW``. Cases were run on the RTL with Verilator and recomputed
+with ``model/schedule.py``. They covered every ``smp_valid`` pattern of
+eight cycles after ``rst_n`` rises, ``rst_n`` falling in each phase of a
+step pair, random gaps with ``smp_valid`` set in ignored cycles, and the
+testbench built with other values of D_OUT. The cases that fail are listed
+in the table below. Their status is open until the specification, the model
+or the RTL carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 9 26 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - R30
+     - Word 42 holds window steps 16 to 31 of window 7. The traceback
+       decides window step 16 at step 392 (TB(7) + 113), and
+       ``mlse_reorder`` writes the word at step 394. ``model/schedule.py``
+       takes the decision at step 390 and the write 1 to 3 steps later (2 in
+       ``TOP_LATENCY``). Its lower D_OUT bound,
+       ceil((written + 2) / 2) - 1 - g, is also one low when the write step
+       is even. Section 5 gives D_OUT from 141 to 427, and from 140 at the
+       RTL latencies, but the RTL works from 142 to 429 only. Built with
+       D_OUT = 141, testbench ``workload`` stops at 506 ns on the
+       ``mlse_reorder`` assertion, because group 56 is read in the step
+       that writes word 42. Built without the assertions, it gives group 56
+       as zero. The run passes with 142 and 429 and fails with 430 (group
+       50).
+     - minor
+     - fixed
+     - ``model/schedule.py`` takes the write 1 to 4 steps after the last
+       decision, ``TOP_LATENCY`` uses 4, and the bounds follow the read at
+       step 2(g + D_OUT). The proof now gives 142 to 429 at the RTL
+       latencies, as the RTL showed. D_OUT = 148 is unchanged.
+     - ``test_d_out_range_is_exact`` at the default and the RTL latencies
+   * - R31
+     - In a full-rate stream, accepted cycle 148 is cycle c. Its steps are
+       asserted in cycles c + 2 and c + 3, and ``dec_valid`` for group 0 in
+       cycle c + 5. The same held for every gap pattern that was run. The
+       table of section 5.9 defines IN_DELAY = 2 and DEC_DELAY = 4 both as
+       cycles from the accepted cycle, so the step count gives IN_DELAY
+       correctly and DEC_DELAY one short. Section 5.8 and the integration
+       notes also state that ``dec_valid`` is the accepted-cycle pattern
+       delayed by 4 cycles. A testbench or FEC model written from them
+       expects ``dec_valid`` in cycle c + 4.
+     - minor
+     - fixed
+     - The specification gives both delays as clock cycle numbers: steps in
+       cycles c + 2 and c + 3, output in cycle c + DEC_DELAY + 1 = c + 5,
+       a pattern delay of 5 cycles. The integration notes say the same.
+     - testbench runs ``workload`` and ``gaps``, which check ``dec_valid``
+       in every cycle
+   * - R32
+     - Section 1 of the specification lists the corner-turn with 3 words
+       written per step and the survivor memory written in masked
+       half-words. Step 2q writes 3 words and step 2q + 1 none, which is 1.5
+       words per step at full rate. Each survivor entry is written as a
+       16-bit quarter-word into bits [15:0] or [47:32] (section 5.6 and
+       ``mlse_survivor_memory``). The banner of
+       ``rtl/mlse_tile.sv`` still describes two detector engines, while the
+       tile holds one.
+     - minor
+     - fixed
+     - Section 1 and the tile's banner now say 3 words per accepted cycle,
+       one masked 16-bit entry per step, and detector engines.
+     - text only

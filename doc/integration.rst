@@ -88,7 +88,8 @@ timing of the output is given in the table below.
      - Behaviour
    * - Valid pattern
      - ``dec_valid`` repeats the accepted-cycle pattern of the input,
-       delayed by DEC_DELAY = 4 cycles, from accepted cycle D_OUT = 148 on.
+       delayed by 5 cycles (DEC_DELAY + 1), from accepted cycle D_OUT = 148
+       on.
        The FEC therefore sees at least one idle cycle between two groups,
        and every input gap again.
    * - Latency

@@ -46,8 +46,8 @@ passes through the block.
      - captures ``smp_data`` in each accepted cycle (west edge)
    * - Corner-turn
      - top
-     - 8 banks of ``fakeregfile_64x64``, 3 words written per step, one word
-       read per engine every 4 steps
+     - 8 banks of ``fakeregfile_64x64``, 3 words written per accepted
+       cycle, one word read per engine every 4 steps
    * - Tile feed
      - top
      - one 56-bit bus per tile with step, load and start strobes and the
@@ -57,7 +57,8 @@ passes through the block.
      - level table, branch metrics, parallel minimum, add-compare-select
    * - Survivor memory
      - top
-     - one ``fakeregfile_128x64`` per tile, written in masked half-words
+     - one ``fakeregfile_128x64`` per tile, one masked 16-bit entry written
+       per step
    * - Traceback
      - top
      - 8 units, one per engine, one trellis step per cycle
@@ -270,8 +271,8 @@ must leave at least one cycle between two valid cycles. The input stage
 captures ``smp_data`` at the end of every accepted cycle.
 
 Accepted cycles are counted from 0 after each core reset. Accepted cycle q
-grants two steps, 2q and 2q + 1, which happen IN_DELAY and IN_DELAY + 1
-cycles after it ends. Every unit after the input stage changes state only in
+grants two steps, 2q and 2q + 1. If accepted cycle q is clock cycle c, the
+steps are cycles c + IN_DELAY and c + IN_DELAY + 1. Every unit after the input stage changes state only in
 a step. Repeater registers between units run freely and carry the step strobe
 with the data. A gap in ``smp_valid`` therefore stalls the block as a whole
 and reappears as the same gap in ``dec_valid``. Step 2q writes the samples of
@@ -376,10 +377,11 @@ Stream word W holds the decisions of samples 16W to 16W + 15 in the
 ``dec_data`` format, sample 16W + m in bits [4m+3:4m]. Word W, taken modulo
 256, is stored in bank ``W mod 4`` at address ``(W/4) mod 64``. At most one
 word is written per step. Output group g is read at step 2(g + D_OUT), the
-first step of accepted cycle g + D_OUT, and reaches the port DEC_DELAY cycles
-after accepted cycle g + D_OUT ends. Hence ``dec_valid`` is the
-accepted-cycle pattern delayed by DEC_DELAY cycles, from accepted cycle D_OUT
-on. The last D_OUT groups of a stream stay inside the block until further
+first step of accepted cycle g + D_OUT. If that accepted cycle is clock cycle
+c, group g is on ``dec_data`` with ``dec_valid`` in cycle c + DEC_DELAY + 1,
+that is DEC_DELAY cycles after cycle c ends. Hence ``dec_valid`` is the
+accepted-cycle pattern delayed by DEC_DELAY + 1 = 5 cycles, from accepted
+cycle D_OUT on. The last D_OUT groups of a stream stay inside the block until further
 samples are accepted.
 
 5.9 Schedule constants
@@ -407,10 +409,11 @@ rules for them over a whole schedule period.
      - accepted cycles from a group's samples to its decisions
    * - IN_DELAY
      - 2
-     - cycles from an accepted cycle to its first step
+     - cycles from an accepted cycle to its first step (c to c + 2)
    * - DEC_DELAY
      - 4
-     - cycles from accepted cycle g + D_OUT to output group g
+     - cycles from the end of accepted cycle g + D_OUT to output group g
+       (c to c + 5)
    * - TILE_STEPS
      - 5
      - tile steps from a window's start to its first survivor entry

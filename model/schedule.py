@@ -79,7 +79,7 @@ class Latency:
     feed: tuple = (0, 3)        # real-cycle stages, top to tile
     ret: tuple = (0, 3)         # real-cycle stages, tile to survivor write
     tb_lead: tuple = (0, 2)     # steps from survivor read to traceback use
-    pack: tuple = (1, 3)        # steps from a word's last symbol to its write
+    pack: tuple = (1, 4)        # steps from a word's last symbol to its write
 
 
 @dataclass
@@ -384,7 +384,7 @@ class Schedule:
             for word in self.ro_group_words(group):
                 written = self.ro_complete(word) + pack_high
                 slack = read - written - 1
-                self.d_out_min = max(self.d_out_min, ceil_div(written + 2, cycle) - 1 - group)
+                self.d_out_min = max(self.d_out_min, ceil_div(written + 1, cycle) - group)
                 if margin is None or slack < margin:
                     margin, worst = slack, f"group {group} word {word}: written {written}, read {read}"
         rules.append(Rule("reorder read after write", margin, worst))
@@ -396,7 +396,7 @@ class Schedule:
             group, read = last_read[word]
             overwritten = self.ro_complete(word + RO_WORDS) + pack_low
             slack = overwritten - read - 1
-            room = overwritten // cycle - 1 - group
+            room = (overwritten - 1) // cycle - group
             if self.d_out_max is None or room < self.d_out_max:
                 self.d_out_max = room
             if margin is None or slack < margin:
@@ -481,7 +481,7 @@ def main(argv=None):
     parser.add_argument("--feed", type=int, nargs=2, default=(0, 3), metavar=("MIN", "MAX"))
     parser.add_argument("--return", dest="ret", type=int, nargs=2, default=(0, 3), metavar=("MIN", "MAX"))
     parser.add_argument("--tb-lead", type=int, nargs=2, default=(0, 2), metavar=("MIN", "MAX"))
-    parser.add_argument("--pack", type=int, nargs=2, default=(1, 3), metavar=("MIN", "MAX"))
+    parser.add_argument("--pack", type=int, nargs=2, default=(1, 4), metavar=("MIN", "MAX"))
     args = parser.parse_args(argv)
 
     overrides = dict(item.split("=") for item in args.set)

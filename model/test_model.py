@@ -220,7 +220,7 @@ ENGINE_CASES = {
     "two engines": {"ENGINES_PER_TILE": 2, "D_OUT": 296},
 }
 
-TOP_LATENCY = schedule.Latency(sram_read=2, feed=(0, 2), ret=(0, 1), tb_lead=(0, 0), pack=(2, 2))
+TOP_LATENCY = schedule.Latency(sram_read=2, feed=(1, 2), ret=(1, 1), tb_lead=(0, 0), pack=(4, 4))
 
 
 def failed_rules(overrides, latency=None):

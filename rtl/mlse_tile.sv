@@ -1,5 +1,5 @@
 // ============================================================================
-// mlse_tile.sv: two detector engines with their level table
+// mlse_tile.sv: detector engines with their level table
 // ============================================================================
 
 module mlse_tile
