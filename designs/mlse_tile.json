@@ -60,7 +60,8 @@
       "+test=commit +seed=6",
       "+test=core_commit +seed=7",
       "+test=ahb +seed=8",
-      "+test=segment +seed=9"
+      "+test=segment +seed=9",
+      "+test=stress +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

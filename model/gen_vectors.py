@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mlse_model import (GROUP_SAMPLES, GROUPS_PER_WINDOW, KEPT_STEPS, SAMPLE_MAX,
-                        SAMPLE_MIN, Config, complete_windows, decode_symbols,
+                        SAMPLE_MIN, Config, complete_windows, decode_symbols, levels,
                         pack_groups, pack_samples, symbol_level)
 
 REPO         = Path(__file__).resolve().parents[1]
@@ -30,6 +30,17 @@ NOMINAL_TAPS  = (40, 12, 6, 36, 10, -4)
 COMMIT_TAPS   = (44, 8, 0, 32, 12, 0)
 SEGMENT       = 3
 
+# ---------------------------------------------------------------- stress
+# Configuration 0 saturates 69 of the 128 levels. Configuration 1 has no
+# crosstalk and main taps equal to the post-cursor taps in size, so that many
+# symbol sequences fit the samples equally well and the tie rules decide.
+STRESS_GROUPS = 1024
+STRESS_TAPS   = (120, -120, 30, -110, 110, -30)
+TIE_TAPS      = (100, 100, 0, -110, 110, 0)
+ZERO_HALF     = 16
+CLEAN_RUN     = (24, 48)
+EXTREME_RUN   = (52, 70)
+
 
 @dataclass(frozen=True)
 class Case:
@@ -38,6 +49,8 @@ class Case:
     configs: tuple
     run_windows: int
     purpose: str
+    source: str = "channel"
+    input_groups: int = INPUT_GROUPS
 
 
 CASE_LIST = (
@@ -50,6 +63,10 @@ CASE_LIST = (
     Case("segment", 1003,
          (Config(NOMINAL_TAPS, SEGMENT), Config(NOMINAL_TAPS, 0)), SEGMENT,
          "segment joints, source sent in runs of 3 windows"),
+    Case("stress", 1010,
+         (Config(STRESS_TAPS, 0), Config(TIE_TAPS, 0)), 0,
+         "saturated levels and frequent metric ties, configuration 1 from mid-stream",
+         "stress", STRESS_GROUPS),
 )
 
 
@@ -92,6 +109,42 @@ def quantize(value):
     return max(SAMPLE_MIN, min(SAMPLE_MAX, round(value)))
 
 
+def stress_samples(seed, count, configs):
+    """Uniform samples with zero, noise-free and extreme runs in every window period."""
+    rng = random.Random(seed)
+    samples = [(rng.randint(SAMPLE_MIN, SAMPLE_MAX), rng.randint(SAMPLE_MIN, SAMPLE_MAX))
+               for _ in range(count)]
+    tables = [levels(config.taps) for config in configs]
+
+    for boundary in range(0, count + KEPT_STEPS, KEPT_STEPS):
+        # Zeros around each window boundary fill the tail of one window and the
+        # head of the next, where the start state and the best state decide.
+        for index in range(boundary - ZERO_HALF, min(count, boundary + ZERO_HALF)):
+            if index >= 0:
+                samples[index] = (0, 0)
+
+        # noise-free symbols through the levels of the half's own configuration
+        level_a, level_b = tables[0] if boundary < count // 2 else tables[1]
+        previous_a, previous_b = rng.randrange(4), rng.randrange(4)
+        for index in range(boundary + CLEAN_RUN[0], min(count, boundary + CLEAN_RUN[1])):
+            symbol_a, symbol_b = rng.randrange(4), rng.randrange(4)
+            samples[index] = (int(level_a[symbol_a, previous_a, symbol_b]),
+                              int(level_b[symbol_b, previous_b, symbol_a]))
+            previous_a, previous_b = symbol_a, symbol_b
+
+        for index in range(boundary + EXTREME_RUN[0], min(count, boundary + EXTREME_RUN[1])):
+            samples[index] = (rng.choice((SAMPLE_MIN, SAMPLE_MAX)),
+                              rng.choice((SAMPLE_MIN, SAMPLE_MAX)))
+
+    return samples
+
+
+def saturated_levels(taps):
+    level_a, level_b = levels(taps)
+    return [int(((table == SAMPLE_MIN) | (table == SAMPLE_MAX)).sum())
+            for table in (level_a, level_b)]
+
+
 # ================================================================ files
 
 def write_hex(path, lines, digits, description):
@@ -109,20 +162,23 @@ def symbol_errors(decisions, symbols):
 
 def generate(out_dir):
     out_dir = Path(out_dir)
-    count = INPUT_GROUPS * GROUP_SAMPLES
-    windows = complete_windows(count)
-    output_groups = windows * GROUPS_PER_WINDOW
     decoded = {}
     summary = []
 
     for case in CASE_LIST:
         folder = out_dir / case.name
         folder.mkdir(parents=True, exist_ok=True)
-        symbols, samples = transmit(case.seed, count, case.run_windows)
+        count = case.input_groups * GROUP_SAMPLES
+        windows = complete_windows(count)
+        output_groups = windows * GROUPS_PER_WINDOW
+        if case.source == "stress":
+            symbols, samples = None, stress_samples(case.seed, count, case.configs)
+        else:
+            symbols, samples = transmit(case.seed, count, case.run_windows)
 
         # samples and configurations
         inputs = [pack_samples(samples[q * GROUP_SAMPLES:(q + 1) * GROUP_SAMPLES])
-                  for q in range(INPUT_GROUPS)]
+                  for q in range(case.input_groups)]
         write_hex(folder / "samples.hex", inputs, 42,
                   f"Case {case.name}: smp_data[167:0] of accepted input cycle q on line q.")
         write_hex(folder / "config.hex", [config.word() for config in case.configs], 14,
@@ -131,12 +187,16 @@ def generate(out_dir):
         # expected decisions
         errors = []
         for index, config in enumerate(case.configs):
-            key = (case.seed, case.run_windows, config)
+            key = (case.source, case.seed, count, case.run_windows, config)
             if key not in decoded:
                 decoded[key] = decode_symbols(samples, config, windows)
             write_hex(folder / f"expected_{index}.hex", pack_groups(decoded[key]), 12,
                       f"Case {case.name}: dec_data[47:0] of output group g on line g, "
                       f"every window with configuration {index}.")
+            if symbols is None:
+                summary.append(f"{case.name:8} configuration {index}: "
+                               f"{sum(saturated_levels(config.taps)):4d} of 128 levels saturated")
+                continue
             errors.append(symbol_errors(decoded[key], symbols))
 
             total = sum(errors[-1])
@@ -144,7 +204,10 @@ def generate(out_dir):
             summary.append(f"{case.name:8} configuration {index}: "
                            f"{total:4d} symbol errors, rate {rate:.2e}")
 
-        write_info(folder / "info.txt", case, count, output_groups, errors)
+        if symbols is None:
+            write_stress_info(folder / "info.txt", case, count, output_groups, samples)
+        else:
+            write_info(folder / "info.txt", case, count, output_groups, errors)
 
     return summary
 
@@ -158,7 +221,7 @@ def write_info(path, case, count, output_groups, errors):
         "Generated by model/gen_vectors.py. Do not edit.",
         "",
         f"seed                 {case.seed}",
-        f"input groups         {INPUT_GROUPS} ({count} joint samples)",
+        f"input groups         {case.input_groups} ({count} joint samples)",
         f"output groups        {output_groups} ({decided} decisions per lane), "
         "group g read at step 2(g + D_OUT)",
         f"channel taps A       main {CHANNEL_TAPS[0]}, post {CHANNEL_TAPS[1]}, xtalk {CHANNEL_TAPS[2]} (sample units)",
@@ -179,6 +242,38 @@ def write_info(path, case, count, output_groups, errors):
             f"configuration {index}      taps mA pA xA mB pB xB = {' '.join(str(t) for t in config.taps)}, "
             f"SEGMENT = {config.segment}, word {config.word():014x}",
             f"  symbol errors      A {errors_a}, B {errors_b}, rate {rate:.2e}",
+        ]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_stress_info(path, case, count, output_groups, samples):
+    decided = output_groups * GROUP_SAMPLES
+    lanes = list(zip(*samples))
+    lines = [
+        f"Case {case.name}: {case.purpose}.",
+        "Generated by model/gen_vectors.py. Do not edit.",
+        "",
+        f"seed                 {case.seed}",
+        f"input groups         {case.input_groups} ({count} joint samples)",
+        f"output groups        {output_groups} ({decided} decisions per lane), "
+        "group g read at step 2(g + D_OUT)",
+        f"sample range         A {min(lanes[0])} to {max(lanes[0])}, B {min(lanes[1])} to {max(lanes[1])}",
+        "",
+        "Samples are uniform over -64 to 63 in both lanes, except for three runs in",
+        f"every period of {KEPT_STEPS} samples (sample 0 is the first that a window keeps).",
+        f"  {-ZERO_HALF:3d} to {ZERO_HALF - 1:3d}         zero in both lanes",
+        f"  {CLEAN_RUN[0]:3d} to {CLEAN_RUN[1] - 1:3d}         noise-free random symbols through the levels of configuration 0",
+        "                     in the first half of the stream and of configuration 1 in the second",
+        f"  {EXTREME_RUN[0]:3d} to {EXTREME_RUN[1] - 1:3d}         -64 or 63 in each lane at random",
+        "The testbench commits configuration 1 near the middle of the stream.",
+        "",
+    ]
+    for index, config in enumerate(case.configs):
+        saturated_a, saturated_b = saturated_levels(config.taps)
+        lines += [
+            f"configuration {index}      taps mA pA xA mB pB xB = {' '.join(str(t) for t in config.taps)}, "
+            f"SEGMENT = {config.segment}, word {config.word():014x}",
+            f"  saturated levels   A {saturated_a} of 64, B {saturated_b} of 64",
         ]
     path.write_text("\n".join(lines) + "\n")
 

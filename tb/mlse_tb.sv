@@ -1615,6 +1615,35 @@ module mlse_tb;
     wait_clk(DEC_DELAY + 4);
   endtask
 
+  // Saturated levels and metric ties at full rate with a few gaps. The second
+  // half of the vectors is shaped for configuration 1, which is committed there.
+  task automatic test_stress();
+    int region;
+    int first;
+    int switch_window;
+
+    load_case("stress");
+    power_up();
+    commit(0, 0, region);
+    gap_percent    = 2;
+    gap_length_max = 3;
+    stream_on      = 1'b1;
+    finish_commit(region, first);
+    if (first != 0)
+      fail($sformatf("FIRST_WINDOW is %0d for a commit before the first samples, expected 0", first));
+
+    switch_window = input_count * GROUP_SAMPLES / (2 * KEPT_STEPS);
+    wait_accepted(window_start(switch_window - 1) / ACCEPTED_STEPS);
+    commit(0, 1, region);
+    finish_commit(region, first);
+    $display("stress: configuration 1 from window %0d, the vectors switch at window %0d", first, switch_window);
+
+    stream_limit = group_count + D_OUT;
+    wait_group(group_count - 1);
+    stream_on = 1'b0;
+    wait_clk(DEC_DELAY + 4);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1635,6 +1664,7 @@ module mlse_tb;
       "core_commit":  test_core_commit();
       "ahb":          test_ahb();
       "segment":      test_segment();
+      "stress":       test_stress();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
