@@ -31,7 +31,7 @@ synth-top:
 
 # --------------------------------------------------------------- tile views
 # One corner in each session, so that each view keeps its own clock-to-output.
-tile-views-top:
+tile-views-top: $(if $(filter build/mlse_tile/detail_place.odb,$(TILE_DB)),place-tile)
 	$(STAGE) mlse_top tile_views_ss --inputs $(TILE_VIEW_SOURCES) \
 	    --outputs $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=slow TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
@@ -41,7 +41,7 @@ tile-views-top:
 
 # No flow stage times the top at the typical corner, so only sign-off needs
 # this view.
-tile-view-typical-top:
+tile-view-typical-top: $(if $(filter build/mlse_tile/detail_place.odb,$(TILE_DB)),place-tile)
 	$(STAGE) mlse_top tile_views_tt --inputs $(TILE_VIEW_SOURCES) \
 	    --outputs $(TILE_VIEWS)/mlse_tile_tt.lib \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=typical TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
