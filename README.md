@@ -15,7 +15,7 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Targets and results
 
-The figures below come from commit `FIGURES_COMMIT` and the runs named. Timing is
+The figures below come from commit `15bafae`, rebuilt from a clean checkout, and the runs named. Timing is
 at SS (0.63 V, 100 C) with 5% OCV, scan flops and clock gates, after
 detailed placement with ideal clocks: the clock tree and routing are not built
 yet.
@@ -34,22 +34,30 @@ yet.
 | SLVT share | at most 32% per level | tile 6.1%, top 4.0% | runs/02, runs/03 |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um | runs/02 |
 | Line and branch coverage | 90% | 100%, 100% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20, tile 28 of 30 and 15 of 20 | signoff mutants |
 | Static IR drop | 0.5% tile, 2.5% top | not measured | |
 | DRC, LVS, routing | clean | not run | |
 
 ## Status
 
-Closed: specification, register interface and review table (`doc/`), the
-bit-exact model with its schedule proofs and vectors (`model/`,
-`tests/cases/`), the RTL of both levels at full size, the self-checking
-testbench, constraints by level and mode, and both levels placed at 885.4 MHz
-within 5% of the period.
+Closed: the specification, register interface, integration notes and review
+table (`doc/`); the bit-exact model with its schedule proofs and vectors
+(`model/`, `tests/cases/`); the RTL of both levels at full size with one
+engine per tile, chosen by the first synthesis count (runs/01); the
+self-checking testbench with ten runs, 100% line and branch coverage and the
+mutant bars met at both levels (runs/04); constraints by level and mode; and
+both levels placed at 885.4 MHz with positive setup and hold slack at SS
+(runs/02, runs/03). `make ci` passed from a clean checkout of `15bafae` in
+about 30 minutes with mutants at 6 jobs.
 
 Open: the clock trees, routing, GDS, the tile's abstract and timing views from
-a routed database, IR drop, DRC and LVS, gate-level simulation, equivalence and
-the scan shift simulation. The design is not signed off. Items that a check
-fails stand in `signoff/pending`.
+a routed database, IR drop, DRC and LVS, gate-level simulation, equivalence,
+crossings on the final netlist and the scan shift simulation. The placed
+slack comes before the clock tree: the tile keeps 34 ps, in the branch-metric
+stage. Four top-level mutants survive and may be equivalent at the ports
+(runs/04). A commit that changes `SEGMENT` in mid-traffic is not covered by
+the vectors. The design is not signed off, and `make signoff` does not exist
+yet.
 
 ## Use
 
