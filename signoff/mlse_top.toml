@@ -6,6 +6,11 @@ include = "signoff/mlse_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Placed-tile views by default; a run on the routed tile names
+# -D tile_views=build/mlse_tile/views.
+[vars]
+tile_views = "build/mlse_top/tile"
+
 [files]
 synth = "build/mlse_top/1_synth.v"
 odb   = "build/mlse_top/final.odb"
@@ -31,9 +36,9 @@ model = ["rtl/sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "mlse_tile"
-lef  = "build/mlse_top/tile/mlse_tile.lef"
+lef  = "$tile_views/mlse_tile.lef"
 gds  = "build/mlse_tile/final.gds"
-lib  = { slow = "build/mlse_top/tile/mlse_tile_ss.lib", typical = "build/mlse_top/tile/mlse_tile_tt.lib", fast = "build/mlse_top/tile/mlse_tile_ff.lib" }
+lib  = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
 
 # ---------------------------------------------------------- port budgets
 # The test controller gets half of the period on each side of a chain.

@@ -9,17 +9,19 @@ TOP_SETUP := $(TOP)/setup.tcl $(TOP)/views.tcl
 TOP_RTL   := $(sort $(wildcard rtl/*.sv))
 TOP_SDC   := constraints/mlse_top.sdc constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
 
-# The tile views are written here from the tile's placed database, unless
+# The routed tile's views are used once its back end has written them.
+# Otherwise they are written here from the tile's placed database, unless
 # TILE_VIEWS names a folder that already holds them.
 TILE_DB           ?= build/mlse_tile/detail_place.odb
-export TILE_VIEWS ?= build/mlse_top/tile
+TILE_ROUTED_VIEWS := build/mlse_tile/views
+export TILE_VIEWS ?= $(if $(wildcard $(TILE_ROUTED_VIEWS)/mlse_tile.lef),$(TILE_ROUTED_VIEWS),build/mlse_top/tile)
 TILE_VIEW_FILES   := $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ff.lib
 TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) \
                      constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
 TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
 
 .PHONY: top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
-        congestion-top check-top early-top
+        congestion-top check-top early-top cts-top timing-cts-top route-global-top timing-route-top
 
 top: place-top timing-top image-top
 
@@ -60,6 +62,31 @@ place-top: floorplan-top
 	$(call level_stage,mlse_top,repair,global_place,$(TOP)/repair.tcl,$(TOP_SETUP) $(TOP_SDC))
 	$(call level_stage,mlse_top,detail_place,repair,$(TOP)/detail_place.tcl,$(TOP_SETUP))
 
+# --------------------------------------------------------------- clock tree
+cts-top: place-top
+	$(call level_stage,mlse_top,cts,detail_place,$(TOP)/cts.tcl,$(TOP_SETUP) $(TOP_SDC))
+	$(call level_stage,mlse_top,cts_repair,cts,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC))
+
+# ------------------------------------------------------------------ routing
+route-global-top: cts-top
+	$(call level_stage,mlse_top,route_global,cts_repair,$(TOP)/route_global.tcl,$(TOP_SETUP) $(TOP_SDC))
+	@sed -n '/Final congestion report/,/^Total/p' build/mlse_top/logs/route_global.log
+
+# Slack and clock tree of a stage in both modes at SS, TT and FF:
+# $(call top_timing,STAGE,PARASITICS)
+top_timing = for mode in func shift; do \
+    $(STAGE) mlse_top timing_$(1)_$$mode --after $(1) \
+        --inputs $(TOP)/stage_timing.tcl $(TOP)/views.tcl $(SETUP) $(TOP_SDC) $(TILE_VIEWS)/mlse_tile_tt.lib \
+        --outputs build/mlse_top/timing_$(1)_$$mode.rpt -- env BUILD_DIR=build/mlse_top TIMING_STAGE=$(1) \
+        MODE=$$mode PARASITICS=$(2) $(OPENROAD) $(TOP)/stage_timing.tcl || exit 1; \
+done
+
+timing-cts-top: cts-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	$(call top_timing,cts_repair,placement)
+
+timing-route-top: route-global-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	$(call top_timing,route_global,global_routing)
+
 # ------------------------------------------------------------------ reports
 timing-top: place-top
 	for mode in func shift; do \
@@ -83,5 +110,5 @@ congestion-top: place-top
 check-top: place-top
 	$(CHECK) mlse_top build/mlse_top/detail_place.odb
 
-early-top: place-top tile-view-typical-top
-	signoff run signoff/mlse_top.toml --early build/mlse_top/detail_place.odb
+early-top: place-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	signoff run signoff/mlse_top.toml --early build/mlse_top/detail_place.odb -D tile_views=$(TILE_VIEWS)

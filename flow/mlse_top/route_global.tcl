@@ -1,0 +1,50 @@
+# ============================================================================
+# route_global.tcl: top global route on M2 to M7 and repair
+# ============================================================================
+
+set ::env(FLOW_CORNERS) "slow fast"
+source flow/mlse_top/setup.tcl
+open_database cts_repair
+
+# The router takes clock nets from the timer, so the constraints come first.
+set ::clock_tree_built 1
+read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
+
+# ------------------------------------------------------------------ layers
+# M7 runs over the tiles, whose own wiring ends on M6. M8 and M9 carry the
+# power mesh only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------- route
+pin_access
+global_route \
+    -congestion_report_file $build_dir/route_global_congestion.rpt \
+    -congestion_iterations  50 \
+    -verbose
+
+# ------------------------------------------------------------------ repair
+# Repair on global-route parasitics, with the moved cells' nets routed again
+# after each legalization.
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 10 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_global_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+check_placement -verbose
+
+global_connect
+write_db $build_dir/route_global.odb

@@ -1,0 +1,206 @@
+# ============================================================================
+# stage_timing.tcl: top slack, tile balance and clock slew
+# ============================================================================
+
+set ::env(FLOW_CORNERS) "slow typical fast"
+source flow/mlse_top/views.tcl
+foreach master $regfile_masters {
+    dict lappend extra_libs typical $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib
+}
+dict lappend extra_libs typical $tile_views/mlse_tile_tt.lib
+source flow/common/setup.tcl
+
+set stage      $::env(TIMING_STAGE)
+set mode       $::env(MODE)
+set parasitics $::env(PARASITICS)
+open_database $stage
+
+set ::clock_tree_built 1
+read_sdc constraints/mlse_top.$mode.sdc
+estimate_parasitics -$parasitics
+
+# ------------------------------------------------------------------ slack
+set report $build_dir/timing_${stage}_$mode.rpt
+set out [open $report w]
+puts $out "mlse_top, $stage.odb, mode $mode, $parasitics parasitics, propagated clocks (ps)"
+puts $out [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+foreach corner $corners {
+    set scene   [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+        lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $out [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner {*}$figures]
+}
+
+# ------------------------------------------------------------ tile balance
+# A tile's port flops are clocked at its clk pin's arrival plus the tile's
+# insertion delay, taken midway between the model's min and max clock tree
+# paths (rising edge). The top's port flops are those that launch into or
+# capture from the tile.
+proc tile_insertion {lib} {
+    set source [open $lib r]
+    set text   [read $source]
+    close $source
+    set start [string first {pin("clk")} $text]
+    set times {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([-0-9.]+)"\)} $kind]
+        set found   [regexp -start $start $pattern $text -> time]
+        if {!$found} {
+            utl::error FLW 361 "$lib: no $kind clock tree path on clk"
+        }
+        lappend times $time
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set flop_pins [dict create]
+dict for {pin times} $latencies {
+    dict set flop_pins [string map {\\ ""} [get_full_name [$pin instance]]] $pin
+}
+
+proc names_of {objects} {
+    return [lmap object $objects {string map {\\ ""} [get_full_name $object]}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+puts $out "\ntile balance: tile flops (clk pin + insertion) against the top's port flops"
+puts $out [format "%-8s %-8s %9s %9s %9s %6s %9s %9s %9s" corner tile clk_pin insertion tile_flops \
+    flops top_mean top_min top_max]
+set balance_worst [dict create]
+# Flops within eight cells of a tile's signal pins, through any logic.
+proc port_flops {tile} {
+    set found    [dict create]
+    set frontier {}
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] ne "clk" && [$net getSigType] eq "SIGNAL"} {
+            lappend frontier [list $net [$iterm getIoType]]
+        }
+    }
+    set visited [dict create]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net direction
+            if {[dict exists $visited $net,$direction] || [llength [$net getITerms]] > 64} {
+                continue
+            }
+            dict set visited $net,$direction 1
+            # Toward the tile's inputs the search goes to drivers, from its
+            # outputs to loads.
+            set wanted [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst eq $tile || [$iterm getIoType] ne $wanted} {
+                    continue
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    dict set found [string map {\\ ""} [$inst getName]] 1
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getIoType] eq $direction && [$other getNet] ne "NULL"
+                        && [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [list [$other getNet] $direction]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
+foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
+    set clock_pin [get_pins $tile/clk]
+    set port_flops [lmap name [port_flops [[ord::get_db_block] findInst $tile]] {
+        expr {[dict exists $flop_pins $name] ? $name : [continue]}
+    }]
+
+    set vertex [lindex [$clock_pin vertices] 0]
+    set at_pin [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+    foreach corner $corners {
+        set suffix    [dict get {slow ss typical tt fast ff} $corner]
+        set insertion [tile_insertion $tile_views/mlse_tile_$suffix.lib]
+        set pin_time  [sta::time_sta_ui [dict get $at_pin $corner]]
+        set tile_time [expr {$pin_time + $insertion}]
+        set times [lmap name $port_flops {sta::time_sta_ui [dict get $latencies [dict get $flop_pins $name] $corner]}]
+        set top_mean [mean $times]
+        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f" $corner $tile $pin_time $insertion \
+            $tile_time [llength $times] $top_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        set offset [expr {$tile_time - $top_mean}]
+        if {![dict exists $balance_worst $corner] || abs($offset) > abs([dict get $balance_worst $corner])} {
+            dict set balance_worst $corner $offset
+        }
+    }
+}
+foreach corner $corners {
+    puts $out [format "%-8s largest tile-to-top offset %.1f ps" $corner [dict get $balance_worst $corner]]
+}
+
+# ------------------------------------------------------------- clock tree
+set by_corner {}
+dict for {pin times} $latencies {
+    dict for {corner time} $times {
+        dict lappend by_corner $corner [sta::time_sta_ui $time]
+    }
+}
+puts $out "\nclk at [dict size $latencies] top register clock pins"
+puts $out [format "%-8s %10s %10s %10s %10s" corner mean_delay min_delay max_delay skew]
+foreach corner $corners {
+    set times [dict get $by_corner $corner]
+    set low   [tcl::mathfunc::min {*}$times]
+    set high  [tcl::mathfunc::max {*}$times]
+    puts $out [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner [mean $times] $low $high [expr {$high - $low}]]
+}
+
+# Sinks are register, gate and macro clock pins, and tree pins the inputs
+# of the tree's own buffers.
+set worst [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+        continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set cell   [get_property [$pin instance] ref_name]
+    set kind   [expr {[get_property $pin is_register_clock] || [string match ICG* $cell]
+        || $cell in [concat $regfile_masters mlse_tile] ? "sink" : "tree"}]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge [list $scene] max 0 2]
+            if {![dict exists $worst $corner,$kind] || $slew > [lindex [dict get $worst $corner,$kind] 0]} {
+                dict set worst $corner,$kind [list $slew [get_full_name $pin]]
+            }
+        }
+    }
+}
+puts $out "\nclock slew, worst pin"
+puts $out [format "%-8s %-5s %8s  %s" corner pins slew pin]
+foreach corner $corners {
+    foreach kind {sink tree} {
+        if {[dict exists $worst $corner,$kind]} {
+            lassign [dict get $worst $corner,$kind] slew name
+            puts $out [format "%-8s %-5s %8.1f  %s" $corner $kind $slew $name]
+        }
+    }
+}
+close $out
+
+# ------------------------------------------------------------------ paths
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+puts [exec cat $report | sed -n {1,/^Startpoint/p}]
