@@ -15,6 +15,8 @@ export THREADS
 
 .PHONY: all tile synth-tile floorplan-tile pdn-tile pins-tile bitslice-tile global-place-tile \
         repair-tile place-tile bitslice-report-tile timing-tile image-tile ci-tile early-tile \
+        cts-tile global-route-tile route-tile fill-tile final-tile gds-tile views-tile timing-cts-tile \
+        timing-route-tile timing-final-tile bitslice-final-tile image-final-tile handoff-tile \
         clean-build rebuild
 
 all: tile top
@@ -75,6 +77,78 @@ timing-tile: place-tile
 image-tile: place-tile
 	$(STAGE) mlse_tile image --after detail_place --inputs flow/common/image.tcl $(SETUP) \
 	    --outputs build/mlse_tile/detail_place.png -- env BUILD_DIR=build/mlse_tile IMAGE_STAGE=detail_place $(GUI) flow/common/image.tcl
+
+# ---------------------------------------------------------- tile back end
+# Clock tree, routing, fill and the hand-off views of the placed tile.
+TILE_VIEWS_DIR := build/mlse_tile/views
+
+# Slack and clock tree of a stage in both modes: $(call tile_timing,STAGE,PARASITICS)
+tile_timing = for mode in func shift; do \
+    $(STAGE) mlse_tile timing_$(1)_$$mode --after $(1) --inputs $(TILE)/stage_timing.tcl $(SETUP) $(TILE_SDC) \
+        --outputs build/mlse_tile/timing_$(1)_$$mode.rpt -- env BUILD_DIR=build/mlse_tile TIMING_STAGE=$(1) \
+        MODE=$$mode PARASITICS=$(2) $(OPENROAD) $(TILE)/stage_timing.tcl || exit 1; \
+    sed -n 1,21p build/mlse_tile/timing_$(1)_$$mode.rpt; \
+done
+
+cts-tile: place-tile
+	$(call level_stage,mlse_tile,cts,detail_place,$(TILE)/cts.tcl,$(TILE_SDC))
+	$(call level_stage,mlse_tile,cts_repair,cts,$(TILE)/cts_repair.tcl,$(TILE_SDC))
+
+global-route-tile: cts-tile
+	$(call level_stage,mlse_tile,global_route,cts_repair,$(TILE)/global_route.tcl,$(TILE_SDC))
+
+route-tile: global-route-tile
+	$(call level_stage,mlse_tile,detail_route,global_route,$(TILE)/detail_route.tcl)
+
+fill-tile: route-tile
+	$(call level_stage,mlse_tile,fill,detail_route,$(TILE)/fill.tcl)
+
+final-tile: fill-tile
+	$(STAGE) mlse_tile final --after fill --inputs $(TILE)/final.tcl $(SETUP) \
+	    --outputs build/mlse_tile/final.odb build/mlse_tile/final.def build/mlse_tile/final.v build/mlse_tile/final.spef \
+	    -- env BUILD_DIR=build/mlse_tile $(OPENROAD) $(TILE)/final.tcl
+
+gds-tile: final-tile
+	$(STAGE) mlse_tile gds --after final --inputs $(TILE)/gds.py --outputs build/mlse_tile/final.gds \
+	    -- env BUILD_DIR=build/mlse_tile python3 $(TILE)/gds.py
+
+# One corner in each session, so that each model keeps its own
+# clock-to-output.
+views-tile: final-tile
+	$(STAGE) mlse_tile views_ss --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile.lef $(TILE_VIEWS_DIR)/mlse_tile_ss.lib \
+	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=slow $(OPENROAD) $(TILE)/views.tcl
+	$(STAGE) mlse_tile views_tt --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_tt.lib \
+	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=typical $(OPENROAD) $(TILE)/views.tcl
+	$(STAGE) mlse_tile views_ff --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_ff.lib \
+	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=fast $(OPENROAD) $(TILE)/views.tcl
+
+timing-cts-tile: cts-tile
+	$(call tile_timing,cts_repair,placement)
+
+timing-route-tile: global-route-tile
+	$(call tile_timing,global_route,global_routing)
+
+timing-final-tile: final-tile
+	$(call tile_timing,final,extracted)
+
+# bitslice_report.tcl reads detail_place.odb in BUILD_DIR, so the final
+# database is linked under that name in a folder of its own.
+bitslice-final-tile: final-tile
+	mkdir -p build/mlse_tile/bitslice_final
+	ln -sf ../final.odb build/mlse_tile/bitslice_final/detail_place.odb
+	$(STAGE) mlse_tile bitslice_final --after final --inputs $(TILE)/bitslice_report.tcl $(SETUP) \
+	    --outputs build/mlse_tile/bitslice_final/bitslice.rpt -- env BUILD_DIR=build/mlse_tile/bitslice_final \
+	    BITSLICE_SITES=build/mlse_tile/bitslice_sites.tsv $(OPENROAD) $(TILE)/bitslice_report.tcl
+	@tail -2 build/mlse_tile/bitslice_final/bitslice.rpt
+
+image-final-tile: final-tile
+	$(STAGE) mlse_tile final_image --after final --inputs $(TILE)/route_image.tcl $(SETUP) \
+	    --outputs build/mlse_tile/final.png -- env BUILD_DIR=build/mlse_tile $(GUI) $(TILE)/route_image.tcl
+
+handoff-tile: gds-tile views-tile timing-cts-tile timing-final-tile bitslice-final-tile image-final-tile
 
 # CI takes the tile through global placement and then checks constraints,
 # supplies, the floorplan and the scan targets on that database.

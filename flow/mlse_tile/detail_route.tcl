@@ -1,0 +1,23 @@
+# ============================================================================
+# detail_route.tcl: tile detailed route and its violations
+# ============================================================================
+
+source flow/common/setup.tcl
+open_database global_route
+
+# ------------------------------------------------------------------- route
+# The layers, M2 to M6, come with the database. ASAP7 has no antenna rules,
+# so no diode repair follows.
+detailed_route \
+    -output_drc      $build_dir/detail_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+
+set violations [detailed_route_num_drvs]
+utl::info FLW 70 "detail_route: $violations violations"
+if {![design_is_routed -verbose]} {
+    utl::error FLW 71 "detail_route: some nets are not routed"
+}
+
+global_connect
+write_db $build_dir/detail_route.odb
