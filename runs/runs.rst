@@ -8,7 +8,7 @@ Carnforth-MLSE Runs
 
 Every run that decided something has a record in this folder. The table
 below gives each run's last stage and its figures. Timing is at SS with 5%
-OCV, setup and hold in ``func`` mode.
+OCV, setup and hold in ``func`` mode, unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +50,21 @@ OCV, setup and hold in ``func`` mode.
      - 0
      - not run
      - 1,650 at synthesis
+   * - 05
+     - tile
+     - routed, GDS, views
+     - +21.9
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 30,546 cells, 64.96%
+   * - 06
+     - top
+     - clock tree, global route
+     - +132.9
+     - 0
+     - +9.4
+     - 0
+     - not run
+     - 16,584 cells

@@ -20,7 +20,8 @@ save_image -width 10 $picture
 gui::fit
 set die  [[ord::get_db_block] getDieArea]
 set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}]
-save_image -area $area -width 1200 $picture
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -area $area -width $width $picture
 if {![file exists $picture]} {
     utl::error FLW 90 "route_image: $picture was not written"
 }

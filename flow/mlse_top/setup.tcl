@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl: top views and helpers over the common setup
+# setup.tcl: top views and procedures over the common setup
 # ============================================================================
 
 source flow/mlse_top/views.tcl
