@@ -51,8 +51,8 @@ mutant bars met at both levels (runs/04); constraints by level and mode; and
 both levels placed at 885.4 MHz with positive setup and hold slack at SS
 (runs/02, runs/03). The tile is also routed to zero violations with a GDS
 and SS, TT and FF views, and passes every sign-off check of its layout and
-timing that was run (runs/05). `make ci` passed from a clean checkout of `15bafae` in
-about 30 minutes with mutants at 6 jobs.
+timing that was run (runs/05). `make ci` passed from a clean checkout of `1dfd505` in 27 minutes, with
+mutants at 12 jobs.
 
 Open: the top's detailed route, fill and GDS; balancing of the top's tree
 against the tiles' insertion delay (tile registers run 29 to 70 ps early,
