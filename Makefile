@@ -98,19 +98,19 @@ global-route-tile: cts-tile
 	$(call level_stage,mlse_tile,global_route,cts_repair,$(TILE)/global_route.tcl,$(TILE_SDC))
 
 route-tile: global-route-tile
-	$(call level_stage,mlse_tile,detail_route,global_route,$(TILE)/detail_route.tcl)
+	$(call level_stage,mlse_tile,detail_route,global_route,flow/common/detail_route.tcl)
 
 fill-tile: route-tile
-	$(call level_stage,mlse_tile,fill,detail_route,$(TILE)/fill.tcl)
+	$(call level_stage,mlse_tile,fill,detail_route,flow/common/fill.tcl)
 
 final-tile: fill-tile
-	$(STAGE) mlse_tile final --after fill --inputs $(TILE)/final.tcl $(SETUP) \
+	$(STAGE) mlse_tile final --after fill --inputs flow/common/final.tcl $(SETUP) \
 	    --outputs build/mlse_tile/final.odb build/mlse_tile/final.def build/mlse_tile/final.v build/mlse_tile/final.spef \
-	    -- env BUILD_DIR=build/mlse_tile $(OPENROAD) $(TILE)/final.tcl
+	    -- env BUILD_DIR=build/mlse_tile $(OPENROAD) flow/common/final.tcl
 
 gds-tile: final-tile
-	$(STAGE) mlse_tile gds --after final --inputs $(TILE)/gds.py --outputs build/mlse_tile/final.gds \
-	    -- env BUILD_DIR=build/mlse_tile python3 $(TILE)/gds.py
+	$(STAGE) mlse_tile gds --after final --inputs flow/common/gds.py --outputs build/mlse_tile/final.gds \
+	    -- env BUILD_DIR=build/mlse_tile python3 flow/common/gds.py
 
 # One corner in each session, so that each model keeps its own
 # clock-to-output.
@@ -145,8 +145,8 @@ bitslice-final-tile: final-tile
 	@tail -2 build/mlse_tile/bitslice_final/bitslice.rpt
 
 image-final-tile: final-tile
-	$(STAGE) mlse_tile final_image --after final --inputs $(TILE)/route_image.tcl $(SETUP) \
-	    --outputs build/mlse_tile/final.png -- env BUILD_DIR=build/mlse_tile $(GUI) $(TILE)/route_image.tcl
+	$(STAGE) mlse_tile final_image --after final --inputs flow/common/route_image.tcl $(SETUP) \
+	    --outputs build/mlse_tile/final.png -- env BUILD_DIR=build/mlse_tile $(GUI) flow/common/route_image.tcl
 
 handoff-tile: gds-tile views-tile timing-cts-tile timing-final-tile bitslice-final-tile image-final-tile
 

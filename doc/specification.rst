@@ -720,17 +720,26 @@ ICGx1 clock gate for each register group with an enable (9 in the tile and
 110 in the top, ``make synth-tile`` and ``make synth-top``), and the SE pin
 of every gate is driven by ``scan_en`` so that shift reaches every flop.
 
-No clock tree has been built yet at either level. Placement and the timing
-figures of section 11 use ideal clocks. Each tile will carry its own tree
-from its ``clk`` pin. The top's tree must reach each tile's ``clk`` pin
-earlier than the top's own flops by the tile's insertion delay, taken from
-the tile's timing model, so that the port flops inside the tile and the top's
-flops at the far end of each feed are clocked together. A flat timing run of
-both levels will check the result. Until the tile has a tree, its timing
-models are written without clock-tree paths (``flow/mlse_top/tile_views.tcl``).
-The clock gates drive their registers unbuffered until then, so the model's
-clock-tree path reaches about 2.3 ns and would move every tile output about
-2 ns early in a top timed with ideal clocks.
+Each tile carries its own tree from its ``clk`` pin, built with BUFx4 to
+BUFx12f buffers and M5 wire estimates. The tile's timing model gives the
+tree's shortest and longest paths from ``clk`` to a register (94.8 ps and
+166.6 ps at SS, rising edge). The top's tree reaches each tile's ``clk``
+pin earlier than the top's own flops by the longest of them, so that the
+latest of the tile's port flops is clocked with the top's flops at the far
+end of each feed. The tile's models are written one corner to a session,
+from constraints without a driving cell on the ports, because a model
+written with several corners loaded carries the slow corner's
+clock-to-output at every corner, and a driving cell on ``clk`` would be
+folded into every arc.
+
+The register-file macros' clock pins are taken off ``clk`` while the top's
+tree is built and are then joined, each macro through a buffer of its own,
+to the nearest ungated register leaf of the tree. The tree builder would
+otherwise balance the macros like the tiles, by insertion delay, and clock
+them well before the flops that feed them. The flow repairs hold at the
+slow and the fast corner together with a margin of 10 ps at the top and
+6 ps in the tile, because hold paths inside a tile read a few ps worse in
+flat timing of both levels than in the tile alone.
 
 11. Sizes and Margins
 =====================

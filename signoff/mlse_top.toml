@@ -2,14 +2,14 @@
 # mlse_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design  = "design.json"
 patience = 4
 
-# Placed-tile views by default; a run on the routed tile names
-# -D tile_views=build/mlse_tile/views.
+# The routed tile's views by default. The early run in CI names the placed
+# tile's with -D tile_views=build/mlse_top/tile.
 [vars]
-tile_views = "build/mlse_top/tile"
+tile_views = "build/mlse_tile/views"
 
 [files]
 synth = "build/mlse_top/1_synth.v"
@@ -62,6 +62,7 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
 # ---------------------------------------------------------------- power
+# The feed points under the die's bumps are in mlse_top.bumps.toml.
 [power]
 workload = "test=workload"
 from_ns  = "steady_start_ns"

@@ -1,59 +1,50 @@
 # ============================================================================
-# global_route.tcl: global route and spine congestion of placed mlse_top
+# global_route.tcl: top global route on M2 to M7 and repair
 # ============================================================================
 
+set ::env(FLOW_CORNERS) "slow fast"
 source flow/mlse_top/setup.tcl
-open_database detail_place
+open_database cts_repair
 
-# The routing layers come with the database from floorplan.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The router takes clock nets from the timer, so the constraints come first.
+set ::clock_tree_built 1
+read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
-file delete -force $build_dir/congestion.rpt
-global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt -verbose
+# ------------------------------------------------------------------ layers
+# M7 runs over the tiles, whose own wiring ends on M6. M8 and M9 carry the
+# power mesh only.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
-# ------------------------------------------------------------------ spine
-# The router lists each overflowing gcell in its congestion report, which
-# it writes only when there is overflow. The report gives the direction,
-# not the layer, so overflow is summed by direction inside the spine (the
-# band between the two tile rows) and outside it.
-set block      [ord::get_db_block]
-set spine_low  0
-set spine_high [microns [[$block getDieArea] yMax]]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mlse_tile"} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        set spine_low [expr {max($spine_low, [microns [$box yMax]])}]
-    } else {
-        set spine_high [expr {min($spine_high, [microns [$box yMin]])}]
-    }
-}
+# ------------------------------------------------------------------- route
+pin_access
+global_route \
+    -congestion_report_file $build_dir/global_route_congestion.rpt \
+    -congestion_iterations  50 \
+    -verbose
 
-set overflow [dict create spine_Horizontal 0 spine_Vertical 0 outside_Horizontal 0 outside_Vertical 0]
-if {[file exists $build_dir/congestion.rpt]} {
-    set source [open $build_dir/congestion.rpt r]
-    foreach line [split [read $source] \n] {
-        regexp {violation type: (\w+) congestion} $line -> direction
-        regexp {overflow:\s*(\d+)} $line -> amount
-        if {[regexp {bbox = \(\s*[-\d.]+,\s*([-\d.]+)\s*\) - \(\s*[-\d.]+,\s*([-\d.]+)\s*\)} $line -> y0 y1]} {
-            set y     [expr {($y0 + $y1) / 2.0}]
-            set place [expr {$y > $spine_low && $y < $spine_high ? "spine" : "outside"}]
-            dict incr overflow ${place}_$direction $amount
-        }
-    }
-    close $source
-}
+# ------------------------------------------------------------------ repair
+# Repair on global-route parasitics, with the moved cells' nets routed again
+# after each legalization.
+estimate_parasitics -global_routing
+repair_design
 
-set report [open $build_dir/congestion_spine.rpt w]
-puts $report [format "spine y %.3f to %.3f um" $spine_low $spine_high]
-puts $report [format "%-8s %10s %10s" region horizontal vertical]
-foreach place {spine outside} {
-    puts $report [format "%-8s %10d %10d" $place [dict get $overflow ${place}_Horizontal] \
-        [dict get $overflow ${place}_Vertical]]
-}
-close $report
-puts [exec cat $build_dir/congestion_spine.rpt]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 10 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/global_route_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+check_placement -verbose
+
+global_connect
 write_db $build_dir/global_route.odb

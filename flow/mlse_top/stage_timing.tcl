@@ -15,9 +15,22 @@ set mode       $::env(MODE)
 set parasitics $::env(PARASITICS)
 open_database $stage
 
+# ------------------------------------------------------------- parasitics
+# Extracted parasitics are read for each corner on its own, as at the tile.
 set ::clock_tree_built 1
-read_sdc constraints/mlse_top.$mode.sdc
-estimate_parasitics -$parasitics
+if {$parasitics eq "extracted"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $build_dir/timing_$stage.spef
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    read_sdc constraints/mlse_top.$mode.sdc
+} else {
+    read_sdc constraints/mlse_top.$mode.sdc
+    estimate_parasitics -$parasitics
+}
 
 # ------------------------------------------------------------------ slack
 set report $build_dir/timing_${stage}_$mode.rpt
@@ -35,10 +48,10 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------ tile balance
-# A tile's port flops are clocked at its clk pin's arrival plus the tile's
-# insertion delay, taken midway between the model's min and max clock tree
-# paths (rising edge). The top's port flops are those that launch into or
-# capture from the tile.
+# A tile's flops are clocked between its clk pin's arrival plus the model's
+# min and max clock tree paths (rising edge). The tree builder aims the
+# latest of them at the top's registers. The top's port flops are those
+# that launch into or capture from the tile.
 proc tile_insertion {lib} {
     set source [open $lib r]
     set text   [read $source]
@@ -53,7 +66,7 @@ proc tile_insertion {lib} {
         }
         lappend times $time
     }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    return $times
 }
 
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -70,8 +83,8 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-puts $out "\ntile balance: tile flops (clk pin + insertion) against the top's port flops"
-puts $out [format "%-8s %-8s %9s %9s %9s %6s %9s %9s %9s" corner tile clk_pin insertion tile_flops \
+puts $out "\ntile balance: tile flops (clk pin + model's clock tree paths) against the top's port flops"
+puts $out [format "%-8s %-8s %9s %9s %9s %6s %9s %9s %9s" corner tile clk_pin tile_min tile_max \
     flops top_mean top_min top_max]
 set balance_worst [dict create]
 # Flops within eight cells of a tile's signal pins, through any logic.
@@ -131,21 +144,21 @@ foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
     set at_pin [dict get [::clock_arrival::at_vertex $vertex rise] clk]
     foreach corner $corners {
         set suffix    [dict get {slow ss typical tt fast ff} $corner]
-        set insertion [tile_insertion $tile_views/mlse_tile_$suffix.lib]
-        set pin_time  [sta::time_sta_ui [dict get $at_pin $corner]]
-        set tile_time [expr {$pin_time + $insertion}]
-        set times [lmap name $port_flops {sta::time_sta_ui [dict get $latencies [dict get $flop_pins $name] $corner]}]
+        lassign [tile_insertion $tile_views/mlse_tile_$suffix.lib] first last
+        set pin_time [sta::time_sta_ui [dict get $at_pin $corner]]
+        set times    [lmap name $port_flops {sta::time_sta_ui [dict get $latencies [dict get $flop_pins $name] $corner]}]
         set top_mean [mean $times]
-        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f" $corner $tile $pin_time $insertion \
-            $tile_time [llength $times] $top_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-        set offset [expr {$tile_time - $top_mean}]
+        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f" $corner $tile $pin_time \
+            [expr {$pin_time + $first}] [expr {$pin_time + $last}] [llength $times] $top_mean \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        set offset [expr {$pin_time + $last - $top_mean}]
         if {![dict exists $balance_worst $corner] || abs($offset) > abs([dict get $balance_worst $corner])} {
             dict set balance_worst $corner $offset
         }
     }
 }
 foreach corner $corners {
-    puts $out [format "%-8s largest tile-to-top offset %.1f ps" $corner [dict get $balance_worst $corner]]
+    puts $out [format "%-8s largest offset of a tile's latest flop from its top port flops' mean %.1f ps" $corner [dict get $balance_worst $corner]]
 }
 
 # ------------------------------------------------------------- clock tree

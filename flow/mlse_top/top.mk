@@ -20,8 +20,9 @@ TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) 
                      constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
 TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
 
-.PHONY: top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
-        congestion-top check-top early-top cts-top timing-cts-top route-global-top timing-route-top
+.PHONY: bumps-top top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
+        congestion-top check-top early-top cts-top timing-cts-top global-route-top timing-route-top \
+        route-top fill-top final-top gds-top timing-final-top image-final-top handoff-top
 
 top: place-top timing-top image-top
 
@@ -55,6 +56,11 @@ floorplan-top: synth-top $(TILE_VIEW_TARGET)
 	$(call level_stage,mlse_top,pins,floorplan,$(TOP)/pins.tcl,$(TOP_SETUP))
 	$(call level_stage,mlse_top,pdn,pins,$(TOP)/pdn.tcl,$(TOP_SETUP))
 
+# The IR-drop feed points of sign-off, written under the die's bumps on the
+# power grid.
+bumps-top: floorplan-top
+	env BUILD_DIR=build/mlse_top $(OPENROAD) scripts/bumps.tcl
+
 # ---------------------------------------------------------------- placement
 place-top: floorplan-top
 	$(call level_stage,mlse_top,global_place,pdn,$(TOP)/global_place.tcl,$(TOP_SETUP) $(TOP_SDC) \
@@ -68,9 +74,31 @@ cts-top: place-top
 	$(call level_stage,mlse_top,cts_repair,cts,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC))
 
 # ------------------------------------------------------------------ routing
-route-global-top: cts-top
-	$(call level_stage,mlse_top,route_global,cts_repair,$(TOP)/route_global.tcl,$(TOP_SETUP) $(TOP_SDC))
-	@sed -n '/Final congestion report/,/^Total/p' build/mlse_top/logs/route_global.log
+global-route-top: cts-top
+	$(call level_stage,mlse_top,global_route,cts_repair,$(TOP)/global_route.tcl,$(TOP_SETUP) $(TOP_SDC))
+	@sed -n '/Final congestion report/,/^Total/p' build/mlse_top/logs/global_route.log
+
+route-top: global-route-top
+	$(call level_stage,mlse_top,detail_route,global_route,flow/common/detail_route.tcl,$(TOP_SETUP))
+
+# --------------------------------------------------------- fill and hand-off
+fill-top: route-top
+	$(call level_stage,mlse_top,fill,detail_route,flow/common/fill.tcl,$(TOP_SETUP))
+
+final-top: fill-top
+	$(STAGE) mlse_top final --after fill --inputs flow/common/final.tcl $(TOP_SETUP) $(SETUP) \
+	    --outputs build/mlse_top/final.odb build/mlse_top/final.def build/mlse_top/final.v build/mlse_top/final.spef \
+	    -- env BUILD_DIR=build/mlse_top $(OPENROAD) flow/common/final.tcl
+
+gds-top: final-top
+	$(STAGE) mlse_top gds --after final --inputs flow/common/gds.py $(TILE_VIEWS)/mlse_tile.lef build/mlse_tile/final.gds \
+	    --outputs build/mlse_top/final.gds -- env BUILD_DIR=build/mlse_top python3 flow/common/gds.py
+
+image-final-top: final-top
+	$(STAGE) mlse_top final_image --after final --inputs flow/common/route_image.tcl $(TOP_SETUP) $(SETUP) \
+	    --outputs build/mlse_top/final.png -- env BUILD_DIR=build/mlse_top $(GUI) flow/common/route_image.tcl
+
+handoff-top: gds-top timing-final-top image-final-top
 
 # Slack and clock tree of a stage in both modes at SS, TT and FF:
 # $(call top_timing,STAGE,PARASITICS)
@@ -84,8 +112,11 @@ done
 timing-cts-top: cts-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
 	$(call top_timing,cts_repair,placement)
 
-timing-route-top: route-global-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
-	$(call top_timing,route_global,global_routing)
+timing-route-top: global-route-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	$(call top_timing,global_route,global_routing)
+
+timing-final-top: final-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	$(call top_timing,final,extracted)
 
 # ------------------------------------------------------------------ reports
 timing-top: place-top
@@ -102,8 +133,8 @@ image-top: place-top
 	    --outputs build/mlse_top/detail_place.png -- env BUILD_DIR=build/mlse_top $(GUI) $(TOP)/image.tcl
 
 congestion-top: place-top
-	$(STAGE) mlse_top global_route --after detail_place --inputs $(TOP)/global_route.tcl $(TOP_SETUP) $(SETUP) \
-	    --outputs build/mlse_top/congestion_spine.rpt -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/global_route.tcl
+	$(STAGE) mlse_top congestion --after detail_place --inputs $(TOP)/congestion.tcl $(TOP_SETUP) $(SETUP) \
+	    --outputs build/mlse_top/congestion_spine.rpt -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/congestion.tcl
 	@cat build/mlse_top/congestion_spine.rpt
 
 # ------------------------------------------------------------------- checks

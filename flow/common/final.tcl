@@ -1,8 +1,9 @@
 # ============================================================================
-# final.tcl: routed tile database, DEF, netlist and SPEF
+# final.tcl: routed database, DEF, netlist and SPEF
 # ============================================================================
 
-source flow/common/setup.tcl
+set level_setup flow/[file tail $::env(BUILD_DIR)]/setup.tcl
+source [expr {[file exists $level_setup] ? $level_setup : "flow/common/setup.tcl"}]
 open_database fill
 
 global_connect

@@ -1,25 +1,47 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gds.py: stream the routed tile to GDS with KLayout
+# gds.py: stream a routed level to GDS with KLayout
 # ============================================================================
-"""Stream build/mlse_tile/final.def to final.gds with the platform's cells."""
+"""Stream a level's final.def to final.gds with its cells and macros."""
 
 import os
 import subprocess
 import sys
 from pathlib import Path
 
-DESIGN = "mlse_tile"
+# Macro views of each level besides the platform's cells. The register-file
+# macros have no layout in the kit and are the only cells allowed to stay
+# empty.
+MACROS = {
+    "mlse_tile": {"lefs": [], "streams": [], "empty": None},
+    "mlse_top": {
+        "lefs": ["$LEF/fakeregfile_64x64.lef", "$LEF/fakeregfile_128x64.lef", "$TILE_VIEWS/mlse_tile.lef"],
+        "streams": ["build/mlse_tile/final.gds"],
+        "empty": "fake.*",
+    },
+}
 
 
 def main():
     flow_home = Path(os.environ["FLOW_HOME"])
     platform = flow_home / "platforms" / "asap7"
-    build = Path(os.environ.get("BUILD_DIR", f"build/{DESIGN}")).resolve()
+    build = Path(os.environ["BUILD_DIR"]).resolve()
+    design = build.name
+    macros = MACROS[design]
+    places = {"$LEF": str(platform / "lef"), "$TILE_VIEWS": os.environ.get("TILE_VIEWS", "")}
+
+    def expand(name):
+        for key, value in places.items():
+            name = name.replace(key, value)
+        return Path(name).resolve()
+
     layout = build / "final.def"
     stream = build / "final.gds"
-    if not layout.is_file():
-        sys.exit(f"gds: {layout} is missing")
+    macro_lefs = [expand(name) for name in macros["lefs"]]
+    macro_streams = [expand(name) for name in macros["streams"]]
+    for needed in [layout, *macro_lefs, *macro_streams]:
+        if not needed.is_file():
+            sys.exit(f"gds: {needed} is missing")
 
     # ------------------------------------------------------------ technology
     # KLayout finds the LEF files of a .lyt relative to the DEF's folder, and
@@ -28,7 +50,7 @@ def main():
     lefs = [platform / "lef" / name for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef")]
+        "asap7sc7p5t_28_SL_1x_220121a.lef")] + macro_lefs
     technology = build / "klayout.lyt"
     subprocess.run([sys.executable, str(flow_home / "util" / "generate_klayout_tech.py"),
                     "--template", str(platform / "KLayout" / "asap7.lyt"),
@@ -38,15 +60,17 @@ def main():
 
     # ---------------------------------------------------------------- stream
     # The flow's merge script returns the count of cells without layout and of
-    # orphan cells, and no cell of the tile may be empty.
+    # orphan cells, and fails unless GDS_ALLOW_EMPTY matches each empty cell.
     cells = [platform / "gds" / name for name in (
         "asap7sc7p5t_28_L_220121a.gds",
-        "asap7sc7p5t_28_SL_220121a.gds")]
+        "asap7sc7p5t_28_SL_220121a.gds")] + macro_streams
     environment = dict(os.environ)
     environment.pop("GDS_ALLOW_EMPTY", None)
+    if macros["empty"]:
+        environment["GDS_ALLOW_EMPTY"] = macros["empty"]
     stream.unlink(missing_ok=True)
     status = subprocess.run(["klayout", "-zz",
-                             "-rd", f"design_name={DESIGN}",
+                             "-rd", f"design_name={design}",
                              "-rd", f"in_def={layout}",
                              "-rd", f"in_files={' '.join(map(str, cells))}",
                              "-rd", "seal_file=",

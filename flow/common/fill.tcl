@@ -2,7 +2,8 @@
 # fill.tcl: filler and decap cells in every free site
 # ============================================================================
 
-source flow/common/setup.tcl
+set level_setup flow/[file tail $::env(BUILD_DIR)]/setup.tcl
+source [expr {[file exists $level_setup] ? $level_setup : "flow/common/setup.tcl"}]
 open_database detail_route
 
 # --------------------------------------------------------------------- fill

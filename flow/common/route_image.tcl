@@ -1,8 +1,9 @@
 # ============================================================================
-# route_image.tcl: layout picture of the routed tile
+# route_image.tcl: layout picture of a routed level
 # ============================================================================
 
-source flow/common/setup.tcl
+set level_setup flow/[file tail $::env(BUILD_DIR)]/setup.tcl
+source [expr {[file exists $level_setup] ? $level_setup : "flow/common/setup.tcl"}]
 open_database final
 
 # Signal and clock wires on M2 to M6, with the supply straps and the fill

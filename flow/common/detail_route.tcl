@@ -1,8 +1,10 @@
 # ============================================================================
-# detail_route.tcl: tile detailed route and its violations
+# detail_route.tcl: detailed route and its violations
 # ============================================================================
 
-source flow/common/setup.tcl
+# The top adds its macros' views to the common setup.
+set level_setup flow/[file tail $::env(BUILD_DIR)]/setup.tcl
+source [expr {[file exists $level_setup] ? $level_setup : "flow/common/setup.tcl"}]
 open_database global_route
 
 # ------------------------------------------------------------------- route

@@ -1,0 +1,18 @@
+name,figure,value
+mlse_tile,bench_block_throughput,6
+mlse_tile,bench_cycles,4445
+mlse_tile,bench_engine_throughput,0.75
+mlse_tile,bench_steady_end_ns,4879.2
+mlse_tile,bench_steady_start_ns,397.8
+mlse_tile,cell_area_um2,4035.36
+mlse_tile,core_area_um2,6258.39
+mlse_tile,die_area_um2,6604.81
+mlse_tile,excepted_endpoints,0
+mlse_tile,exceptions,1
+mlse_tile,hold_slack_ns,0.000818
+mlse_tile,period_ns,1.1294
+mlse_tile,power_mw,11.6359
+mlse_tile,setup_slack_ns,0.021864
+mlse_tile,synth_cells,29329
+mlse_tile,timed_endpoints,12186
+mlse_tile,wire_length_um,142689
