@@ -70,7 +70,9 @@
       "+test=core_commit +seed=7",
       "+test=ahb +seed=8",
       "+test=segment +seed=9",
-      "+test=stress +seed=10"
+      "+test=stress +seed=10",
+      "+test=segment_commit +seed=11",
+      "+test=window_start +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

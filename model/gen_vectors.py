@@ -10,11 +10,14 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from mlse_model import (GROUP_SAMPLES, GROUPS_PER_WINDOW, KEPT_STEPS, SAMPLE_MAX,
-                        SAMPLE_MIN, Config, complete_windows, decode_symbols, levels,
-                        pack_groups, pack_samples, symbol_level)
+from mlse_model import (GROUP_SAMPLES, GROUPS_PER_WINDOW, HEAD_STEPS, KEPT_LAST, KEPT_STEPS,
+                        SAMPLE_MAX, SAMPLE_MIN, WINDOW_STEPS, Config, complete_windows,
+                        decode_symbols, engine_windows, levels, pack_groups, pack_samples,
+                        symbol_level, traceback, window_samples)
 
 REPO         = Path(__file__).resolve().parents[1]
 CASES        = REPO / "tests" / "cases"
@@ -41,6 +44,26 @@ ZERO_HALF     = 16
 CLEAN_RUN     = (24, 48)
 EXTREME_RUN   = (52, 70)
 
+# ---------------------------------------------------------------- segment commits
+# Strong post-cursor taps, so that the zero head and tail of a segment reach
+# the kept decisions. Each commit is (first window, configuration). The source
+# stops before each commit but the last, which meets running traffic.
+SEGMENT_GROUPS  = 896
+ISI_TAPS        = (32, 28, 4, 30, -26, -4)
+DIFF_TAPS       = (24, 24, 0, 24, -24, 0)
+SEGMENT_COMMITS = ((16, 1), (27, 2), (39, 3), (49, 0), (58, 2), (69, 3), (79, 0), (91, 1))
+
+# ---------------------------------------------------------------- window start
+# With main and post-cursor taps of opposite sign and no crosstalk, a zero
+# sample fits every repeated symbol pair, so a zero run at the head of a
+# window leaves the start state to decide the kept decisions inside it.
+START_TAPS    = (40, -40, 0, 36, -36, 0)
+START_RUN     = 24
+START_CHOICES = tuple((state, next_state, index) for state in range(4)
+                      for next_state in range(4) for index in range(1, 4))
+START_WINDOWS = 8 * (len(START_CHOICES) + 1) + 1
+START_GROUPS  = math.ceil((KEPT_STEPS * START_WINDOWS + WINDOW_STEPS - HEAD_STEPS) / GROUP_SAMPLES)
+
 
 @dataclass(frozen=True)
 class Case:
@@ -51,6 +74,7 @@ class Case:
     purpose: str
     source: str = "channel"
     input_groups: int = INPUT_GROUPS
+    commits: tuple = ()
 
 
 CASE_LIST = (
@@ -67,6 +91,14 @@ CASE_LIST = (
          (Config(STRESS_TAPS, 0), Config(TIE_TAPS, 0)), 0,
          "saturated levels and frequent metric ties, configuration 1 from mid-stream",
          "stress", STRESS_GROUPS),
+    Case("segment_commit", 1011,
+         (Config(NOMINAL_TAPS, 0), Config(ISI_TAPS, 3), Config(DIFF_TAPS, 3), Config(DIFF_TAPS, 2)), 0,
+         "SEGMENT changed by commits in mid-traffic",
+         input_groups=SEGMENT_GROUPS, commits=SEGMENT_COMMITS),
+    Case("window_start", 1012,
+         (Config(START_TAPS, 0), Config(START_TAPS, 0)), 0,
+         "start state of every window against the survivor bits of the tile's last window",
+         "start", START_GROUPS),
 )
 
 
@@ -139,10 +171,113 @@ def stress_samples(seed, count, configs):
     return samples
 
 
+def symbol_pair(index, state):
+    """Symbols (a, b) in the subsets of state, with within-subset bits index."""
+    return 2 * (index >> 1) + (state >> 1), 2 * (index & 1) + (state & 1)
+
+
+def start_choice(window):
+    """(predecessor s, state n, index h) that the window's start must discard."""
+    return START_CHOICES[(window // 8 - 1) % len(START_CHOICES)]
+
+
+def start_samples(seed, count):
+    """Noise-free random symbols, steered at the end and the head of every window."""
+    rng = random.Random(seed)
+    windows = complete_windows(count)
+    pairs = [(rng.randrange(4), rng.randrange(4)) for _ in range(count + 1)]
+
+    def put(index, pair):
+        pairs[index + 1] = pair
+
+    for window in range(windows):
+        first = KEPT_STEPS * window - HEAD_STEPS
+
+        # The last step of the window enters state n from s with index h,
+        # so that the tile's next window starts right after such a survivor.
+        if window + 8 < windows:
+            state, next_state, index = start_choice(window + 8)
+            put(first + WINDOW_STEPS - 2, symbol_pair(2 * rng.randrange(2) + rng.randrange(2), state))
+            put(first + WINDOW_STEPS - 1, symbol_pair(index, next_state))
+
+        # A zero run repeats the pair that state n would resolve with those
+        # survivor bits, and the sample after it steps two levels down from it.
+        if window >= 8:
+            state, next_state, index = start_choice(window)
+            held = symbol_pair(index, next_state)
+            for position in range(first - 1, first + START_RUN + 1):
+                put(position, held)
+            put(first + START_RUN + 1, (held[0] - 2 * (index >> 1), held[1] - 2 * (index & 1)))
+
+    level_a, level_b = levels(START_TAPS)
+    return [(int(level_a[pairs[i + 1][0], pairs[i][0], pairs[i + 1][1]]),
+             int(level_b[pairs[i + 1][1], pairs[i][1], pairs[i + 1][0]])) for i in range(count)]
+
+
+def check_start_choices(samples, taps):
+    """Every window's last step must give the survivor that start_samples aimed at."""
+    windows = complete_windows(len(samples))
+    blocks = np.stack([window_samples(samples, window, 0) for window in range(windows)])
+    entries, _ = engine_windows(blocks, taps)
+    for window in range(windows - 8):
+        state, next_state, index = start_choice(window + 8)
+        node = (int(entries[window, WINDOW_STEPS - 1]) >> (4 * next_state)) & 0xF
+        found = (node & 3, 2 * (node >> 2 & 1) + (node >> 3 & 1))
+        assert found == (state, index), f"window {window}: survivor into {next_state} is {found}"
+
+
 def saturated_levels(taps):
     level_a, level_b = levels(taps)
     return [int(((table == SAMPLE_MIN) | (table == SAMPLE_MAX)).sum())
             for table in (level_a, level_b)]
+
+
+# ================================================================ segment commits
+
+def schedule_windows(configs, commits, windows):
+    """Configuration, zero head and zero tail of every window under the commits."""
+    config = [0] * windows
+    starts = dict(commits)
+    for window in range(windows):
+        config[window] = starts.get(window, config[window - 1] if window else 0)
+
+    head = [False] * windows
+    position = 0
+    for window in range(windows):
+        length = configs[config[window]].segment
+        previous = configs[config[window - 1]].segment if window else None
+        if window == 0 or (window in starts and length and length != previous):
+            position = 0
+        elif length:
+            position = (position + 1) % length
+        head[window] = window == 0 or (length > 0 and position == 0)
+
+    tail = head[1:] + [False]
+    return list(zip(config, head, tail))
+
+
+def schedule_symbols(samples, configs, commits, windows):
+    """Decided symbols of every window, each with its own configuration and zeros."""
+    samples = np.asarray(samples, dtype=np.int32)
+    plan = schedule_windows(configs, commits, windows)
+    decisions = [None] * windows
+
+    for index, config in enumerate(configs):
+        members = [window for window in range(windows) if plan[window][0] == index]
+        if not members:
+            continue
+        blocks = np.zeros((len(members), WINDOW_STEPS, 2), dtype=np.int32)
+        for row, window in enumerate(members):
+            first = KEPT_STEPS * window - HEAD_STEPS
+            for step in range(WINDOW_STEPS):
+                zero = (step < HEAD_STEPS and plan[window][1]) or (step > KEPT_LAST and plan[window][2])
+                if first + step >= 0 and not zero:
+                    blocks[row, step] = samples[first + step]
+        entries, best = engine_windows(blocks, config.taps)
+        for row, window in enumerate(members):
+            decisions[window] = traceback(entries[row], best[row])
+
+    return [pair for window in decisions for pair in window]
 
 
 # ================================================================ files
@@ -173,6 +308,9 @@ def generate(out_dir):
         output_groups = windows * GROUPS_PER_WINDOW
         if case.source == "stress":
             symbols, samples = None, stress_samples(case.seed, count, case.configs)
+        elif case.source == "start":
+            symbols, samples = None, start_samples(case.seed, count)
+            check_start_choices(samples, case.configs[0].taps)
         else:
             symbols, samples = transmit(case.seed, count, case.run_windows)
 
@@ -181,8 +319,13 @@ def generate(out_dir):
                   for q in range(case.input_groups)]
         write_hex(folder / "samples.hex", inputs, 42,
                   f"Case {case.name}: smp_data[167:0] of accepted input cycle q on line q.")
+        numbers = "0 and 1" if len(case.configs) == 2 else f"0 to {len(case.configs) - 1}"
         write_hex(folder / "config.hex", [config.word() for config in case.configs], 14,
-                  f"Case {case.name}: {{segment[7:0], taps[47:0]}} of configurations 0 and 1.")
+                  f"Case {case.name}: {{segment[7:0], taps[47:0]}} of configurations {numbers}.")
+
+        if case.commits:
+            write_commit_case(folder, case, samples, symbols, windows, output_groups, summary)
+            continue
 
         # expected decisions
         errors = []
@@ -204,12 +347,103 @@ def generate(out_dir):
             summary.append(f"{case.name:8} configuration {index}: "
                            f"{total:4d} symbol errors, rate {rate:.2e}")
 
-        if symbols is None:
+        if case.source == "start":
+            write_start_info(folder / "info.txt", case, count, output_groups)
+        elif symbols is None:
             write_stress_info(folder / "info.txt", case, count, output_groups, samples)
         else:
             write_info(folder / "info.txt", case, count, output_groups, errors)
 
     return summary
+
+
+def write_commit_case(folder, case, samples, symbols, windows, output_groups, summary):
+    """Expected outputs with the last commit at its window and one window later."""
+    last_window, last_config = case.commits[-1]
+    schedules = (case.commits, case.commits[:-1] + ((last_window + 1, last_config),))
+    errors = []
+
+    write_hex(folder / "commits.hex", [window << 8 | config for window, config in case.commits], 6,
+              f"Case {case.name}: {{first window[15:0], configuration[7:0]}} of each commit, in order.")
+
+    for index, commits in enumerate(schedules):
+        decisions = schedule_symbols(samples, case.configs, commits, windows)
+        write_hex(folder / f"expected_{index}.hex", pack_groups(decisions), 12,
+                  f"Case {case.name}: dec_data[47:0] of output group g on line g, "
+                  f"last commit at window {commits[-1][0]}.")
+        errors.append(symbol_errors(decisions, symbols))
+        summary.append(f"{case.name:8} last commit at window {commits[-1][0]}: "
+                       f"{sum(errors[-1]):4d} symbol errors")
+
+    decided = output_groups * GROUP_SAMPLES
+    lines = [
+        f"Case {case.name}: {case.purpose}.",
+        "Generated by model/gen_vectors.py. Do not edit.",
+        "",
+        f"seed                 {case.seed}",
+        f"input groups         {case.input_groups} ({case.input_groups * GROUP_SAMPLES} joint samples)",
+        f"output groups        {output_groups} ({decided} decisions per lane), "
+        "group g read at step 2(g + D_OUT)",
+        f"channel taps A       main {CHANNEL_TAPS[0]}, post {CHANNEL_TAPS[1]}, xtalk {CHANNEL_TAPS[2]} (sample units)",
+        f"channel taps B       main {CHANNEL_TAPS[3]}, post {CHANNEL_TAPS[4]}, xtalk {CHANNEL_TAPS[5]} (sample units)",
+        f"noise sigma          {NOISE_SIGMA} sample units, sum of 12 uniform draws",
+        "source runs          one unbroken stream",
+        "",
+    ]
+    for index, config in enumerate(case.configs):
+        lines.append(f"configuration {index}      taps mA pA xA mB pB xB = {' '.join(str(t) for t in config.taps)}, "
+                     f"SEGMENT = {config.segment}, word {config.word():014x}")
+    lines += [
+        "",
+        "Configuration 0 is committed before the samples. The commits below then take",
+        "effect at the windows given, and the source stops before each one but the last.",
+        "expected_0.hex has the last commit at its window, expected_1.hex one window later.",
+        "",
+        "first window         configuration   SEGMENT",
+    ]
+    for window, config in case.commits:
+        lines.append(f"{window:12d}         {config:13d}   {case.configs[config].segment:7d}")
+
+    plan = schedule_windows(case.configs, case.commits, windows)
+    lines += [
+        "",
+        "windows with a zero head: " + " ".join(str(w) for w in range(windows) if plan[w][1]),
+        "windows with a zero tail: " + " ".join(str(w) for w in range(windows) if plan[w][2]),
+        "",
+        f"symbol errors        {sum(errors[0])} and {sum(errors[1])} of {2 * decided} decisions",
+        "The taps of configurations 1 to 3 do not fit the channel, which makes many",
+        "decisions depend on the zero heads and tails.",
+    ]
+    (folder / "info.txt").write_text("\n".join(lines) + "\n")
+
+
+def write_start_info(path, case, count, output_groups):
+    decided = output_groups * GROUP_SAMPLES
+    config = case.configs[0]
+    lines = [
+        f"Case {case.name}: {case.purpose}.",
+        "Generated by model/gen_vectors.py. Do not edit.",
+        "",
+        f"seed                 {case.seed}",
+        f"input groups         {case.input_groups} ({count} joint samples)",
+        f"output groups        {output_groups} ({decided} decisions per lane), "
+        "group g read at step 2(g + D_OUT)",
+        "",
+        "Samples are noise-free random symbol pairs through the levels of the taps",
+        "below, with a zero sample for every repeated pair.",
+        f"  Step {WINDOW_STEPS - 1} of each window enters state n from state s with",
+        "  within-subset index h, h from 1 to 3. Window w + 8 takes choice",
+        f"  (w / 8) mod {len(START_CHOICES)} of (s, n, h), so that every tile meets all {len(START_CHOICES)}.",
+        f"  Steps 0 to {START_RUN} of window w + 8 repeat the symbol pair (2 hA + nA, 2 hB + nB),",
+        "  which state n would resolve if it kept those survivor bits, and the next",
+        "  sample steps two levels down from it in each lane whose bit of h is 1. The",
+        "  kept decisions inside the run depend on the start state.",
+        "",
+        f"configuration 0      taps mA pA xA mB pB xB = {' '.join(str(t) for t in config.taps)}, "
+        f"SEGMENT = {config.segment}, word {config.word():014x}",
+        "configuration 1      the same",
+    ]
+    path.write_text("\n".join(lines) + "\n")
 
 
 def write_info(path, case, count, output_groups, errors):

@@ -22,6 +22,8 @@ module mlse_tb;
   localparam int  MAX_TRANSFERS    = 1024;
   localparam int  PERIOD_CYCLES    = 128;
   localparam int  MAX_ERRORS       = 20;
+  localparam int  MAX_CONFIGS      = 4;
+  localparam int  MAX_COMMITS      = 16;
 
   localparam real HCLK_PERIOD      = 2.0;
   localparam int  WATCHDOG_CYCLES  = 40000;
@@ -170,7 +172,7 @@ module mlse_tb;
   logic [171:0] sample_words    [0:MAX_INPUTS-1];
   logic [51:0]  expected_words0 [0:MAX_GROUPS-1];
   logic [51:0]  expected_words1 [0:MAX_GROUPS-1];
-  logic [59:0]  config_words    [0:1];
+  logic [59:0]  config_words    [0:MAX_CONFIGS-1];
 
   int input_count      = 0;
   int group_count      = 0;
@@ -187,8 +189,8 @@ module mlse_tb;
       expected_words0[i] = {4'hF, 48'd0};
       expected_words1[i] = {4'hF, 48'd0};
     end
-    config_words[0] = {4'hF, 56'd0};
-    config_words[1] = {4'hF, 56'd0};
+    for (int i = 0; i < MAX_CONFIGS; i++)
+      config_words[i] = {4'hF, 56'd0};
 
     $readmemh({folder, "samples.hex"}, sample_words);
     $readmemh({folder, "expected_0.hex"}, expected_words0);
@@ -498,8 +500,9 @@ module mlse_tb;
     match[1] = allowed[1] && data == expected_word(1, group);
     if (match == 2'b00) begin
       fail($sformatf("group %0d (window %0d): dec_data %012h, expected %s", group, window, data,
-                     allowed == 2'b11 ? $sformatf("%012h or %012h", expected_word(0, group), expected_word(1, group))
-                                      : $sformatf("%012h", expected_word(int'(allowed[1]), group))));
+                     allowed == 2'b11 && expected_word(0, group) != expected_word(1, group)
+                       ? $sformatf("%012h or %012h", expected_word(0, group), expected_word(1, group))
+                       : $sformatf("%012h", expected_word(int'(allowed == 2'b10), group))));
       window_flags = allowed;
     end else begin
       if (window_mask[window] == 2'b11 && match != 2'b11)
@@ -1644,6 +1647,114 @@ module mlse_tb;
     wait_clk(DEC_DELAY + 4);
   endtask
 
+  // Commits that change SEGMENT in mid-traffic, at the windows of commits.hex.
+  // The source stops just after the first read of the window before each
+  // commit, so the commit must take effect at exactly the listed window. The
+  // last commit meets running traffic, and the vectors hold the outputs for it
+  // at its window and one later.
+  task automatic test_segment_commit();
+    int          region;
+    int          first;
+    int          commit_count;
+    int          window;
+    int          cycles;
+    int          step;
+    int          id;
+    logic [31:0] value;
+    logic [23:0] commit_words [0:MAX_COMMITS-1];
+
+    load_case("segment_commit");
+    for (int i = 0; i < MAX_COMMITS; i++)
+      commit_words[i] = '1;
+    $readmemh("tests/cases/segment_commit/commits.hex", commit_words);
+    commit_count = 0;
+    while (commit_count < MAX_COMMITS && commit_words[commit_count] != '1
+           && commit_words[commit_count][7:0] < MAX_CONFIGS
+           && config_words[commit_words[commit_count][7:0]][59:56] == 4'h0)
+      commit_count++;
+    if (commit_count < 2 || (commit_count < MAX_COMMITS && commit_words[commit_count] != '1)) begin
+      fail("case segment_commit lacks its commits or names a configuration that it lacks");
+      finish_bench();
+    end
+
+    power_up();
+    commit(0, 0, region);
+    gap_percent    = 5;
+    gap_length_max = 2;
+    stream_on      = 1'b1;
+    finish_commit(region, first);
+    if (first != 0)
+      fail($sformatf("FIRST_WINDOW is %0d for a commit before the first samples, expected 0", first));
+
+    // both files agree up to the window before the last commit
+    region = timeline_start(2'b11);
+
+    // commits at a stop of the source
+    for (int k = 0; k < commit_count - 1; k++) begin
+      window       = int'(commit_words[k][23:8]);
+      stream_limit = (window_start(window - 1) + 2) / ACCEPTED_STEPS;
+      if (accepted_count >= stream_limit)
+        fail($sformatf("the source passed window %0d before its commit", window - 1));
+      wait_accepted(stream_limit);
+      wait_clk(IN_DELAY + 2);
+      load_config(int'(commit_words[k][7:0]));
+      issue(make_transfer(1'b1, ADDR_CONTROL, 32'h1), id);
+      wait_transfer(id);
+      wait_hclk(4);
+      stream_limit = 1 << 30;
+      wait_commit(4000, cycles, step);
+      read_register(ADDR_FIRST_WINDOW, value);
+      if (int'(value) != window)
+        fail($sformatf("FIRST_WINDOW is %0d for the commit of SEGMENT %0d, expected %0d",
+                       value, config_words[commit_words[k][7:0]][55:48], window));
+    end
+
+    // last commit in running traffic, at a random step around the issue of its window
+    window = int'(commit_words[commit_count-1][23:8]);
+    wait_accepted((window_start(window - 1) - 24) / ACCEPTED_STEPS);
+    load_config(int'(commit_words[commit_count-1][7:0]));
+    wait_accepted((window_start(window - 1) + $urandom_range(16, 4)) / ACCEPTED_STEPS);
+    issue(make_transfer(1'b1, ADDR_CONTROL, 32'h1), id);
+    wait_transfer(id);
+    wait_commit(4000, cycles, step);
+    read_register(ADDR_FIRST_WINDOW, value);
+    if (int'(value) == window || int'(value) == window + 1)
+      region = timeline_start(2'b01 << (int'(value) - window));
+    else
+      fail($sformatf("FIRST_WINDOW is %0d for the commit in running traffic, expected %0d or %0d",
+                     value, window, window + 1));
+    $display("segment_commit: %0d commits at a stop, the last in running traffic from window %0d",
+             commit_count - 1, value);
+
+    stream_limit = group_count + D_OUT;
+    wait_group(group_count - 1);
+    stream_on = 1'b0;
+    wait_clk(DEC_DELAY + 4);
+  endtask
+
+  // Every window starts right after a survivor with nonzero within-subset bits
+  // on its tile, and the zero run at its head makes the kept decisions depend on
+  // the start state.
+  task automatic test_window_start();
+    int region;
+    int first;
+
+    load_case("window_start");
+    power_up();
+    commit(0, 0, region);
+    gap_percent    = 3;
+    gap_length_max = 2;
+    stream_on      = 1'b1;
+    finish_commit(region, first);
+    if (first != 0)
+      fail($sformatf("FIRST_WINDOW is %0d for a commit before the first samples, expected 0", first));
+
+    stream_limit = group_count + D_OUT;
+    wait_group(group_count - 1);
+    stream_on = 1'b0;
+    wait_clk(DEC_DELAY + 4);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1655,17 +1766,19 @@ module mlse_tb;
     $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
 
     case (test_name)
-      "workload":     test_workload();
-      "gaps":         test_gaps();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "resets":       test_resets();
-      "commit":       test_commit();
-      "core_commit":  test_core_commit();
-      "ahb":          test_ahb();
-      "segment":      test_segment();
-      "stress":       test_stress();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "gaps":           test_gaps();
+      "core_reset":     test_core_reset();
+      "fabric_reset":   test_fabric_reset();
+      "resets":         test_resets();
+      "commit":         test_commit();
+      "core_commit":    test_core_commit();
+      "ahb":            test_ahb();
+      "segment":        test_segment();
+      "stress":         test_stress();
+      "segment_commit": test_segment_commit();
+      "window_start":   test_window_start();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_bus_idle();
