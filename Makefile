@@ -169,6 +169,13 @@ early-tile: global-place-tile
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/ci.sh
 
+# =================================================================== sign-off
+# Both levels to GDS, the sign-off command on each and the project's own
+# checks. From a clean checkout this rebuilds every stage.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
+
 # ================================================================== cleaning
 clean-build:
 	rm -rf build/mlse_tile build/mlse_top

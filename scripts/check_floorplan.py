@@ -1,7 +1,7 @@
 # ============================================================================
-# check_floorplan.py: placed level against floorplan and scan targets
+# check_floorplan.py: placed or routed level against floorplan targets
 # ============================================================================
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+"""Hold a placed or routed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -65,11 +65,14 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def cell_utilization(block):
+def cell_utilization(block, outside_macros=False):
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
                if inst.getMaster().getType() == "CORE")
     core = block.getCoreArea()
-    return area / (core.dx() * core.dy())
+    room = core.dx() * core.dy()
+    if outside_macros:
+        room -= sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in block.getInsts() if inst.getMaster().isBlock())
+    return area / room
 
 
 def edge_of(box, die):
@@ -101,7 +104,10 @@ def check_outline(block, target, findings, floorplan):
         else:
             start = cell_utilization(floorplan)
             findings.judge(low <= start <= high, "start utilization", f"{start:.1%} of the core after scan insertion (from {low:.0%} to {high:.0%})")
-    findings.judge(True, "utilization", f"{cell_utilization(block):.1%} of the core at this stage")
+    detail = f"{cell_utilization(block):.1%} of the core at this stage"
+    if any(inst.getMaster().isBlock() for inst in block.getInsts()):
+        detail += f", {cell_utilization(block, outside_macros=True):.1%} of the core outside macros and tiles"
+    findings.judge(True, "utilization", detail)
 
 
 # ----------------------------------------------------------------------- pins
@@ -241,10 +247,15 @@ def check_scan(block, target, findings):
     findings.judge(not stray, "non-scan flops", f"{len(plain)} allowed ({allowed}); " + (", ".join(stray[:8]) or "no others"))
 
 
+# Fill, decap (CORE_SPACER) and tap cells (CORE_WELLTAP) carry no logic and
+# stay out of the count, as do macros and tiles.
 def check_vt(block, findings):
-    cells = [inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
+    masters = [inst.getMaster() for inst in block.getInsts()]
+    cells = [master.getName() for master in masters if master.getType() == "CORE"]
+    physical = sum(master.getType() in ("CORE_SPACER", "CORE_WELLTAP") for master in masters)
     share = sum(name.endswith("_SL") for name in cells) / max(len(cells), 1)
-    findings.judge(share <= SLVT_SHARE, "SLVT share", f"{share:.1%} of {len(cells)} cells (at most {SLVT_SHARE:.0%})")
+    findings.judge(bool(cells) and share <= SLVT_SHARE, "SLVT share",
+                   f"{share:.1%} of {len(cells)} cells (at most {SLVT_SHARE:.0%}); {physical} fill, decap and tap cells left out")
 
 
 def main():

@@ -1,0 +1,60 @@
+#!/bin/bash
+# ============================================================================
+# signoff.sh: both levels to GDS, sign-off and own checks
+# ============================================================================
+set -uo pipefail
+
+threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-$threads}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Both levels to GDS and their hand-off views
+step tile-handoff make --no-print-directory handoff-tile THREADS="$threads"
+step top-handoff make --no-print-directory handoff-top THREADS="$threads"
+
+# Sign-off of each level, the tile first
+step signoff-tile signoff run signoff/mlse_tile.toml -j "$jobs" --record
+step signoff-top signoff run signoff/mlse_top.toml -j "$jobs" --record
+
+# Own checks of what sign-off does not measure
+mkdir -p build/own
+
+# Flat timing of both levels, one mode a session
+for mode in func shift; do
+    step flat-timing-$mode env TILE_OUT=build/signoff/mlse_tile TOP_OUT=build/signoff/mlse_top MODE=$mode \
+        REPORT=build/own/flat_$mode.rpt sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
+done
+
+# Outline, pins, channels, utilization and SLVT share of the final layouts
+step levels-tile openroad -no_init -exit -python scripts/check_floorplan.py mlse_tile \
+    build/signoff/mlse_tile/layout/final.odb --floorplan build/mlse_tile/floorplan.odb \
+    --report build/own/check_tile_final.rpt
+step levels-top openroad -no_init -exit -python scripts/check_floorplan.py mlse_top \
+    build/signoff/mlse_top/layout/final.odb --report build/own/check_top_final.rpt
+
+# IR drop of both levels per rail, bit-slice sites, scan chains and reset
+step ir-sum python3 scripts/ir_sum.py --tile build/signoff/mlse_tile --top build/signoff/mlse_top
+step bitslice make --no-print-directory bitslice-final-tile THREADS="$threads"
+step scan-shift-tile python3 scripts/scan_shift.py mlse_tile
+step scan-shift-top python3 scripts/scan_shift.py mlse_top
+step xcheck scripts/xcheck
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
