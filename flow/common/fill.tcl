@@ -4,7 +4,8 @@
 
 set level_setup flow/[file tail $::env(BUILD_DIR)]/setup.tcl
 source [expr {[file exists $level_setup] ? $level_setup : "flow/common/setup.tcl"}]
-open_database detail_route
+# The top fills its database after the hold ECO.
+open_database [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "detail_route"}]
 
 # --------------------------------------------------------------------- fill
 # The platform's fill list in both flavours, because a gap next to an SLVT

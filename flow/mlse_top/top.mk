@@ -22,7 +22,7 @@ TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views
 
 .PHONY: bumps-top top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
         congestion-top check-top early-top cts-top timing-cts-top global-route-top timing-route-top \
-        route-top fill-top final-top gds-top timing-final-top image-final-top handoff-top
+        route-top eco-top fill-top final-top gds-top timing-final-top image-final-top handoff-top
 
 top: place-top timing-top image-top
 
@@ -81,9 +81,14 @@ global-route-top: cts-top
 route-top: global-route-top
 	$(call level_stage,mlse_top,detail_route,global_route,flow/common/detail_route.tcl,$(TOP_SETUP))
 
+# Hold buffers on the routed database, timed on its own extraction.
+eco-top: route-top
+	$(call level_stage,mlse_top,eco,detail_route,$(TOP)/eco.tcl,$(TOP_SETUP) $(TOP_SDC))
+
 # --------------------------------------------------------- fill and hand-off
-fill-top: route-top
-	$(call level_stage,mlse_top,fill,detail_route,flow/common/fill.tcl,$(TOP_SETUP))
+fill-top: eco-top
+	$(STAGE) mlse_top fill --after eco --inputs flow/common/fill.tcl $(SETUP) $(TOP_SETUP) --outputs build/mlse_top/fill.odb \
+	    -- env BUILD_DIR=build/mlse_top ROUTED_STAGE=eco $(OPENROAD) flow/common/fill.tcl
 
 final-top: fill-top
 	$(STAGE) mlse_top final --after fill --inputs flow/common/final.tcl $(TOP_SETUP) $(SETUP) \
