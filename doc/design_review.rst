@@ -362,10 +362,9 @@ at the place given.
        ``SEGMENT`` to a value other than 0. A commit of the taps alone
        leaves the positions as they are (specification 5.3, and
        ``mlse_scheduler``).
-     - Open. The model takes one configuration for a whole stream, so
-       neither the model tests nor the testbench ``segment`` run commit in
-       mid-traffic. A segment case with a tap commit in mid-traffic, in the
-       model and the testbench, would cover it.
+     - Testbench run ``segment_commit`` (case ``tests/cases/segment_commit``):
+       a commit of the taps alone keeps the positions, and commits that
+       change ``SEGMENT`` restart or stop them, all checked bit-exactly.
    * - R21
      - ``SEGMENT`` = 5 from the core reset, then a commit of ``SEGMENT`` = 3
        first used by pair 4. Window 7 has position 2 and window 8 has
@@ -376,8 +375,8 @@ at the place given.
      - fixed
      - The tail of the window just before a window at position 0 is
        replaced by zero, whatever its own position (specification 5.3).
-     - Open. A segment case that changes ``SEGMENT`` in mid-traffic, in the
-       model and the testbench, would cover it.
+     - Testbench run ``segment_commit``, which checks the zero tail of the
+       window before each window at position 0.
    * - R22
      - A commit is pending and no samples arrive. ``rst_n`` is low for 16
        ``clk`` cycles and ``hresetn`` for 4 ``hclk`` cycles, falling 2 ns

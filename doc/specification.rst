@@ -898,4 +898,60 @@ A bit-exact Python model (``model/``) of the detector and the schedule comes
 before the RTL and generates the testbench vectors in ``tests/cases/``. The
 top testbench is self-checking against them, has at most twelve runs, and
 takes under 40 seconds in all. Its sustained workload prints ``FIGURE
-engine_throughput`` and ``FIGURE block_throughput``.
+engine_throughput`` and ``FIGURE block_throughput``. The runs are listed in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - sustained traffic at full rate, case ``nominal``, and the throughput
+   * - ``gaps``
+     - random gaps in ``smp_valid`` with junk in the ignored cycles, then a
+       long stop and a restart
+   * - ``core_reset``
+     - ``rst_n`` alone at its minimum length in mid-traffic
+   * - ``fabric_reset``
+     - ``hresetn`` alone at its minimum length in mid-traffic
+   * - ``resets``
+     - both resets from a random start, then both at their minimum length
+       in each ``hclk`` cycle of a commit
+   * - ``commit``
+     - commits in mid-traffic, ``hresetn`` in each ``hclk`` cycle of a
+       commit and tap writes in every cycle of one, case ``commit``
+   * - ``core_commit``
+     - a commit during a core reset alone, then ``rst_n`` in each ``hclk``
+       cycle of a commit
+   * - ``ahb``
+     - register access, reset values and every ``ERROR`` case
+   * - ``segment``
+     - segment runs with zero heads and tails, case ``segment``
+   * - ``stress``
+     - saturating levels and two tap sets, case ``stress``
+   * - ``segment_commit``
+     - ``SEGMENT`` changed by commit in mid-traffic, case
+       ``segment_commit``
+   * - ``window_start``
+     - the start state of each window after every predecessor and index
+       at the last step of the one before, case ``window_start``
+
+The project's own checks cover what the sign-off command does not measure.
+``scripts/scan_shift.py`` shifts patterns through every chain of a level's
+final netlist and checks each chain's length, inversion and flop order.
+``scripts/xcheck`` starts the top's final netlist with every flop unknown
+and fails if a control output or a register's reset value is unknown or
+wrong once both resets have ended. Flat timing of both levels, the SLVT
+share, utilization, outline and channels, the IR-drop sum of both levels
+and the bit-slice report are run by ``make signoff`` as well.
+
+12.1 RTL Freeze
+---------------
+
+The RTL is frozen as of commit ``2cc619b``, the last to change ``rtl/``.
+Coverage from all testbench runs is 100% of lines and branches at both
+levels, and the mutant bars are met (top 27 of 30 and 16 of 20 control,
+tile 29 of 30 and 15 of 20). Any later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, stated in its commit message.

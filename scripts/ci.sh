@@ -4,31 +4,16 @@
 # ============================================================================
 set -uo pipefail
 
-threads=${THREADS:-8}
-jobs=${SIGNOFF_JOBS:-$threads}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
-}
+source "$(dirname "$0")/steps.sh"
 
 # Model and schedule
 step model-tests env PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step schedule-proof python3 model/schedule.py
 
-# Function at both levels; signoff exits 1 only on a failure that is not pending
-step signoff-tile signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff-ci/mlse_tile
-step signoff-top signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff-ci/mlse_top
+# Function, coverage and mutants at both levels; signoff exits 1 only on a
+# failure that is not pending
+step signoff-tile signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci/mlse_tile
+step signoff-top signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci/mlse_top
 
 # Tile through global placement, its checks and early sign-off
 step tile-placement make --no-print-directory ci-tile THREADS="$threads"
@@ -37,8 +22,4 @@ step tile-early make --no-print-directory early-tile THREADS="$threads"
 # Top through detailed placement, its floorplan check and early sign-off
 step top-early make --no-print-directory early-top check-top THREADS="$threads"
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

@@ -4,23 +4,7 @@
 # ============================================================================
 set -uo pipefail
 
-threads=${THREADS:-8}
-jobs=${SIGNOFF_JOBS:-$threads}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
-}
+source "$(dirname "$0")/steps.sh"
 
 # Both levels to GDS and their hand-off views
 step tile-handoff make --no-print-directory handoff-tile THREADS="$threads"
@@ -53,8 +37,4 @@ step scan-shift-tile python3 scripts/scan_shift.py mlse_tile
 step scan-shift-top python3 scripts/scan_shift.py mlse_top
 step xcheck scripts/xcheck
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary signoff
