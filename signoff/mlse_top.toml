@@ -56,10 +56,10 @@ driver = "BUFx4_ASAP7_75t_L"
 
 # ----------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "mlse_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after global placement"
+reason = "scan flops are swapped in after floorplan and stitched after global placement, through the tiles' chains, whose inputs the RTL ties low"
 
 # ---------------------------------------------------------------- power
 # The feed points under the die's bumps are in mlse_top.bumps.toml.

@@ -209,13 +209,16 @@ foreach pair $pairs {
 
 # --------------------------------------------------------------------- rows
 # Row pieces shorter than 5 um, between the backs of two pairs, are removed.
-set halo 1.0
+# Rows keep 1.3 um from a macro's top and bottom edges, because the core
+# grid's M5 straps stop a 1 um halo short of each macro and reach no rail
+# below that. A row 1.08 um from a tile had its VDD rail fed along M1 only
+# and dropped 4.7%.
 tapcell \
     -distance       25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L \
-    -halo_width_x   $halo \
-    -halo_width_y   $halo \
+    -halo_width_x   1.0 \
+    -halo_width_y   1.3 \
     -row_min_width  5.0
 
 # ------------------------------------------------------------------- report

@@ -25,8 +25,10 @@ global_route \
 # ------------------------------------------------------------------ repair
 # Repair on global-route parasitics, with the moved cells' nets routed again
 # after each legalization.
+# The margin covers the slew that extraction adds to a few long nets: ten
+# pins read up to 327 ps at sign-off against the 320 ps limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 
 global_route -start_incremental
 detailed_placement

@@ -35,11 +35,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -------------------------------------------------------------- macro grids
-# The fakeregfile supply pins are M4 bars across the macro, reached by the
-# core M5 straps that pass over it. The tile supply pins are its M6 straps,
-# reached by the core M7 straps.
+# The fakeregfile supply pins are M4 bars across the macro. The core M5
+# straps cross an 8.36 um macro once for each net, which left 3.2% of drop
+# at the macros, so each macro gets M5 straps of its own at a 1.8 um pitch,
+# joined to the core M6 straps above. The tile supply pins are its M6
+# straps, reached by the core M7 straps.
 define_pdn_grid -name regfiles -macro -voltage_domains CORE -cells $regfile_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe  -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 define_pdn_grid -name tiles -macro -voltage_domains CORE -cells mlse_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
