@@ -22,8 +22,8 @@ The block is a hard macro of 365.09 x 237.87 um in ASAP7, built as eight
 copies of the tile ``mlse_tile`` around a spine of twenty SRAM macros. Its
 function, schedule, resets and floorplan are specified in
 ``doc/specification.rst``, and its ports and registers in
-``doc/interface.rst``. The layout is placed but not yet routed, and the block
-is not signed off (sections 7 and 8).
+``doc/interface.rst``. Both levels are routed to GDS. The tile signs off,
+and the top does not yet (sections 7 and 8).
 
 2. Neighbours
 =============
@@ -270,9 +270,11 @@ The block's outline, pins and power are summarized in the table below
 7. Hand-off Views
 =================
 
-``make all`` builds the tile and then the top, and ``make rebuild`` does the
-same after removing the build folders of both levels. The views are written to the places in the
-table below. Nothing is built beyond detailed placement yet.
+``make handoff-tile`` and ``make handoff-top`` build each level to GDS, and
+``make signoff`` builds both and runs the sign-off command and the project's
+own checks on them. ``make rebuild`` removes the build folders of both
+levels and places them again. The views are written to the places in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +303,11 @@ table below. Nothing is built beyond detailed placement yet.
      - ``tile``, ``top``
      - built, without clock trees
    * - Tile abstract and timing models
-     - ``build/mlse_top/tile/mlse_tile.lef``, ``mlse_tile_ss.lib``,
-       ``mlse_tile_ff.lib``
-     - ``tile-views-top``
-     - from the placed tile, without clock-tree paths
+     - ``build/mlse_tile/views/mlse_tile.lef``, ``mlse_tile_ss.lib``,
+       ``mlse_tile_tt.lib``, ``mlse_tile_ff.lib``
+     - ``handoff-tile``
+     - from the routed tile, one corner to a session, without a driving
+       cell on the ports
    * - Scan chain reports
      - ``build/mlse_tile/scan_chains.rpt``,
        ``build/mlse_top/reports/scan_chains.txt``
@@ -328,12 +331,15 @@ table below. Nothing is built beyond detailed placement yet.
        ``build/mlse_top/detail_place.png``
      - ``image-tile``, ``image-top``
      - built
-   * - Clock trees, routing, final netlists, SPEF, GDS, and LEF and
-       Liberty of the routed tile
-     - ``build/<level>/final.odb`` and ``final.gds``, as the signoff
-       configurations expect
-     - 
-     - not built yet
+   * - Routed databases, netlists, DEF, SPEF and GDS
+     - ``build/<level>/final.odb``, ``final.v``, ``final.def``,
+       ``final.spef``, ``final.gds``
+     - ``handoff-tile``, ``handoff-top``
+     - built; the top's GDS holds the tile's
+   * - Sign-off and own checks
+     - ``build/signoff/<level>/report.json``, ``build/own/``
+     - ``signoff``
+     - run (``runs/08``)
 
 8. Open Items
 =============
@@ -346,22 +352,16 @@ The items in the table below are open at this stage.
 
    * - Item
      - State
-   * - Clock trees
-     - not built. Timing so far uses ideal clocks, and the tile's models
-       leave out the clock-tree paths (specification 10.3).
-   * - Routing and GDS
-     - not built at either level, so no routed timing, SPEF, DRC or LVS
-       result exists
-   * - Sign-off
-     - not run through at either level. The block is not signed off.
-   * - Power and static IR drop
-     - not measured, since both need the routed levels
+   * - Sign-off of the top
+     - the top misses static IR drop (4.66% on VDD, 3.17% on VSS against
+       2.5%), slew on ten pins and the RTL comparison of twelve scheduler
+       registers (``signoff/pending``). The block is not signed off.
+   * - Top clock tree
+     - 128.7 ps of register skew at SS and 3,428 hold buffers, and the
+       hold ECO reroutes the whole top
    * - SRAM timing
      - the ``fakeregfile`` macros have a typical view only, derated by 10%
        at both corners, so figures through the macros are estimates
-   * - ``SEGMENT`` changes in traffic
-     - neither the model nor the testbench covers a commit in mid-traffic
-       in a segmented stream (``doc/design_review.rst``, R20 and R21)
    * - ``hresetn`` high time
      - the rule of 2 ``hclk`` cycles between two fabric resets binds the
        system's reset controller and is not checked in the block (R27)

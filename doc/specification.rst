@@ -880,6 +880,10 @@ are not yet routed figures.
    * - SLVT share
      - 6.1% of 29,573 cells, against at most 32%
 
+Routed and extracted, the tile keeps +21.9 ps of setup at SS, +9.9 ps of
+hold at SS and +0.8 ps at FF, and flat timing of both levels reads +2.4 ps
+of hold at FF (``runs/08_signoff_first_pass.rst``).
+
 11.6 Power and IR drop
 ----------------------
 
@@ -888,8 +892,9 @@ and 2.5% at the top, because the drops of the two levels add
 (``signoff/mlse_tile.limits.toml``, ``signoff/mlse_top.limits.toml``).
 The macros are taken as 1.1 mW for each ``fakeregfile_64x64`` and 1.8 mW for
 each ``fakeregfile_128x64`` (``signoff/mlse_top.limits.toml``), which gives
-12 x 1.1 + 8 x 1.8 = 27.6 mW for the twenty macros. No power or IR-drop
-figure has been measured yet, since both need the routed levels.
+12 x 1.1 + 8 x 1.8 = 27.6 mW for the twenty macros. In the workload a tile
+draws 11.64 mW and the block 230 mW. The tile drops 0.36% and the first
+routed top 4.66% (``runs/08_signoff_first_pass.rst``).
 
 12. Verification
 ================

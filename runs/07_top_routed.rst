@@ -2,9 +2,9 @@
 .. 07_top_routed.rst: top detailed route, hold ECO and GDS
 .. ===========================================================================
 
-=========================================
+====================================
 Run 07: Top Routed, Hold ECO and GDS
-=========================================
+====================================
 
 1. Run
 ======

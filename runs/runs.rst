@@ -68,3 +68,21 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - not run
      - 16,584 cells
+   * - 07
+     - top
+     - routed, hold ECO, GDS
+     - +173.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 16,642 cells
+   * - 08
+     - both
+     - whole sign-off, own checks
+     - +21.9 tile, +174.4 top
+     - 0
+     - +0.8 tile, +3.4 top (FF)
+     - 0
+     - 0
+     - tile PASS; top 25 passed, 4 failed

@@ -8,60 +8,70 @@ units, the reorder buffer and the AHB-Lite registers. The block takes 12 joint
 samples in at most every second cycle and returns 12 Gray-coded symbol pairs
 for each of them, 6 decisions per cycle at full rate.
 
-![Placed top level](runs/top_placed.png)
+![Routed top level](runs/top_routed.png)
 
-The placed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
+The routed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
 to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Targets and results
 
-The placement figures come from commit `15bafae`, rebuilt from a clean
-checkout, and the later figures from the runs named (runs/05 and runs/06 on
-the same RTL). Timing is at SS (0.63 V, 100 C) with 5% OCV, scan flops and
-clock gates. The tile is routed and checked; the top has reached global
-route.
+The figures come from the first whole sign-off run of both levels (runs/08),
+made by `make signoff` in the working build folder on commit `28c0ec5`, with
+the tile of runs/05 and the top of runs/07. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and extracted parasitics unless a corner is named. The tile
+signs off. The top does not yet: it misses IR drop, slew on ten pins and one
+RTL comparison, and the fixes of the first three are in the flow but not
+yet judged.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1129.4 ps | tile routed +21.9 ps; top at global route +132.9 ps | runs/05, runs/06 |
-| Hold | 0 ps or more | tile routed +9.9 ps at SS, +0.8 ps at FF; top +9.4 ps | runs/05, runs/06 |
-| Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench workload |
-| Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench workload |
+| Core clock | 1129.4 ps | setup +21.9 ps tile, +174.4 ps top; flat timing of both levels +21.9 ps | runs/08 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +3.4 ps FF; flat +2.4 ps FF | runs/08 |
+| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,610 ps top; flat hold +2.4 ps | runs/08 |
+| Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
+| Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
 | Tile size | plan 24,000 cells | 28,856 logic cells, one engine | runs/01 |
-| Top's own size | plan 14,000 cells | 10,213 logic cells | runs/03 |
-| Tile start utilization | 62% | 61.9% in a 79.11 um square core | runs/02 |
-| Top outline | about 3:2 | 365.09 x 237.87 um, 1.53 | runs/03 |
-| Channels between tiles | at most 10 um | 9.88 um | runs/03 |
-| SLVT share | at most 32% per level | tile 6.1%, top 4.0% | runs/02, runs/03 |
-| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | runs/05 |
-| Line and branch coverage | 90% | 100%, 100% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20, tile 28 of 30 and 15 of 20 | signoff mutants |
-| Static IR drop | 0.5% tile, 2.5% top | not measured | |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 59.1 ps | runs/05, runs/06 |
-| DRC, LVS, routing | clean | tile passes; top not routed | runs/05 |
+| Top's own size | plan 14,000 cells | 10,213 logic cells; 241,061 cells in all levels | runs/03, runs/08 |
+| Tile outline | square, 62% start | die 81.27 x 81.27 um, core 79.11 x 79.11 um, 61.9% at start, 64.5% routed | runs/08 |
+| Top outline | about 3:2 | 365.09 x 237.87 um, 1.53 | runs/08 |
+| Channels between tiles | at most 10 um | 9.88 um | runs/08 |
+| SLVT share | at most 32% per level | tile 6.1%, top 3.8% | runs/08 |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | runs/08 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | runs/08 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, tile 29 of 30 and 15 of 20 | runs/08 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 4.66% VDD, 3.17% VSS (miss) | runs/08 |
+| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 46.2 ps | runs/08 |
+| Slew | 320 ps | tile met; top 10 pins up to 327 ps (miss) | runs/08 |
+| DRC, LVS, routing | clean | both levels pass | runs/08 |
+| Power in the workload | | tile 11.64 mW, block 230 mW | runs/08 |
 
 ## Status
+
+The RTL is frozen as of commit `2cc619b` (specification section 12.1).
+Any later change to `rtl/` needs a reason from a report, a review or a
+failing test, given in its commit message.
 
 Closed: the specification, register interface, integration notes and review
 table (`doc/`); the bit-exact model with its schedule proofs and vectors
 (`model/`, `tests/cases/`); the RTL of both levels at full size with one
-engine per tile, chosen by the first synthesis count (runs/01); the
-self-checking testbench with ten runs, 100% line and branch coverage and the
-mutant bars met at both levels (runs/04); constraints by level and mode; and
-both levels placed at 885.4 MHz with positive setup and hold slack at SS
-(runs/02, runs/03). The tile is also routed to zero violations with a GDS
-and SS, TT and FF views, and passes every sign-off check of its layout and
-timing that was run (runs/05). `make ci` passed from a clean checkout of `1dfd505` in 27 minutes, with
-mutants at 12 jobs.
+engine per tile (runs/01); the self-checking testbench with twelve runs,
+including `SEGMENT` changed in mid-traffic; constraints by level and mode;
+both levels routed to GDS with the tile's SS, TT and FF views (runs/05,
+runs/07); the tile's whole sign-off (SIGNOFF PASS); and `make signoff`, which
+builds both levels, runs the sign-off command on each and then the
+project's own checks. Flat timing, the bit-slice report, the outline,
+channel and SLVT checks, the scan shift simulation of both levels and the four-state
+reset check pass.
 
-Open: the top's detailed route, fill and GDS; balancing of the top's tree
-against the tiles' insertion delay (tile registers run 29 to 70 ps early,
-runs/06); IR drop, power, gate-level simulation, equivalence, crossings on
-the final netlist, flat timing of both levels and the scan shift
-simulation; and `make signoff`. The routed tile keeps only 0.8 ps of hold at
-FF. Four top-level mutants survive and may be equivalent at the ports
-(runs/04). A commit that changes `SEGMENT` in mid-traffic is not covered by
-the vectors. The design is not signed off.
+Open (each in `signoff/pending` with its figure): the top's static IR drop
+and the sum over both levels, slew on ten top pins, and the `rtl`
+comparison of twelve scheduler registers whose inputs synthesis made
+constant. The flow fixes for the first two were committed after run 08 and
+have not been judged by a sign-off run. Three top mutants survive and are
+equivalent at the ports by reasoning and simulation, not by proof (runs/08).
+The top's tree has 128.7 ps of register skew and 3,428 hold buffers, and its
+hold ECO reroutes the whole top. `make signoff` has not yet been run from a
+clean checkout. The design is not signed off.
 
 ## Use
 
@@ -72,11 +82,12 @@ sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, schedule proof, sign-off of function at both levels, the tile through global placement with its checks, early sign-off of both levels |
+| `make ci` | the test command: model tests, schedule proof, function, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels |
+| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks |
 | `make tile` | the tile from synthesis through detailed placement, reports and picture |
 | `make handoff-tile` | the tile's clock tree, routing, fill, GDS and SS, TT and FF views |
 | `make top` | the top level likewise, with the routed tile's views when they exist |
-| `make cts-top route-global-top` | the top's clock tree and global route |
+| `make handoff-top` | the top's clock tree, routing, hold ECO, fill, GDS and picture |
 | `make rebuild` | every stage from a clean build folder |
 
 Builds go to `build/`. A stage is run again when the content of its inputs
@@ -88,9 +99,9 @@ changes.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, review table |
 | `rtl/` | SystemVerilog of both levels, SRAM models in `rtl/sim/` |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan shift and reset benches of the own checks |
 | `model/` | reference model, schedule proofs, vector generator |
-| `tests/cases/` | generated test vectors |
+| `tests/cases/` | generated test vectors, and the bad inputs on which each own check was seen to fail |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the project's own stages |
 | `signoff/` | sign-off configurations, locked limits, open items |
