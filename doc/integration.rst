@@ -339,7 +339,7 @@ table below.
    * - Sign-off and own checks
      - ``build/signoff/<level>/report.json``, ``build/own/``
      - ``signoff``
-     - run (``runs/08``)
+     - run (``runs/08``, ``runs/09``)
 
 8. Open Items
 =============
@@ -353,12 +353,14 @@ The items in the table below are open at this stage.
    * - Item
      - State
    * - Sign-off of the top
-     - the top misses static IR drop (4.66% on VDD, 3.17% on VSS against
-       2.5%), slew on ten pins and the RTL comparison of twelve scheduler
-       registers (``signoff/pending``). The block is not signed off.
+     - the top misses VSS IR drop (2.60% against 2.5%), slew on about ten
+       pins, hold by 2.3 ps on one register-file input, port-register skew
+       (98.8 ps against 56.5 ps) and the RTL comparison of twelve scheduler
+       registers (``signoff/pending``, ``runs/09``). The block is not signed
+       off.
    * - Top clock tree
-     - 128.7 ps of register skew at SS and 3,428 hold buffers, and the
-       hold ECO reroutes the whole top
+     - 170.5 ps of register skew at SS and 4,482 hold buffers, and the hold
+       ECO reroutes the whole top
    * - SRAM timing
      - the ``fakeregfile`` macros have a typical view only, derated by 10%
        at both corners, so figures through the macros are estimates

@@ -691,7 +691,8 @@ are listed in the table below (``flow/mlse_top/pdn.tcl``).
    * - M5, M6
      - 0.12 um, 0.288 um
      - 5.4 um
-     - straps as in the tile. M5 reaches the M4 supply bars of the macros.
+     - straps as in the tile. Each register file has M5 straps of its own
+       at a 1.8 um pitch on its M4 supply bars, joined to M6.
    * - M7
      - 0.544 um
      - 10.8 um
@@ -893,8 +894,10 @@ and 2.5% at the top, because the drops of the two levels add
 The macros are taken as 1.1 mW for each ``fakeregfile_64x64`` and 1.8 mW for
 each ``fakeregfile_128x64`` (``signoff/mlse_top.limits.toml``), which gives
 12 x 1.1 + 8 x 1.8 = 27.6 mW for the twenty macros. In the workload a tile
-draws 11.64 mW and the block 230 mW. The tile drops 0.36% and the first
-routed top 4.66% (``runs/08_signoff_first_pass.rst``).
+draws 11.64 mW and the block 230 mW. The tile drops 0.36%. The first
+routed top dropped 4.66% (``runs/08_signoff_first_pass.rst``), and 2.06% on
+VDD and 2.60% on VSS once every row reached an M5 strap and each register
+file had straps of its own (``runs/09_top_grid_fix.rst``).
 
 12. Verification
 ================

@@ -86,3 +86,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile PASS; top 25 passed, 4 failed
+   * - 09
+     - top
+     - rebuilt with grid fixes, sign-off
+     - +167.1
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - 18,630 cells; 23 passed, 5 failed

@@ -15,35 +15,37 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Targets and results
 
-The figures come from the first whole sign-off run of both levels (runs/08),
-made by `make signoff` in the working build folder on commit `28c0ec5`, with
-the tile of runs/05 and the top of runs/07. Timing is at SS (0.63 V, 100 C)
-with 5% OCV and extracted parasitics unless a corner is named. The tile
-signs off. The top does not yet: it misses IR drop, slew on ten pins and one
-RTL comparison, and the fixes of the first three are in the flow but not
-yet judged.
+The tile's figures come from the first whole sign-off run of both levels
+(runs/08, `make signoff` on commit `28c0ec5`). The top's come from its
+rebuild with the power-grid and slew fixes of that run (runs/09, sign-off
+and own checks on commit `e11c781`). Timing is at SS (0.63 V, 100 C) with 5%
+OCV and extracted parasitics unless a corner is named. The tile signs off.
+The top does not: it misses VSS IR drop, slew on about ten pins, hold by
+2.3 ps on one endpoint, port-register skew and one RTL comparison, each in
+`signoff/pending`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1129.4 ps | setup +21.9 ps tile, +174.4 ps top; flat timing of both levels +21.9 ps | runs/08 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +3.4 ps FF; flat +2.4 ps FF | runs/08 |
-| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,610 ps top; flat hold +2.4 ps | runs/08 |
+| Core clock | 1129.4 ps | setup +21.9 ps tile, +167.1 ps top; flat timing of both levels +21.9 ps | runs/08, runs/09 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top -2.3 ps FF on one endpoint (miss); flat timing +0.7 ps FF | runs/08, runs/09 |
+| Port-register skew at the top | 56.5 ps | 98.8 ps at SS, 51 of 233 registers over (miss) | runs/09 |
+| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,609 ps top | runs/08, runs/09 |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
 | Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
 | Tile size | plan 24,000 cells | 28,856 logic cells, one engine | runs/01 |
-| Top's own size | plan 14,000 cells | 10,213 logic cells; 241,061 cells in all levels | runs/03, runs/08 |
+| Top's own size | plan 14,000 cells | 10,213 logic cells; 241,061 cells in all levels | runs/03, runs/09 |
 | Tile outline | square, 62% start | die 81.27 x 81.27 um, core 79.11 x 79.11 um, 61.9% at start, 64.5% routed | runs/08 |
-| Top outline | about 3:2 | 365.09 x 237.87 um, 1.53 | runs/08 |
-| Channels between tiles | at most 10 um | 9.88 um | runs/08 |
-| SLVT share | at most 32% per level | tile 6.1%, top 3.8% | runs/08 |
+| Top outline | about 3:2 | 365.09 x 237.87 um, 1.53 | runs/09 |
+| Channels between tiles | at most 10 um | 9.88 um | runs/09 |
+| SLVT share | at most 32% per level | tile 6.1%, top 3.7% | runs/08, runs/09 |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | runs/08 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | runs/08 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, tile 29 of 30 and 15 of 20 | runs/08 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 4.66% VDD, 3.17% VSS (miss) | runs/08 |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 46.2 ps | runs/08 |
-| Slew | 320 ps | tile met; top 10 pins up to 327 ps (miss) | runs/08 |
-| DRC, LVS, routing | clean | both levels pass | runs/08 |
-| Power in the workload | | tile 11.64 mW, block 230 mW | runs/08 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | runs/08, runs/09 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, tile 29 of 30 and 15 of 20 | runs/08, runs/09 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 2.06% VDD, 2.60% VSS (miss); together 2.33% VDD, 2.95% VSS | runs/08, runs/09 |
+| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 37.7 ps | runs/08, runs/09 |
+| Slew | 320 ps | tile met; top 12 pins up to 331 ps at FF (miss) | runs/09 |
+| DRC, LVS, routing | clean | both levels pass | runs/08, runs/09 |
+| Power in the workload | | tile 11.64 mW, block 230 mW | runs/08, runs/09 |
 
 ## Status
 
@@ -57,21 +59,22 @@ table (`doc/`); the bit-exact model with its schedule proofs and vectors
 engine per tile (runs/01); the self-checking testbench with twelve runs,
 including `SEGMENT` changed in mid-traffic; constraints by level and mode;
 both levels routed to GDS with the tile's SS, TT and FF views (runs/05,
-runs/07); the tile's whole sign-off (SIGNOFF PASS); and `make signoff`, which
+runs/09); the tile's whole sign-off (SIGNOFF PASS); and `make signoff`, which
 builds both levels, runs the sign-off command on each and then the
-project's own checks. Flat timing, the bit-slice report, the outline,
-channel and SLVT checks, the scan shift simulation of both levels and the four-state
-reset check pass.
+project's own checks. Flat timing of both levels in both modes, the bit-slice report, the outline,
+channel and SLVT checks, the IR-drop sum of both levels, the scan shift
+simulation of both levels and the four-state reset check pass.
 
-Open (each in `signoff/pending` with its figure): the top's static IR drop
-and the sum over both levels, slew on ten top pins, and the `rtl`
+Open (each in `signoff/pending` with its figure): at the top, VSS IR drop,
+slew on about ten scheduler pins, hold on one register-file input, the skew
+of port registers, which comes from a tree that balances its gated branches
+coarsely (170.5 ps of register skew, 4,482 hold buffers), and the `rtl`
 comparison of twelve scheduler registers whose inputs synthesis made
-constant. The flow fixes for the first two were committed after run 08 and
-have not been judged by a sign-off run. Three top mutants survive and are
-equivalent at the ports by reasoning and simulation, not by proof (runs/08).
-The top's tree has 128.7 ps of register skew and 3,428 hold buffers, and its
-hold ECO reroutes the whole top. `make signoff` has not yet been run from a
-clean checkout. The design is not signed off.
+constant. Three top mutants survive and are equivalent at the ports by
+reasoning and simulation, not by proof (runs/08). The top's hold ECO
+reroutes the whole top, so a clean build routes it twice. `make signoff`
+has not been run from a clean checkout; runs 08 and 09 reused built stages
+of unchanged inputs. The design is not signed off.
 
 ## Use
 
