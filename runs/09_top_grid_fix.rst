@@ -9,7 +9,7 @@ Run 09: Top Rebuilt with Grid Fixes
 1. Run
 ======
 
-The top was built again from its floorplan on commit ``e11c781`` with the
+The top was built again from its floorplan on commit ``1764b6f`` with the
 fixes of run 08: rows 1.3 um clear of macro tops and bottoms, M5 straps of
 their own over the register files, a 20 ps slew margin at global-route
 repair, and the tiles' ``scan_in`` pins held at 0 in sign-off's functional

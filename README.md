@@ -18,7 +18,7 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 The tile's figures come from the first whole sign-off run of both levels
 (runs/08, `make signoff` on commit `28c0ec5`). The top's come from its
 rebuild with the power-grid and slew fixes of that run (runs/09, sign-off
-and own checks on commit `e11c781`). Timing is at SS (0.63 V, 100 C) with 5%
+and own checks on commit `1764b6f`). Timing is at SS (0.63 V, 100 C) with 5%
 OCV and extracted parasitics unless a corner is named. The tile signs off.
 The top does not: it misses VSS IR drop, slew on about ten pins, hold by
 2.3 ps on one endpoint, port-register skew and one RTL comparison, each in
