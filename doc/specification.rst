@@ -791,7 +791,9 @@ each side, and two tiles and the spine from south to north::
 ``flow/mlse_top/floorplan.tcl`` holds the north and south margins and the
 spine to whole rows (5.13 um and 65.07 um) and the tile origins to the
 placement grid, with the channels rounded down. The outline comes to
-365.09 x 237.87 um, an aspect ratio of 1.53.
+365.09 x 237.87 um, an aspect ratio of 1.53. The core lies inside margins
+of 5.184 um (12 placement-grid steps) east and west and 5.13 um (19 rows)
+north and south, and is 354.73 x 227.61 um.
 
 11.3 Spine
 ----------
