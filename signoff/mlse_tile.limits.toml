@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.034]
+
+# Outline at the 62% start utilization, frozen with the RTL: 81.27 x 81.27 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 6610

@@ -68,3 +68,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[goal]]
 figure = "bench_engine_throughput"
 min = 0.75
+
+# Outline at the 62% start utilization of the tiles, frozen with the RTL: 365.09 x 237.87 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 86900
