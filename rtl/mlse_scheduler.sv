@@ -147,10 +147,18 @@ module mlse_scheduler
 
   assign issue_base = 9'(STRIDE_WORDS * window_q[5:0]) - 9'(HEAD_WORDS);
 
+  // The stride is a whole number of bank rows, so every base ends in the
+  // low bits of -HEAD_WORDS and only the upper bits are registered.
+  localparam logic [2:0] BASE_LOW = 3'(-HEAD_WORDS);
+
+  if (STRIDE_WORDS % 8 != 0) begin : g_stride_error
+    $error("mlse_scheduler: STRIDE_WORDS must be a multiple of 8");
+  end
+
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic       base_clk;
     logic       head_clk;
-    logic [8:0] base_q;
+    logic [8:3] base_q;
     logic       head_q;
 
     mlse_clock_gate u_base_gate (
@@ -161,7 +169,7 @@ module mlse_scheduler
     );
 
     always_ff @(posedge base_clk) begin
-      base_q <= issue_base;
+      base_q <= issue_base[8:3];
     end
 
     mlse_clock_gate u_head_gate (
@@ -175,7 +183,7 @@ module mlse_scheduler
       head_q <= window_head;
     end
 
-    assign tile_base_q[t] = base_q;
+    assign tile_base_q[t] = {base_q, BASE_LOW};
     assign tile_head_q[t] = head_q;
   end
 
