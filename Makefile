@@ -115,14 +115,14 @@ gds-tile: final-tile
 # One corner in each session, so that each model keeps its own
 # clock-to-output.
 views-tile: final-tile
-	$(STAGE) mlse_tile views_ss --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
-	    --outputs $(TILE_VIEWS_DIR)/mlse_tile.lef $(TILE_VIEWS_DIR)/mlse_tile_ss.lib \
+	$(STAGE) mlse_tile views_ss --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile.lef $(TILE_VIEWS_DIR)/mlse_tile_ss.lib $(TILE_VIEWS_DIR)/mlse_tile_ss.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=slow $(OPENROAD) $(TILE)/views.tcl
-	$(STAGE) mlse_tile views_tt --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
-	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_tt.lib \
+	$(STAGE) mlse_tile views_tt --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_tt.lib $(TILE_VIEWS_DIR)/mlse_tile_tt.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=typical $(OPENROAD) $(TILE)/views.tcl
-	$(STAGE) mlse_tile views_ff --after final --inputs $(TILE)/views.tcl $(SETUP) $(TILE_SDC) \
-	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_ff.lib \
+	$(STAGE) mlse_tile views_ff --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_ff.lib $(TILE_VIEWS_DIR)/mlse_tile_ff.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=fast $(OPENROAD) $(TILE)/views.tcl
 
 timing-cts-tile: cts-tile
@@ -162,6 +162,15 @@ early-tile: global-place-tile
 # ================================================================== mlse_top
 -include flow/mlse_top/top.mk
 
+# =================================================================== hand-off
+# Every view that chip integration takes, in build/handoff with a manifest.
+# The SPEF comes from the last sign-off run of each level, which must have
+# read the databases handed off, so the target fails until make signoff has
+# run on them.
+.PHONY: handoff
+handoff: handoff-tile handoff-top
+	python3 scripts/handoff.py --out build/handoff --threads $(THREADS)
+
 # ======================================================================== CI
 # Model tests, function sign-off of both levels, the tile through global
 # placement with its checks, and early sign-off of both levels.
@@ -172,9 +181,16 @@ ci:
 # =================================================================== sign-off
 # Both levels to GDS, the sign-off command on each and the project's own
 # checks. From a clean checkout this rebuilds every stage.
-.PHONY: signoff
+.PHONY: signoff record
 signoff:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
+
+# The figures of runs/signoff.csv, which the record check compares with.
+# Run by hand after a change that moves them, on built levels, and commit
+# the file.
+record:
+	signoff run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-record/mlse_tile
+	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-record/mlse_top
 
 # ================================================================== cleaning
 clean-build:

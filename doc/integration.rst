@@ -10,20 +10,56 @@ Carnforth-MLSE Integration Notes
 ========
 
 Carnforth-MLSE (``mlse_top``) is the joint two-lane PAM4 sequence detector
-of one adjacent-wavelength lane pair. It takes 12 joint samples from the
-equalizer in at most every second cycle of the 885.4 MHz core clock and
-gives the FEC 12 Gray-coded symbol pairs for each accepted cycle, which is 6
-symbol pairs per cycle at full input rate. A lane pair carries 60 joint
-samples per cycle (53.125 GBd over the 885.4 MHz clock), so ten blocks are
-needed for each lane pair and 40 for the four lane pairs of the eight
-wavelengths.
+for one adjacent-wavelength lane pair, built as a hard macro in ASAP7. It is
+365.094 x 237.870 um and holds eight copies of the tile ``mlse_tile``, one
+detector engine each, in two rows around a spine of twenty register-file
+macros. Its function, schedule and floorplan are given in the Carnforth-MLSE
+Sequence Detector Datasheet (the Datasheet below), and its ports and
+registers in Carnforth-MLSE Ports and Registers.
 
-The block is a hard macro of 365.09 x 237.87 um in ASAP7, built as eight
-copies of the tile ``mlse_tile`` around a spine of twenty SRAM macros. Its
-function, schedule, resets and floorplan are specified in
-``doc/specification.rst``, and its ports and registers in
-``doc/interface.rst``. Both levels are routed to GDS. The tile signs off,
-and the top does not yet (sections 7 and 8).
+The block accepts 12 joint samples from the equalizer in at most every
+second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
+pairs to the FEC for each accepted cycle. Both levels are routed to GDS. The
+tile signs off (run 08). The top does not, and its misses are listed in
+section 11 (run 09).
+
+1.1 Throughput and block count
+------------------------------
+
+A block decides 6 symbol pairs per clock cycle, because each tile holds one
+engine (Datasheet, section 1). A lane pair delivers 60 joint symbols per
+clock, so it needs ten blocks, and the four lane pairs of an
+eight-wavelength die need forty. This is twice the five per lane pair and
+twenty per die that two engines per tile would give. The figures are
+derived below, with the rates measured by the testbench run ``workload`` in
+the sign-off of run 09::
+
+    lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
+    engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
+    block      = 8 engines x 0.75                = 6 decisions per clock
+    lane pair  = 60 / 6                          = 10 blocks
+    die        = 4 lane pairs x 10               = 40 blocks
+
+Ten blocks take exactly the 60 symbols of a lane pair, so no block has rate
+to spare. While the lane pair carries traffic, every block must receive an
+accepted cycle in every second clock cycle.
+
+1.2 Lane-pair split
+-------------------
+
+The ten blocks of a lane pair share its stream by segments (Datasheet,
+section 5.3). The equalizer sends each block runs of 96 N consecutive
+symbols (8 N accepted cycles), and ``SEGMENT`` is set to N in every block.
+The first run starts with the first accepted cycle after the core reset.
+Inside a block, the samples beyond each end of a run are replaced by zero,
+so decisions near a joint use no samples of the neighbouring run. A larger N
+makes joints rarer.
+
+A run of 96 N symbols arrives from the lane pair in 1.6 N clock cycles, and
+a block takes 16 N clock cycles to accept it. The ten blocks therefore work
+on ten runs at once, and the buffer that deals the stream out to them lies
+outside the block. The FEC receives each run's decisions in order from its
+block (section 2.2) and puts the runs back in stream order.
 
 2. Neighbours
 =============
@@ -36,211 +72,315 @@ rules that it must keep are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
    * - Item
      - Rule
    * - Samples
      - 12 joint samples per accepted cycle on ``smp_data``, sample 12q in
-       bits [13:0] (specification 3.2)
+       bits [13:0] (Datasheet, section 3.2)
    * - Rate
      - at most one accepted cycle in two. ``smp_valid`` in the cycle right
        after an accepted cycle is ignored and its samples are dropped.
    * - Gaps
      - any number of idle cycles is allowed. A gap stalls the whole block
        and reappears in ``dec_valid``.
-   * - Timing
-     - 450 ps of input delay against ``clk``. The block registers the
-       samples at the edge.
-   * - Core reset
-     - samples are dropped while the core is in reset. The first accepted
-       cycle can be the one that ends at the fifth rising ``clk`` edge after
-       ``rst_n`` rises (specification 7.1).
    * - Configuration
-     - a commit must have been written before the first samples
-       (section 4).
-
-Where several blocks share a lane pair, the equalizer sends each block runs
-of 96 N consecutive symbols (8 N accepted cycles), and ``SEGMENT`` is set to
-N in the block (specification 5.3). The first run starts with the first
-accepted cycle after the core reset. The block replaces the samples across
-each joint by zero, so that decisions near a joint use no samples of the
-neighbouring run. A commit of the taps alone keeps the runs where they are.
-A commit that changes ``SEGMENT`` to a new value other than 0 restarts the
-runs at its first window, which is known only afterwards from
-``FIRST_WINDOW``. ``SEGMENT`` should therefore be changed only before the
-first samples or by a commit during a core reset, which is applied to
-window 0.
+     - the taps and ``SEGMENT`` must be committed before the first samples
+       (section 6)
+   * - Segment change
+     - a commit that changes ``SEGMENT`` to N other than 0 restarts the runs
+       at the window that ``FIRST_WINDOW`` reports afterwards, so
+       ``SEGMENT`` should change only before the first samples or by a
+       commit made during a core reset, which applies to window 0
 
 2.2 FEC
 -------
 
-The FEC receives ``dec_valid`` and ``dec_data`` at the east edge, with
-510 ps of output delay against ``clk``. Output group g carries the
-decisions for samples 12g to 12g + 11 (specification 3.2 and 5.8). The
-timing of the output is given in the table below.
+The FEC receives ``dec_valid`` and ``dec_data`` at the east edge. Output
+group g carries the decisions for samples 12g to 12g + 11 (Datasheet,
+sections 3.2 and 5.8). The behaviour of the output is given in the table
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
    * - Item
      - Behaviour
    * - Valid pattern
      - ``dec_valid`` repeats the accepted-cycle pattern of the input,
-       delayed by 5 cycles (DEC_DELAY + 1), from accepted cycle D_OUT = 148
-       on.
-       The FEC therefore sees at least one idle cycle between two groups,
-       and every input gap again.
+       delayed by 5 cycles (DEC_DELAY + 1), from accepted cycle
+       D_OUT = 148 on. The FEC sees at least one idle cycle between two
+       groups, and every input gap again.
    * - Latency
      - group g leaves DEC_DELAY cycles after accepted cycle g + 148 ends,
-       which is about 300 cycles (339 ns) at full input rate.
+       about 301 cycles (340 ns) after its samples at full input rate
    * - End of stream
-     - the last 148 groups stay inside the block until further samples
-       are accepted, so a stream is flushed by 148 more accepted cycles.
+     - the last 148 groups stay inside the block until further samples are
+       accepted, so a stream is flushed by 148 more accepted cycles
    * - Idle data
-     - ``dec_data`` holds its last value while ``dec_valid`` is 0.
-   * - Core reset
-     - groups in flight are dropped, and ``dec_valid`` stays 0 until the
-       decisions of the new stream arrive.
+     - ``dec_data`` holds its last value while ``dec_valid`` is 0
 
-3. Clocks and Resets
-====================
+3. Clocks and Modes
+===================
 
-The block has two asynchronous clocks, listed in the table below. Both
-enter on the south edge.
+The block has two clocks, asynchronous to each other, listed in the table
+below. Both enter on the south edge. They meet only in the commit handshake
+and the status crossing, through two-flop synchronizers, and every crossing
+is bounded by one ``clk`` period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 10 18 14 18 40
 
    * - Clock
      - ``func``
      - ``shift``
+     - Uncertainty
      - Domain
    * - ``clk``
      - 885.4 MHz (1129.4 ps)
      - 100 MHz
-     - samples, tiles, memories and decisions
+     - 34 ps setup, 8 ps hold
+     - samples, tiles, memories, decisions (3,037 flops at the top and
+       3,030 in each tile)
    * - ``hclk``
-     - 500 MHz
+     - 500 MHz (2000 ps)
      - 100 MHz
-     - AHB-Lite slave and registers
+     - 60 ps setup, 8 ps hold
+     - AHB-Lite slave and registers (194 flops)
 
-The resets and their minimum lengths are given in the table below
-(specification 7). Both clocks must run while a reset is asserted, because
-every flop after the synchronizers is reset synchronously.
+The modes are set by two static inputs, as given in the table below. In
+each mode they are fixed by case analysis, so their own transitions are not
+timed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 26 34
+   :widths: 14 14 14 58
 
-   * - Reset
-     - Assertion and release
-     - Minimum length
-     - Effect
-   * - ``rst_n``
-     - asserted at any time, released at any time
-     - 16 ``clk`` cycles low
-     - clears the stream and the core logic and keeps the configuration
-   * - ``hresetn``
-     - asserted at any time, released synchronously to ``hclk``
-     - 4 ``hclk`` cycles low, and at least 2 ``hclk`` cycles high between
-       two resets
-     - clears the AHB-Lite slave and registers, and lets a commit in flight
-       complete
-   * - both
-     - together
-     - 8 ``hclk`` cycles of overlap
-     - abandons a pending commit
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz on both clocks (section 9)
 
-At power-up both resets must be asserted together for at least 8 ``hclk``
-cycles, because the commit handshake starts in an unknown state. A core
-reset alone needs no new commit afterwards. Software that must keep a
-pending commit across a fabric reset waits until ``STATUS.CORE_RESET`` reads
-0 (specification 7.3).
+Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
+tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
+delays in the table below, the mean clock arrival at the block's registers
+as measured by sign-off in run 09. The port budgets of section 4 count from
+this mean arrival, not from the pin.
 
-4. Programming
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (run 09)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival
+     - 401.2 ps
+     - 300.5 ps
+     - 243.7 ps
+   * - ``hclk``, mean arrival
+     - 147.4 ps
+     - 110.1 ps
+     - 89.0 ps
+   * - ``clk``, widest port register from the mean (limit 56.5 ps)
+     - 98.8 ps
+     - 75.1 ps
+     - 61.6 ps
+   * - ``hclk``, widest port register from the mean (limit 100 ps)
+     - 8.0 ps
+     - 6.3 ps
+     - 5.5 ps
+
+The ``clk`` tree has 170.5 ps of register skew at SS and a clock-pin slew
+of at most 37.7 ps at TT (run 09).
+
+4. Port Timing
 ==============
 
-The registers are reached over AHB-Lite with 32-bit word transfers only
-(``doc/interface.rst``, section 3). Every other size, an unaligned or
-unmapped address, a write to a read-only register and a write to
-``CONTROL`` while a commit is pending get the two-cycle ERROR response. The
-sequence for bringing the block up is given in the table below.
+The port budgets are the specification's (Datasheet, section 11.5) and bind
+in both modes. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it,
+and every port with the outside load below. The delays count from the mean
+``clk`` or ``hclk`` arrival at the block's registers (section 3), so the die
+has the outside delay for its own register and wire when its registers are
+clocked at that moment. The budgets are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 24 9 13 8 8 38
+
+   * - Ports
+     - Clock
+     - Max delay
+     - Min
+     - Load
+     - Left to the die
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - 450 ps in
+     - 0 ps
+     - 2 fF
+     - the equalizer's clock-to-output and its wire to the west pins, since
+       it abuts
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     - 510 ps out
+     - 0 ps
+     - 10 fF
+     - the wire to the FEC and its setup, since the FEC lies farther off
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1000 ps in and out
+     - 0 ps
+     - 4 fF
+     - the system bus on both sides
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 50% of the period
+     - 0 ps
+     - 4 fF
+     - the test controller
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``hclk``
+     - 50% of the period
+     - 0 ps
+     - 4 fF
+     - the test controller
+   * - ``rst_n``
+     - none
+     - one ``clk`` period to the synchronizer
+     - none
+     -
+     - assertion at any time
+   * - ``scan_en``, ``test_mode``
+     - none
+     - static in each mode
+     - none
+     -
+     - a steady level through each mode
+
+The block's own share of each period follows from the budgets and the
+setup uncertainty::
+
+    samples     1129.4 - 450  - 34 = 645.4 ps   pin to input-stage register
+    decisions   1129.4 - 510  - 34 = 585.4 ps   output-stage register to pin
+    AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
+
+The samples, the decisions and the AHB-Lite response are registered at the
+edge. In run 09 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +167.1 ps at SS, and
+the worst output hold slack +13.1 ps at FF (``dec_data[17]``). The
+``rst_n`` recovery check at the synchronizer passed by +1,103.7 ps at SS.
+Sign-off of the top times each tile through its Liberty model. Flat timing
+of both levels, which times the tiles as laid out, gave +21.9 ps of setup at
+SS and +0.7 ps of hold at FF in run 09.
+
+5. Resets
+=========
+
+Each reset and its minimum length is given in the table below (Datasheet,
+section 7). Both clocks must run while a reset is asserted, because every
+flop after the synchronizers is reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 24 44
+
+   * - Reset
+     - Minimum length
+     - Assertion and release
+     - Ports during the reset
+   * - ``rst_n``
+     - 16 ``clk`` cycles low (18.1 ns)
+     - asserted and released at any time. The core reset asserts at the
+       second rising ``clk`` edge after ``rst_n`` falls and releases at the
+       fourth after it rises.
+     - ``smp_valid`` is ignored and samples are dropped. ``dec_valid`` is 0
+       from the third rising edge after ``rst_n`` falls until decisions of
+       the new stream arrive, and ``dec_data`` holds. AHB-Lite is served,
+       ``STATUS.CORE_RESET`` reads 1, and a commit stays pending until
+       window 0 after the reset.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles low (8 ns), and at least 2 ``hclk`` cycles high
+       between two fabric resets
+     - asserted at any time, released synchronously to ``hclk``. The fabric
+       reset asserts at the second rising ``hclk`` edge after ``hresetn``
+       falls and releases at once.
+     - no transfer is accepted. ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY
+       and ``ahb_rdata`` is 0. The core and its ports run on.
+   * - both
+     - 8 ``hclk`` cycles of overlap (16 ns)
+     - together
+     - as for each reset alone. A pending commit is abandoned.
+
+At power-up both resets must be asserted together for at least 8 ``hclk``
+cycles, because the commit handshake starts in an unknown state. The first
+sample can be accepted in the cycle that ends at the fifth rising ``clk``
+edge after ``rst_n`` rises, and an AHB-Lite transfer in the first ``hclk``
+cycle with ``hresetn`` high. A core reset alone keeps the configuration and
+needs no new commit. Software that must keep a pending commit across a
+fabric reset waits until ``STATUS.CORE_RESET`` reads 0 (Datasheet,
+section 7.3).
+
+6. Registers and Programming
+============================
+
+The register map, the access rules and the outcome of requests that meet on
+one register are given in Carnforth-MLSE Ports and Registers, sections 3
+and 4. The slave serves aligned 32-bit transfers with no wait state, and
+every request that it refuses gets the two-cycle ERROR response. The
+bring-up sequence is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
 
    * - Step
      - Action
      - Note
    * - 1
-     - assert both resets at power-up (section 3)
+     - assert both resets at power-up (section 5)
      - the configuration is undefined until the first commit
    * - 2
-     - write ``TAP_MAIN_A`` to ``TAP_XTALK_B`` (0x020 to 0x034) and
-       ``SEGMENT`` (0x010)
+     - write the six tap registers and ``SEGMENT``
      - a read returns the written value at once
    * - 3
-     - write 1 to ``CONTROL.COMMIT`` (0x004)
+     - write 1 to ``CONTROL.COMMIT``
      - before the first samples
    * - 4
      - start the samples
      - the commit stays pending until the core issues window 0
    * - 5
-     - poll ``STATUS`` (0x008) until COMMIT_PENDING reads 0
+     - poll ``STATUS`` until COMMIT_PENDING reads 0
      - a ``CONTROL`` write meanwhile gets ERROR and changes nothing
    * - 6
-     - read ``FIRST_WINDOW`` (0x00C)
+     - read ``FIRST_WINDOW``
      - 0 for a commit made before the first samples
 
-The taps are updated in traffic by steps 2, 3, 5 and 6. Writes to the tap
-registers after step 3 do not change the pending commit. When
-``FIRST_WINDOW`` reads w, output groups from 8w on use the new taps, because
-window w holds the decisions for samples 96w to 96w + 95. A commit is applied
-only at a window start, so it stays pending while no samples arrive.
+The taps are updated in traffic by steps 2, 3, 5 and 6. When
+``FIRST_WINDOW`` reads w, output groups from 8w on use the new taps. A commit
+is applied only at a window start, so it stays pending while no samples
+arrive.
 
-5. Test
-=======
+7. Floorplan and Pins
+=====================
 
-The block has 17 scan chains, listed in the table below with their lengths
-from the placed levels. Chains never mix the clock domains.
+7.1 Outline and layers
+----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 50 24
-
-   * - Chains
-     - Clock
-     - Contents
-     - Flops
-   * - 0 to 15
-     - ``clk``
-     - a share of the top's core flops near tile k/2, then two of that
-       tile's four chains
-     - 1,704 or 1,705
-   * - 16
-     - ``hclk``
-     - the flops of the AHB-Lite slave and registers
-     - 194
-
-In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-100 MHz. ``scan_en`` also drives the SE pin of every clock gate, so that
-every scan flop shifts. ``test_mode`` bypasses the core reset
-synchronizer, whose two flops are the only flops without scan, so that
-``rst_n`` drives the core reset directly. The scan pins lie on the south
-edge, and the test controller has half the period on each side of a chain.
-The SDFH scan flops have an inverting output only, so a chain with an odd
-number of flops inverts. The chains exist only in the placed netlists. In
-the RTL and the synthesized netlists ``scan_out`` is 0.
-
-6. Physical Integration
-=======================
-
-The block's outline, pins and power are summarized in the table below
-(specification 10 and 11).
+The block's physical frame is summarized in the table below (Datasheet,
+sections 10.2 and 11.2, run 09).
 
 .. list-table::
    :header-rows: 1
@@ -249,127 +389,388 @@ The block's outline, pins and power are summarized in the table below
    * - Item
      - Value
    * - Outline
-     - 365.09 x 237.87 um
-   * - Pins
-     - samples on the west edge and decisions on the east edge, both within
-       the spine's height. Clocks, resets, AHB-Lite, ``test_mode`` and scan
-       on the south edge, in the middle 10 um channel.
-   * - Layers
-     - signals on M1 to M7, M8 and M9 for power only
-   * - Supply pins
-     - VDD and VSS straps on M9 at a 10 um pitch
-   * - Bumps
-     - taken as one VDD and one VSS bump every 50 um, staggered, on 16 um
-       pads
-   * - Static IR drop
-     - 0.5% in the tile and 2.5% at the top, 3% per rail in all
-   * - Macro power
-     - 1.1 mW per ``fakeregfile_64x64`` and 1.8 mW per
-       ``fakeregfile_128x64``, 27.6 mW in all
+     - 365.094 x 237.870 um, with the core inset by 5.184 um east and west
+       and 5.13 um north and south
+   * - Signal layers
+     - M1 to M7, with M7 running over the tiles
+   * - Power layers
+     - M8 and M9, a mesh over the whole core whose M9 straps are the supply
+       pins (section 8). The die routes no signal over the block.
+   * - West pins
+     - ``smp_data`` and then ``smp_valid`` on M4 in a 16.1 um band near the
+       middle of the spine, in bit order from the south
+   * - East pins
+     - ``dec_data`` and then ``dec_valid`` on M4 in a 4.6 um band near the
+       middle of the spine, in bit order from the south
+   * - South pins
+     - clocks, resets, AHB-Lite, ``scan_en``, ``test_mode`` and scan on M5
+       and M7, within the 10 um channel between ``u_tile1`` and ``u_tile2``
+       (x from 177.6 to 187.4 um)
 
-7. Hand-off Views
-=================
+7.2 Pin table
+-------------
 
-``make handoff-tile`` and ``make handoff-top`` build each level to GDS, and
-``make signoff`` builds both and runs the sign-off command and the project's
-own checks on them. ``make rebuild`` removes the build folders of both
-levels and places them again. The views are written to the places in the
-table below.
+The pin and supply tables below are generated from the routed top of run 09
+by ``scripts/pin_table.py``. The south pins are not in bit order
+(``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be taken from
+the full table.
+
+.. include:: integration_pins.rst
+
+8. Power and IR Drop
+====================
+
+8.1 Bumps and M9
+----------------
+
+The block has one power domain, VDD and VSS, on the M9 straps of section
+7.2. The top's grid (``flow/mlse_top/pdn.tcl``) runs M8 and M9 at a 10 um
+pitch per net, 1.6 um wide, under the die's bumps, and M7 straps at 10.8 um
+that reach the M6 supply straps of every tile. The IR-drop analysis assumes
+the bump pattern in the table below, in block coordinates from the
+lower-left corner of the outline in R0 (``scripts/bumps.tcl``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 42 16 18
+   :widths: 10 30 14 14 32
+
+   * - Net
+     - Bump centres (um)
+     - Pad
+     - Bumps
+     - Feed points
+   * - VDD
+     - (25 + 50 i, 25 + 50 j)
+     - 16 um square
+     - 35
+     - 210, three on each VDD strap under the pad
+   * - VSS
+     - (50 + 50 i, 50 + 50 j)
+     - 16 um square
+     - 28
+     - 168, three on each VSS strap under the pad
+
+A bump counts where its whole pad lies inside the outline. Each pad covers
+two M9 straps of its net, and the feed points lie on them at the pad's
+centre line and 6 um to either side. ``scripts/bumps.tcl`` writes them into
+``signoff/mlse_top.bumps.toml`` from the grid of the top, where sign-off
+takes them as ideal supplies. The die must align its bump grid to the block
+in this way, or write the feed points again from its own bumps and repeat
+the IR-drop analysis.
+
+8.2 Drop and power
+------------------
+
+The 3% static IR-drop limit per rail is shared between the levels, 0.5% in
+the tile and 2.5% at the top, because their drops add. The drops measured
+are given in the table below. They take the feed points as ideal supplies,
+so the bumps, the package and the die's grid above M9 are left to the die's
+own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Source
+   * - Tile
+     - 0.5%
+     - 0.27%
+     - 0.36%
+     - run 08
+   * - Top
+     - 2.5%
+     - 2.06%
+     - 2.60% (miss)
+     - run 09
+   * - Both levels
+     - 3%
+     - 2.33%
+     - 2.95%
+     - runs 08 and 09
+   * - Left to the die
+     -
+     - 0.67%
+     - 0.05%
+     -
+
+The worst VSS drop at the top is 18.2 mV at a clock buffer of the input
+stage, at the west end of the spine (run 09). These drops are estimates.
+They rest on the register files' typical-only models, with the
+specification's 1.1 mW per ``fakeregfile_64x64`` and 1.8 mW per
+``fakeregfile_128x64``, and on activity from a simulation without cell
+delays, which leaves out glitch power. In the testbench workload the block
+draws 230 mW, with each tile at the 11.64 mW of its own run (runs 08 and
+09, estimate), so forty blocks draw about 9.2 W.
+
+9. Test
+=======
+
+Every flop is a scan flop except the two flops with an asynchronous clear at
+the head of the core reset synchronizer. In ``shift`` (section 3) both
+clocks run at 100 MHz, ``scan_en`` drives the SE pin of every scan flop and
+every clock gate, and ``test_mode`` bypasses the core reset synchronizer, so
+that ``rst_n`` drives the core reset directly. Chains never mix the clock
+domains. Core chain k runs through a share of the top's ``clk`` flops near
+tile k/2 and then through two of that tile's four chains (758 and 757
+flops, run 08). The chains are listed in the table below, from the routed
+top of run 09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 16 16 24
+
+   * - Chain
+     - Clock
+     - Tile chains
+     - Top flops
+     - Flops
+     - Inverts
+   * - 0
+     - ``clk``
+     - ``u_tile0`` 0, 1
+     - 190
+     - 1,705
+     - yes
+   * - 1
+     - ``clk``
+     - ``u_tile0`` 2, 3
+     - 189
+     - 1,704
+     - no
+   * - 2
+     - ``clk``
+     - ``u_tile1`` 0, 1
+     - 190
+     - 1,705
+     - yes
+   * - 3
+     - ``clk``
+     - ``u_tile1`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 4
+     - ``clk``
+     - ``u_tile2`` 0, 1
+     - 189
+     - 1,704
+     - no
+   * - 5
+     - ``clk``
+     - ``u_tile2`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 6
+     - ``clk``
+     - ``u_tile3`` 0, 1
+     - 189
+     - 1,704
+     - no
+   * - 7
+     - ``clk``
+     - ``u_tile3`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 8
+     - ``clk``
+     - ``u_tile4`` 0, 1
+     - 190
+     - 1,705
+     - yes
+   * - 9
+     - ``clk``
+     - ``u_tile4`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 10
+     - ``clk``
+     - ``u_tile5`` 0, 1
+     - 189
+     - 1,704
+     - no
+   * - 11
+     - ``clk``
+     - ``u_tile5`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 12
+     - ``clk``
+     - ``u_tile6`` 0, 1
+     - 190
+     - 1,705
+     - yes
+   * - 13
+     - ``clk``
+     - ``u_tile6`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 14
+     - ``clk``
+     - ``u_tile7`` 0, 1
+     - 189
+     - 1,704
+     - no
+   * - 15
+     - ``clk``
+     - ``u_tile7`` 2, 3
+     - 190
+     - 1,705
+     - yes
+   * - 16
+     - ``hclk``
+     - none
+     - 194
+     - 194
+     - no
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
+scan flops have an inverting output only, so a chain with an odd number of
+flops inverts the shifted data. A full load takes 1,705 shift cycles,
+17.05 us at 100 MHz. In run 09 the shift paths met timing with +4,602 ps of
+setup at SS, and a logic simulation of the final netlist shifted a pattern
+through all 17 chains with both resets high and ``scan_en`` and
+``test_mode`` at 1, matching every chain's length, inversion and flop order.
+
+The chains exist only in the placed and routed netlists. In the RTL and the
+synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
+constrained, so a capture cycle with ``test_mode`` at 1 has no mode of its
+own. The repository produces no test patterns and no fault coverage.
+
+10. Hand-off Views
+==================
+
+``make handoff`` builds both levels through ``handoff-tile`` and
+``handoff-top`` and then writes every view into ``build/handoff/``, with a
+manifest that names each file, its level, corner and mode, and the commit
+and thread count that built it. The views and their folders in
+``build/handoff/`` are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 32 30 14
 
    * - View
-     - File
-     - Target
-     - State
-   * - RTL and file lists
-     - ``rtl/*.sv``, ``design.json``, ``designs/mlse_tile.json``
-     - 
-     - in the repository
-   * - Constraints
-     - ``constraints/mlse_top.func.sdc``, ``mlse_top.shift.sdc`` and the
-       tile's three files, each mode file reading the level's common one
-     - 
-     - in the repository
-   * - Synthesized netlists
-     - ``build/mlse_tile/1_synth.v``, ``build/mlse_top/1_synth.v``
-     - ``synth-tile``, ``synth-top``
-     - built, without scan chains
-   * - Placed databases
-     - ``build/mlse_tile/detail_place.odb``,
-       ``build/mlse_top/detail_place.odb``
-     - ``tile``, ``top``
-     - built, without clock trees
-   * - Tile abstract and timing models
-     - ``build/mlse_tile/views/mlse_tile.lef``, ``mlse_tile_ss.lib``,
-       ``mlse_tile_tt.lib``, ``mlse_tile_ff.lib``
-     - ``handoff-tile``
-     - from the routed tile, one corner to a session, without a driving
-       cell on the ports
-   * - Scan chain reports
-     - ``build/mlse_tile/scan_chains.rpt``,
-       ``build/mlse_top/reports/scan_chains.txt``
-     - ``tile``, ``top``
-     - built
-   * - Bit-slice report
-     - ``build/mlse_tile/bitslice.rpt``
-     - ``bitslice-report-tile``
-     - built
-   * - Placed timing
-     - ``build/mlse_tile/timing_func.rpt`` and ``timing_shift.rpt``, the
-       same in ``build/mlse_top``
-     - ``timing-tile``, ``timing-top``
-     - ideal clocks, placement parasitics
-   * - Spine congestion
-     - ``build/mlse_top/congestion_spine.rpt``
-     - ``congestion-top``
-     - global route after placement
-   * - Layout pictures
-     - ``build/mlse_tile/detail_place.png``,
-       ``build/mlse_top/detail_place.png``
-     - ``image-tile``, ``image-top``
-     - built
-   * - Routed databases, netlists, DEF, SPEF and GDS
-     - ``build/<level>/final.odb``, ``final.v``, ``final.def``,
-       ``final.spef``, ``final.gds``
-     - ``handoff-tile``, ``handoff-top``
-     - built; the top's GDS holds the tile's
-   * - Sign-off and own checks
-     - ``build/signoff/<level>/report.json``, ``build/own/``
-     - ``signoff``
-     - run (``runs/08``, ``runs/09``)
+     - Folder
+     - Tile (``mlse_tile``)
+     - Top (``mlse_top``)
+     - Corners
+   * - GDS
+     - ``gds/``
+     - final, filled
+     - final, filled, with the tile's GDS merged in
+     -
+   * - LEF
+     - ``lef/``
+     - abstract with its pins on the spine-facing edge and obstructions on
+       M1 to M6
+     - abstract for placement on the die, obstructions on M1 to M7 and
+       supply pins on M9
+     -
+   * - Liberty
+     - ``liberty/``
+     - ``func``, written one corner to a session and without a driving cell
+       on the ports
+     - ``func``, from the routed and extracted top. An estimate, because it
+       rests on the register files' typical-only timing.
+     - SS and FF, and TT for the tile
+   * - Netlist
+     - ``netlist/``
+     - final, with and without supply pins
+     - final, hierarchical over the tile
+     -
+   * - SPEF
+     - ``spef/``
+     - from the extraction that sign-off reads
+     - from the extraction that sign-off reads
+     - SS, TT, FF
+   * - SDC
+     - ``sdc/``
+     - ``func`` and ``shift`` as signed off, with the common file that both
+       read
+     - ``func`` and ``shift`` as signed off, with the common file that both
+       read
+     -
+   * - Placement
+     - ``placement/``
+     - bit-slice script, its planned sites and its report on the routed tile
+     -
+     -
 
-8. Open Items
-=============
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics. A tile model written with several corners loaded
+would carry the slow corner's clock-to-output at every corner, and a driving
+cell on ``clk`` would be folded into every arc, which is why each is written
+alone and without one. The tile's GDS, netlist, LEF and Liberty were built
+in run 05 and the top's GDS and netlist in run 09. Sign-off extracted the
+tile's SPEF in run 08 and the top's in run 09. The top's LEF and Liberty
+first come from ``make handoff``, which has not yet been recorded in a run.
 
-The items in the table below are open at this stage.
+The sources of the views stay in the repository and are listed in the table
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
+
+   * - Source
+     - Files
+   * - RTL and file lists
+     - ``rtl/*.sv``, ``design.json``, ``designs/mlse_tile.json``
+   * - Constraints
+     - ``constraints/mlse_top.func.sdc`` and ``mlse_top.shift.sdc``, the
+       tile's three files, each mode file reading its level's common one
+   * - Flow
+     - ``flow/``, the ``Makefile`` and ``flow/mlse_top/top.mk``
+   * - Sign-off
+     - ``signoff/mlse_tile.toml``, ``signoff/mlse_top.toml``, the limits,
+       the bump feed points and the open items in ``signoff/pending``
+
+11. Open Items
+==============
+
+The items in the table below are open. The block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - Item
      - State
-   * - Sign-off of the top
-     - the top misses VSS IR drop (2.60% against 2.5%), slew on about ten
-       pins, hold by 2.3 ps on one register-file input, port-register skew
-       (98.8 ps against 56.5 ps) and the RTL comparison of twelve scheduler
-       registers (``signoff/pending``, ``runs/09``). The block is not signed
-       off.
-   * - Top clock tree
-     - 170.5 ps of register skew at SS and 4,482 hold buffers, and the hold
-       ECO reroutes the whole top
-   * - SRAM timing
-     - the ``fakeregfile`` macros have a typical view only, derated by 10%
-       at both corners, so figures through the macros are estimates
+   * - VSS IR drop at the top
+     - 2.60% against 2.5% (run 09). With the tile, 0.05% of the 3% is left
+       to the die.
+   * - Port-register skew
+     - 98.8 ps at SS, 75.1 ps at TT and 61.6 ps at FF against 56.5 ps, with
+       51 of 233 port registers over at SS (run 09). The tree balances its
+       gated branches coarsely.
+   * - Hold
+     - -2.3 ps at FF on one endpoint inside the block, ``u_tile3/srv_valid``
+       to a survivor register file (run 09)
+   * - Slew
+     - 8 pins at SS and 12 at FF, up to 330.6 ps against 320 ps (run 09)
+   * - RTL comparison
+     - 12 scheduler registers differ from the RTL before each tile's first
+       window, because synthesis removed constant bits (runs 08 and 09)
+   * - Register-file timing
+     - the ``fakeregfile`` macros have a typical view only, derated by 10% at
+       both corners, so figures through the macros, the top's Liberty and
+       the IR drop are estimates
    * - ``hresetn`` high time
      - the rule of 2 ``hclk`` cycles between two fabric resets binds the
-       system's reset controller and is not checked in the block (R27)
+       die's reset controller and is not checked in the block (design
+       review, R27)
    * - ``rst_n`` inside a setup window
      - the core reset then asserts one edge later, which is specified but
-       not simulated (R28)
-   * - Block count
-     - one engine per tile gives 6 symbol pairs per cycle, so the die needs
-       ten blocks per lane pair, twice the five of the plan
+       not simulated (design review, R28)
+   * - Clean build
+     - ``make signoff`` has not been run from a clean checkout, and runs 08
+       and 09 reused built stages of unchanged inputs

@@ -722,25 +722,71 @@ ICGx1 clock gate for each register group with an enable (9 in the tile and
 of every gate is driven by ``scan_en`` so that shift reaches every flop.
 
 Each tile carries its own tree from its ``clk`` pin, built with BUFx4 to
-BUFx12f buffers and M5 wire estimates. The tile's timing model gives the
-tree's shortest and longest paths from ``clk`` to a register (94.8 ps and
-166.6 ps at SS, rising edge). The top's tree reaches each tile's ``clk``
-pin earlier than the top's own flops by the longest of them, so that the
-latest of the tile's port flops is clocked with the top's flops at the far
-end of each feed. The tile's models are written one corner to a session,
-from constraints without a driving cell on the ports, because a model
-written with several corners loaded carries the slow corner's
-clock-to-output at every corner, and a driving cell on ``clk`` would be
-folded into every arc.
+BUFx12f buffers and M5 wire estimates. The tile's views record, for each
+corner, the mean latency of its registers from ``clk`` (136.7 ps at SS,
+100.6 ps at TT and 80.3 ps at FF, ``make views-tile``) beside the timing
+model, whose clock tree paths give the shortest and longest latencies. The
+views are written one corner to a session, from constraints without a
+driving cell on the ports, because a model written with several corners
+loaded carries the slow corner's clock-to-output at every corner, and a
+driving cell on ``clk`` would be folded into every arc.
 
-The register-file macros' clock pins are taken off ``clk`` while the top's
-tree is built and are then joined, each macro through a buffer of its own,
-to the nearest ungated register leaf of the tree. The tree builder would
-otherwise balance the macros like the tiles, by insertion delay, and clock
-them well before the flops that feed them. The flow repairs hold at the
-slow and the fast corner together with a margin of 10 ps at the top and
-6 ps in the tile, because hold paths inside a tile read a few ps worse in
-flat timing of both levels than in the tile alone.
+The top's ``clk`` tree is planned from the floorplan and built by
+``flow/mlse_top/cts.tcl``, which finds every object by query. Its loads are
+the 100 clock gates of the top, 29 ungated flops, the eight tiles and the
+20 register-file macros. Each part of the tree is described in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Construction
+   * - Leaf trees
+     - The tree builder makes the tree below each clock gate that drives
+       more than one register, and the whole of ``hclk``. A gate that
+       drives a leaf tree is sized from ICGx1 to ICGx3.
+   * - Root
+     - A BUFx16f at the ``clk`` pin on the south edge, one halfway up the
+       middle channel and one at the spine's centre, on a trunk line 6 um
+       inside the spine's south edge, clear of the macros.
+   * - Trunk
+     - BUFx16f buffers split the spine's width into equal halves five
+       times below the centre, so that each of the 32 taps lies at the
+       same depth and wire length from the centre. A tap (BUFx12f) sits at
+       the mean height of its loads and drives the clock gates of its
+       11 um column, each register-file macro through a BUFx12f beside its
+       two clock pins, and its ungated flops through one BUFx12f.
+   * - Channel
+     - The gates in the middle channel (commit core and scheduler control)
+       hang from the centre through one buffer.
+   * - Tiles
+     - Each tile's ``clk`` pin is driven by a BUFx16f on the trunk below
+       it, fed from the first level under the centre, which is the
+       earliest point that reaches both rows without a stub on the trunk.
+   * - Balancing
+     - Each group of registers is timed at SS on placement parasitics: a
+       clock gate with its leaf tree, a register-file macro, a tap's
+       ungated flops, and a tile, whose arrival is its ``clk`` pin plus
+       the tile's mean latency. The latest group before balancing sets the
+       target, and every earlier group gets as many BUFx2 delay buffers
+       ahead of its clock pin as make up the difference, at about 18 ps
+       each, in at most six rounds. The target stays fixed, so that a
+       buffer's overshoot never raises it.
+
+The tree must meet the following targets at SS, TT and FF in both modes:
+every port register within the ``clocks`` check's window of 56.5 ps from
+the mean, the top's own register skew under 70 ps at SS on the flow's own
+report, each tile's mean register arrival within 20 ps of the top registers
+that feed it, and a clock-pin slew under 60 ps at TT.
+
+The register-file macros are clocked with the flops around them, because
+their typical-only view sets 50 ps of hold at every corner and a macro
+clocked early would need more hold buffers on every input. The flow repairs
+hold at the slow and the fast corner together. The margins are 10 ps at the
+top's clock tree and global route, 5 ps in the routed top's own repair, and
+6 ps in the tile (section 11.5).
 
 11. Sizes and Margins
 =====================

@@ -6,13 +6,17 @@ set -uo pipefail
 
 source "$(dirname "$0")/steps.sh"
 
+# Detailed routing differs with the thread count, so every figure of a run
+# belongs to the count that it names.
+echo "signoff: $threads threads, $jobs sign-off jobs, commit $(git rev-parse --short HEAD)"
+
 # Both levels to GDS and their hand-off views
 step tile-handoff make --no-print-directory handoff-tile THREADS="$threads"
 step top-handoff make --no-print-directory handoff-top THREADS="$threads"
 
 # Sign-off of each level, the tile first
-step signoff-tile signoff run signoff/mlse_tile.toml -j "$jobs" --record
-step signoff-top signoff run signoff/mlse_top.toml -j "$jobs" --record
+step signoff-tile signoff run signoff/mlse_tile.toml -j "$jobs"
+step signoff-top signoff run signoff/mlse_top.toml -j "$jobs"
 
 # Own checks of what sign-off does not measure
 mkdir -p build/own
@@ -37,4 +41,4 @@ step scan-shift-tile python3 scripts/scan_shift.py mlse_tile
 step scan-shift-top python3 scripts/scan_shift.py mlse_top
 step xcheck scripts/xcheck
 
-summary signoff
+summary "signoff at $threads threads"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/setup.tcl
+source flow/common/latency.tcl
 
 # With several corners loaded, every model gets the slow corner's
 # clock-to-output, which hides hold at the top.
@@ -36,3 +37,5 @@ write_timing_model -library_name mlse_tile_$suffix -cell_name mlse_tile $views/m
 if {$suffix eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/mlse_tile.lef
 }
+
+write_mean_latency clk $views/mlse_tile_$suffix.latency

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl: top clock trees with the macros' clocks rehung
+# cts.tcl: top clock trunk, gated leaf trees and balancing
 # ============================================================================
 
 source flow/mlse_top/setup.tcl
@@ -9,142 +9,399 @@ read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer   BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set tap_level    5
 
-# ------------------------------------------------------- regfile clock pins
-# The tree builder puts every macro on one macro tree and balances the
-# register-file macros like the tiles, by insertion delay. Their rclk and
-# wclk pins are therefore taken off clk here and put on the register tree
-# below, so that each macro is clocked with the flops around it.
-set regfile_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $regfile_masters} {
-        continue
+proc microns_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[[$iterm getMTerm] getName] in {rclk wclk} && $net ne "NULL"} {
-            lappend regfile_pins [list $iterm [$net getName]]
-            $iterm disconnect
-        }
+    return [list [microns $x] [microns $y]]
+}
+
+proc pin_name {iterm} {
+    return [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+
+proc driven_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# ------------------------------------------------------------ floorplan
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mlse_tile"} {
+        lappend tiles $inst
     }
 }
-utl::info FLW 351 "cts: [llength $regfile_pins] register-file clock pins taken off the tree"
+set spine_low  0
+set spine_high inf
+foreach tile $tiles {
+    set box [$tile getBBox]
+    if {[$tile getOrient] eq "R0"} {
+        set spine_low [expr {max($spine_low, [microns [$box yMax]])}]
+    } else {
+        set spine_high [expr {min($spine_high, [microns [$box yMin]])}]
+    }
+}
+set core       [$block getCoreArea]
+set core_west  [microns [$core xMin]]
+set core_east  [microns [$core xMax]]
+set clock_port [$block findBTerm clk]
+set port_box   [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x     [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+# The trunk runs along the south side of the spine, clear of the macros.
+set trunk_y    [expr {$spine_low + 6.0}]
+utl::info FLW 350 [format "cts: spine %.2f to %.2f um, trunk at %.2f um, clk port at x %.2f um" \
+    $spine_low $spine_high $trunk_y $port_x]
 
-# --------------------------------------------------------------- clock tree
-# The tiles stay on clk. The tree builder reads each tile's insertion delay
-# from the clock tree paths of its timing model and reaches the tile's clk
-# pin that much earlier than the top's flops.
+# ------------------------------------------------------------------ sinks
+# Every load of clk is a clock gate, a flop, a tile or a register-file
+# clock pin. Anything else stops the stage.
+set clock_net [$block findNet clk]
+set gates     {}
+set flops     {}
+set tile_pins {}
+set macros    [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend gates $inst
+    } elseif {$master eq "mlse_tile"} {
+        lappend tile_pins $iterm
+    } elseif {$master in $regfile_masters} {
+        dict lappend macros [$inst getName] $iterm
+    } elseif {[[$inst getMaster] isSequential]} {
+        lappend flops $iterm
+    } else {
+        utl::error FLW 351 "cts: unexpected clock load [pin_name $iterm] ($master)"
+    }
+}
+utl::info FLW 352 "cts: [llength $gates] clock gates, [llength $flops] ungated flops,\
+    [llength $tile_pins] tiles, [dict size $macros] register files on clk"
+
+# ------------------------------------------------------------ leaf trees
+# The tree builder makes the tree below each clock gate, of either clock,
+# and hclk's own tree. clk's trunk is built here instead, because the tree
+# builder clusters the gates as macros over 160 um and left 220 ps
+# between them.
+set leaf_nets {hclk}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [driven_net $inst GCLK]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+        lappend leaf_nets [$net getName]
+    }
+}
+utl::info FLW 353 "cts: leaf trees on [llength $leaf_nets] nets"
+
 repair_clock_inverters
-
 clock_tree_synthesis \
-    -root_buf                     BUFx12f_ASAP7_75t_L \
+    -clk_nets                     [join $leaf_nets " "] \
+    -root_buf                     $trunk_buffer \
     -buf_list                     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 20 \
-    -repair_clock_nets
+    -sink_clustering_max_diameter 20
 
-# ---------------------------------------------------------- rehang regfiles
-# A clock net qualifies when it drives flops and leads back to its clock
-# port through buffers only, never through a clock gate.
-proc ungated_from {net port} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[$net getName] eq $port} {
-            return 1
+# A gate that drives a leaf tree is sized up from the RTL's ICGx1, whose
+# 58 ps into one buffer would set the latest group.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set sized 0
+foreach inst $gates {
+    foreach load [[driven_net $inst GCLK] getITerms] {
+        if {[$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            $inst swapMaster $gate_master
+            incr sized
+            break
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set next "NULL"
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-                set next [$iterm getNet]
-            }
-        }
-        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
-            return 0
-        }
-        set net $next
     }
-    return 0
+}
+utl::info FLW 355 "cts: $sized clock gates sized to ICGx3"
+
+# ------------------------------------------------------------------ trunk
+# Sinks of the trunk: {name {pins} x y}. A register file's two clock pins
+# and a tap's ungated flops each get a buffer of their own, so that the
+# balancing below can delay them as one.
+set sinks {}
+foreach inst $gates {
+    set iterm [$inst findITerm CLK]
+    lassign [microns_xy $iterm] x y
+    lappend sinks [list [$inst getName] [list [pin_name $iterm]] $x $y]
+}
+dict for {name iterms} $macros {
+    lassign [microns_xy [lindex $iterms 0]] x y
+    lappend sinks [list $name [lmap iterm $iterms {pin_name $iterm}] $x $y]
+}
+foreach iterm $flops {
+    lassign [microns_xy $iterm] x y
+    lappend sinks [list flop [list [pin_name $iterm]] $x $y]
 }
 
-proc register_leaves {port} {
-    set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+proc buffer_loads {net pins x y name {cell ""}} {
+    global trunk_buffer
+    insert_buffer \
+        -buffer_cell [expr {$cell eq "" ? $trunk_buffer : $cell}] \
+        -net         [$net getName] \
+        -load_pins   $pins \
+        -location    [list $x $y] \
+        -buffer_name clktrunk_$name \
+        -net_name    clknet_trunk_$name
+    set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
+    return [$iterm getNet]
+}
+
+proc all_pins {sinks} {
+    set pins {}
+    foreach sink $sinks {
+        lappend pins {*}[lindex $sink 1]
+    }
+    return $pins
+}
+
+proc mean_y {sinks} {
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [lindex $sink 3]}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+
+# A tap drives its clock gates directly, and each register file and the
+# group of ungated flops through a buffer beside them.
+proc build_tap {net sinks name} {
+    global tap_buffer
+    set flop_pins {}
+    set flop_x    0.0
+    set flop_y    0.0
+    foreach sink $sinks {
+        lassign $sink kind pins x y
+        if {$kind eq "flop"} {
+            lappend flop_pins {*}$pins
+            set flop_x [expr {$flop_x + $x}]
+            set flop_y [expr {$flop_y + $y}]
+        } elseif {[llength $pins] == 2} {
+            buffer_loads $net $pins $x $y ${name}_macro $tap_buffer
+        }
+    }
+    if {[llength $flop_pins] > 0} {
+        set count [llength $flop_pins]
+        buffer_loads $net $flop_pins [expr {$flop_x / $count}] [expr {$flop_y / $count}] ${name}_flops $tap_buffer
+    }
+}
+
+# Binary split by x over equal halves of the span, five levels below the
+# spine's centre, so that every tap sits at the same depth and wire length.
+proc build_level {net sinks west east level name} {
+    global trunk_y tap_level tap_buffer
+    if {$level == $tap_level} {
+        build_tap $net $sinks $name
+        return
+    }
+    set middle [expr {($west + $east) / 2}]
+    foreach {half low high} [list w $west $middle e $middle $east] {
+        set part [lmap sink $sinks {
+            expr {[lindex $sink 2] >= $low && [lindex $sink 2] < $high ? $sink : [continue]}
+        }]
+        if {[llength $part] == 0} {
             continue
         }
-        set flops 0
-        foreach load [$net getITerms] {
-            if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isSequential]} {
-                incr flops
-            }
-        }
-        if {$flops > 0 && [ungated_from $net $port]} {
-            lassign [[$driver getInst] getLocation] x y
-            lappend leaves [list $net $x $y]
-        }
+        set centre [expr {($low + $high) / 2}]
+        set last   [expr {$level == $tap_level - 1}]
+        set y      [expr {$last ? [mean_y $part] : $trunk_y}]
+        set child  [buffer_loads $net [all_pins $part] $centre $y $name$half [expr {$last ? $tap_buffer : ""}]]
+        build_level $child $part $low $high [expr {$level + 1}] $name$half
     }
-    return $leaves
 }
 
-# Each macro clock pin loads 25 fF, against under 1 fF for a flop, so every
-# macro gets a buffer of its own beside its pins, fed from the leaf.
-set leaves [dict create]
-set hung   [dict create]
-foreach entry $regfile_pins {
-    lassign $entry iterm port
-    if {![dict exists $leaves $port]} {
-        dict set leaves $port [register_leaves $port]
-        if {[llength [dict get $leaves $port]] == 0} {
-            utl::error FLW 352 "cts: no ungated register leaf on $port"
-        }
+# Root buffers from the port up the middle channel to the spine.
+set spine_sinks   {}
+set channel_sinks {}
+foreach sink $sinks {
+    if {[lindex $sink 3] < $spine_low} {
+        lappend channel_sinks $sink
+    } else {
+        lappend spine_sinks $sink
     }
-    lassign [[$iterm getInst] getLocation] macro_x macro_y
-    set best     ""
-    set distance inf
-    foreach leaf [dict get $leaves $port] {
-        lassign $leaf net x y
-        set span [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-        if {$span < $distance} {
-            set best     $net
-            set distance $span
-        }
-    }
-    $iterm connect $best
-    dict lappend hung [[$iterm getInst] getName] $iterm
+}
+set all_trunk_pins [concat [all_pins $sinks] [lmap iterm $tile_pins {pin_name $iterm}]]
+set net [buffer_loads $clock_net $all_trunk_pins $port_x 2.0 root]
+set net [buffer_loads $net $all_trunk_pins $port_x [expr {$spine_low / 2}] channel]
+set net [buffer_loads $net $all_trunk_pins $port_x $trunk_y centre]
+
+# The channel's own gates hang from the centre through one buffer.
+if {[llength $channel_sinks] > 0} {
+    set channel_net [buffer_loads $net [all_pins $channel_sinks] $port_x [mean_y $channel_sinks] south]
+    build_tap $channel_net $channel_sinks south
 }
 
-foreach macro [dict keys $hung] {
-    set pins [dict get $hung $macro]
-    set net  [[lindex $pins 0] getNet]
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    insert_buffer \
-        -buffer_cell BUFx12f_ASAP7_75t_L \
-        -net         [$net getName] \
-        -load_pins   [lmap pin $pins {string cat $macro / [[$pin getMTerm] getName]}] \
-        -location    [list [microns $pin_x] [microns $pin_y]] \
-        -buffer_name clkbuf_regfile \
-        -net_name    clknet_regfile
-    utl::info FLW 353 "cts: $macro on [$net getName]"
+# Each tile's clk pin gets a buffer on the trunk below it, one level below
+# the centre, which drives the run to the pin. Buffers beside the north
+# pins put 60 um stubs on the level's net and 86 ps of slew at TT.
+set tile_nets {}
+foreach half {w e} low [list $core_west [expr {($core_west + $core_east) / 2}]] \
+    high [list [expr {($core_west + $core_east) / 2}] $core_east] {
+    set part [lmap sink $spine_sinks {
+        expr {[lindex $sink 2] >= $low && [lindex $sink 2] < $high ? $sink : [continue]}
+    }]
+    set half_tiles [lmap iterm $tile_pins {
+        expr {[lindex [microns_xy $iterm] 0] >= $low && [lindex [microns_xy $iterm] 0] < $high ? $iterm : [continue]}
+    }]
+    set pins  [concat [all_pins $part] [lmap iterm $half_tiles {pin_name $iterm}]]
+    set child [buffer_loads $net $pins [expr {($low + $high) / 2}] $trunk_y $half]
+    foreach iterm $half_tiles {
+        set x    [lindex [microns_xy $iterm] 0]
+        set tile [[$iterm getInst] getName]
+        buffer_loads $child [list [pin_name $iterm]] $x $trunk_y $tile
+    }
+    build_level $child $part $low $high 2 $half
 }
-
-# The 29 ungated registers of clk are spread over the die, so the tree
-# builder leaves trunk wires of up to 151 um. Repeaters every 50 um bring
-# the clock-pin slew under 60 ps at the typical corner.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
-report_cts
 
 # ---------------------------------------------------------------- legalize
 detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------- balancing
+# Every group of registers is brought to the latest group's mean arrival at
+# SS by delay buffers ahead of it: a clock gate with its registers, a
+# register file, a tap's ungated flops and a tile, whose registers follow
+# its clk pin by the mean insertion delay that the tile's views record.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set latency_file [open $tile_views/mlse_tile_ss.latency]
+set tile_latency [expr {[string trim [read $latency_file]] * 1e-9}]
+close $latency_file
+
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    return [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+}
+
+proc group_arrivals {} {
+    global block gates macros tile_latency
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set by_inst [dict create]
+    dict for {pin times} $latencies {
+        dict set by_inst [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $times slow]
+    }
+    set groups [dict create]
+    foreach inst $gates {
+        set times {}
+        foreach iterm [[driven_net $inst GCLK] getITerms] {
+            # Registers below the gate's leaf tree
+            lappend times {*}[leaf_times $iterm $by_inst]
+        }
+        if {[llength $times] > 0} {
+            dict set groups [pin_name [$inst findITerm CLK]] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clktrunk_*_flops* $name] || [string match clktrunk_*_macro* $name]} {
+            set times [leaf_times [$inst findITerm Y] $by_inst]
+            if {[llength $times] == 0} {
+                # A register file's clock pins
+                foreach iterm [[driven_net $inst Y] getITerms] {
+                    if {[$iterm getIoType] eq "INPUT"} {
+                        lappend times [pin_arrival [pin_name $iterm]]
+                    }
+                }
+            }
+            dict set groups $name/A [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        } elseif {[[$inst getMaster] getName] eq "mlse_tile"} {
+            dict set groups $name/clk [expr {[pin_arrival $name/clk] + $tile_latency}]
+        }
+    }
+    return $groups
+}
+
+# Register arrivals below an instance pin, through clock buffers.
+proc leaf_times {iterm by_inst} {
+    set times {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$load getInst]
+        set name [$inst getName]
+        if {[dict exists $by_inst $name]} {
+            lappend times [dict get $by_inst $name]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend times {*}[leaf_times [$inst findITerm Y] $by_inst]
+        }
+    }
+    return $times
+}
+
+# The target is the latest group's arrival before balancing, and stays
+# fixed, so that a delay buffer's overshoot never raises it. A group that
+# is early by more than two thirds of a buffer gets as many as make up the
+# difference.
+set step   18e-12
+set groups [group_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $groups]]
+set out [open $build_dir/cts_balance_initial.rpt w]
+dict for {pin time} $groups {
+    puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
+}
+close $out
+for {set round 1} {$round <= 6} {incr round} {
+    set added 0
+    dict for {pin time} $groups {
+        set count [expr {int(($target - $time) / $step + 1.0 / 3)}]
+        if {$count < 1} {
+            continue
+        }
+        set iterm [$block findITerm $pin]
+        lassign [microns_xy $iterm] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer \
+                -buffer_cell $delay_buffer \
+                -net         [[$iterm getNet] getName] \
+                -load_pins   [list $pin] \
+                -location    [list $x $y] \
+                -buffer_name clkdelay \
+                -net_name    clknet_delay
+        }
+        incr added $count
+    }
+    if {$added > 0} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set groups [group_arrivals]
+    set spread [expr {($target - [tcl::mathfunc::min {*}[dict values $groups]]) * 1e12}]
+    set late   [expr {([tcl::mathfunc::max {*}[dict values $groups]] - $target) * 1e12}]
+    utl::info FLW 354 [format "cts: balancing round %d, %d delay buffers, %d groups up to %.1f ps early and %.1f ps late" \
+        $round $added [dict size $groups] $spread $late]
+    if {$added == 0} {
+        break
+    }
+}
+
+set out [open $build_dir/cts_balance.rpt w]
+puts $out "group mean arrival at SS (ps), placement parasitics"
+dict for {pin time} [group_arrivals] {
+    puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
+}
+close $out
+
+report_cts
 check_placement -verbose
 
 global_connect

@@ -24,11 +24,10 @@ global_route \
 
 # ------------------------------------------------------------------ repair
 # Repair on global-route parasitics, with the moved cells' nets routed again
-# after each legalization.
-# The margin covers the slew that extraction adds to a few long nets: ten
-# pins read up to 327 ps at sign-off against the 320 ps limit.
+# after each legalization. Slew that extraction adds is repaired after the
+# detailed route.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20
+repair_design
 
 global_route -start_incremental
 detailed_placement

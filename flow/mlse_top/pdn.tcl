@@ -14,7 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------- core grid
 # M1 and M2 rails and M5 and M6 straps serve the spine and the channels.
 # M7 straps cross the whole core, and the M8 and M9 mesh lies under the
-# bumps. A 10 um M9 pitch puts a strap of each net under every 16 um pad.
+# bumps. VSS bumps stand 25 um off the VDD bumps in x and y, so the west
+# end of the spine is fed 35 um further through the mesh on VSS than on
+# VDD (18.2 against 12.9 mV in run 09). The mesh is therefore as dense as
+# the deck allows: 1.8 um straps (2 um at most) 1.2 um apart, a 6 um pitch
+# that puts two or three straps of each net under every 16 um pad.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +26,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 2.0
 
 # pdngen's default via arrays on V6 and V8 break the deck's cut spacing,
 # so those layers get explicit cut pitches.

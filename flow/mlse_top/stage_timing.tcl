@@ -33,6 +33,7 @@ if {$parasitics eq "extracted"} {
 }
 
 # ------------------------------------------------------------------ slack
+set negative {}
 set report $build_dir/timing_${stage}_$mode.rpt
 set out [open $report w]
 puts $out "mlse_top, $stage.odb, mode $mode, $parasitics parasitics, propagated clocks (ps)"
@@ -45,6 +46,11 @@ foreach corner $corners {
         lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
     }
     puts $out [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner {*}$figures]
+    foreach {side figure} [list setup [lindex $figures 0] hold [lindex $figures 2]] {
+        if {$figure < 0} {
+            lappend negative "$side $figure ps at $corner"
+        }
+    }
 }
 
 # ------------------------------------------------------------ tile balance
@@ -83,9 +89,10 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-puts $out "\ntile balance: tile flops (clk pin + model's clock tree paths) against the top's port flops"
-puts $out [format "%-8s %-8s %9s %9s %9s %6s %9s %9s %9s" corner tile clk_pin tile_min tile_max \
-    flops top_mean top_min top_max]
+puts $out "\ntile balance: tile flops (clk pin + the tile's mean latency and the model's clock tree paths)"
+puts $out "against the top's port flops"
+puts $out [format "%-8s %-8s %9s %9s %9s %9s %6s %9s %9s %9s %7s" corner tile clk_pin tile_mean tile_min tile_max \
+    flops top_mean top_min top_max offset]
 set balance_worst [dict create]
 # Flops within eight cells of a tile's signal pins, through any logic.
 proc port_flops {tile} {
@@ -145,20 +152,23 @@ foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
     foreach corner $corners {
         set suffix    [dict get {slow ss typical tt fast ff} $corner]
         lassign [tile_insertion $tile_views/mlse_tile_$suffix.lib] first last
+        set latency_file [open $tile_views/mlse_tile_$suffix.latency]
+        set latency  [expr {[string trim [read $latency_file]] * 1000.0}]
+        close $latency_file
         set pin_time [sta::time_sta_ui [dict get $at_pin $corner]]
         set times    [lmap name $port_flops {sta::time_sta_ui [dict get $latencies [dict get $flop_pins $name] $corner]}]
         set top_mean [mean $times]
-        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f" $corner $tile $pin_time \
-            [expr {$pin_time + $first}] [expr {$pin_time + $last}] [llength $times] $top_mean \
-            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-        set offset [expr {$pin_time + $last - $top_mean}]
+        set offset   [expr {$pin_time + $latency - $top_mean}]
+        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f %7.1f" $corner $tile $pin_time \
+            [expr {$pin_time + $latency}] [expr {$pin_time + $first}] [expr {$pin_time + $last}] [llength $times] \
+            $top_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $offset]
         if {![dict exists $balance_worst $corner] || abs($offset) > abs([dict get $balance_worst $corner])} {
             dict set balance_worst $corner $offset
         }
     }
 }
 foreach corner $corners {
-    puts $out [format "%-8s largest offset of a tile's latest flop from its top port flops' mean %.1f ps" $corner [dict get $balance_worst $corner]]
+    puts $out [format "%-8s largest offset of a tile's mean flop from its top port flops' mean %.1f ps" $corner [dict get $balance_worst $corner]]
 }
 
 # ------------------------------------------------------------- clock tree
@@ -217,3 +227,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 puts [exec cat $report | sed -n {1,/^Startpoint/p}]
+
+if {$::env(SLACK_CHECK) && [llength $negative] > 0} {
+    utl::error FLW 362 "negative slack after repair: [join $negative {, }]"
+}

@@ -5,6 +5,7 @@
 set with_tile 0
 source flow/mlse_top/views.tcl
 source flow/common/setup.tcl
+source flow/common/latency.tcl
 
 if {[llength $corners] != 1} {
     utl::error FLW 301 "write the tile views with one corner loaded, not $corners"
@@ -73,3 +74,5 @@ if {!$clock_tree} {
     close $target
     utl::warn FLW 302 "$view: no clock tree in the tile, clock tree paths left out"
 }
+
+write_mean_latency clk $tile_views/mlse_tile_$suffix.latency

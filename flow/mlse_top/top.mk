@@ -15,8 +15,9 @@ TOP_SDC   := constraints/mlse_top.sdc constraints/mlse_top.func.sdc constraints/
 TILE_DB           ?= build/mlse_tile/detail_place.odb
 TILE_ROUTED_VIEWS := build/mlse_tile/views
 export TILE_VIEWS ?= $(if $(wildcard $(TILE_ROUTED_VIEWS)/mlse_tile.lef),$(TILE_ROUTED_VIEWS),build/mlse_top/tile)
-TILE_VIEW_FILES   := $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ff.lib
-TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) \
+TILE_VIEW_FILES   := $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ff.lib \
+                     $(TILE_VIEWS)/mlse_tile_ss.latency
+TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) flow/common/latency.tcl \
                      constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
 TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
 
@@ -36,17 +37,17 @@ synth-top:
 # One corner in each session, so that each view keeps its own clock-to-output.
 tile-views-top: $(if $(filter build/mlse_tile/detail_place.odb,$(TILE_DB)),place-tile)
 	$(STAGE) mlse_top tile_views_ss --inputs $(TILE_VIEW_SOURCES) \
-	    --outputs $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib \
+	    --outputs $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ss.latency \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=slow TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
 	$(STAGE) mlse_top tile_views_ff --inputs $(TILE_VIEW_SOURCES) \
-	    --outputs $(TILE_VIEWS)/mlse_tile_ff.lib \
+	    --outputs $(TILE_VIEWS)/mlse_tile_ff.lib $(TILE_VIEWS)/mlse_tile_ff.latency \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=fast TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
 
 # No flow stage times the top at the typical corner, so only sign-off needs
 # this view.
 tile-view-typical-top: $(if $(filter build/mlse_tile/detail_place.odb,$(TILE_DB)),place-tile)
 	$(STAGE) mlse_top tile_views_tt --inputs $(TILE_VIEW_SOURCES) \
-	    --outputs $(TILE_VIEWS)/mlse_tile_tt.lib \
+	    --outputs $(TILE_VIEWS)/mlse_tile_tt.lib $(TILE_VIEWS)/mlse_tile_tt.latency \
 	    -- env BUILD_DIR=build/mlse_top FLOW_CORNERS=typical TILE_DB=$(TILE_DB) $(OPENROAD) $(TOP)/tile_views.tcl
 
 # ---------------------------------------------------------------- floorplan
@@ -78,16 +79,21 @@ global-route-top: cts-top
 	$(call level_stage,mlse_top,global_route,cts_repair,$(TOP)/global_route.tcl,$(TOP_SETUP) $(TOP_SDC))
 	@sed -n '/Final congestion report/,/^Total/p' build/mlse_top/logs/global_route.log
 
+# Detailed route, then hold and electrical repair on the routed top's own
+# extraction with the changed nets routed again, in one session.
 route-top: global-route-top
-	$(call level_stage,mlse_top,detail_route,global_route,flow/common/detail_route.tcl,$(TOP_SETUP))
+	$(STAGE) mlse_top route --after global_route --inputs $(TOP)/route.tcl $(SETUP) $(TOP_SETUP) $(TOP_SDC) \
+	    --outputs build/mlse_top/detail_route.odb build/mlse_top/eco.odb \
+	    -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/route.tcl
 
-# Hold buffers on the routed database, timed on its own extraction.
-eco-top: route-top
-	$(call level_stage,mlse_top,eco,detail_route,$(TOP)/eco.tcl,$(TOP_SETUP) $(TOP_SDC))
+# Fresh extraction and timing of the repaired top at SS, TT and FF in both
+# modes, failing on any negative setup or hold slack.
+eco-top: route-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
+	$(call top_timing,eco,extracted,1)
 
 # --------------------------------------------------------- fill and hand-off
 fill-top: eco-top
-	$(STAGE) mlse_top fill --after eco --inputs flow/common/fill.tcl $(SETUP) $(TOP_SETUP) --outputs build/mlse_top/fill.odb \
+	$(STAGE) mlse_top fill --after route --inputs flow/common/fill.tcl $(SETUP) $(TOP_SETUP) --outputs build/mlse_top/fill.odb \
 	    -- env BUILD_DIR=build/mlse_top ROUTED_STAGE=eco $(OPENROAD) flow/common/fill.tcl
 
 final-top: fill-top
@@ -106,12 +112,13 @@ image-final-top: final-top
 handoff-top: gds-top timing-final-top image-final-top
 
 # Slack and clock tree of a stage in both modes at SS, TT and FF:
-# $(call top_timing,STAGE,PARASITICS)
+# $(call top_timing,STAGE,PARASITICS[,1 to fail on negative slack])
 top_timing = for mode in func shift; do \
-    $(STAGE) mlse_top timing_$(1)_$$mode --after $(1) \
+    $(STAGE) mlse_top timing_$(1)_$$mode --after $(if $(filter eco,$(1)),route,$(1)) \
         --inputs $(TOP)/stage_timing.tcl $(TOP)/views.tcl $(SETUP) $(TOP_SDC) $(TILE_VIEWS)/mlse_tile_tt.lib \
+        $(wildcard $(TILE_VIEWS)/*.latency) \
         --outputs build/mlse_top/timing_$(1)_$$mode.rpt -- env BUILD_DIR=build/mlse_top TIMING_STAGE=$(1) \
-        MODE=$$mode PARASITICS=$(2) $(OPENROAD) $(TOP)/stage_timing.tcl || exit 1; \
+        MODE=$$mode PARASITICS=$(2) SLACK_CHECK=$(or $(3),0) $(OPENROAD) $(TOP)/stage_timing.tcl || exit 1; \
 done
 
 timing-cts-top: cts-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
