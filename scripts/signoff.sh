@@ -41,4 +41,8 @@ step scan-shift-tile python3 scripts/scan_shift.py mlse_tile
 step scan-shift-top python3 scripts/scan_shift.py mlse_top
 step xcheck scripts/xcheck
 
+# Hold buffers of the top by endpoint class, for the run record
+step hold-buffers sh -c "openroad -no_init -exit -python scripts/hold_buffers.py build/mlse_top/final.odb \
+    > build/own/hold_buffers_top.rpt && cat build/own/hold_buffers_top.rpt"
+
 summary "signoff at $threads threads"
