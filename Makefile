@@ -197,6 +197,8 @@ clean-build:
 	rm -rf build/mlse_tile build/mlse_top
 
 # Every stage again, as from a clean checkout.
+# The views folder that this make exported is looked up again after the
+# clean.
 rebuild:
 	$(MAKE) clean-build
-	$(MAKE) all
+	env -u TILE_VIEWS $(MAKE) all

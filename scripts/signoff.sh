@@ -6,6 +6,11 @@ set -uo pipefail
 
 source "$(dirname "$0")/steps.sh"
 
+# make exports the tile views folder that it found when it started, which
+# on a clean checkout is the placed tile's. Each level's make below finds
+# it again once the tile is routed.
+unset TILE_VIEWS
+
 # Detailed routing differs with the thread count, so every figure of a run
 # belongs to the count that it names.
 echo "signoff: $threads threads, $jobs sign-off jobs, commit $(git rev-parse --short HEAD)"
