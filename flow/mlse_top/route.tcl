@@ -18,16 +18,20 @@ utl::info FLW 370 "route: [detailed_route_num_drvs] violations after [expr {([cl
 if {![design_is_routed -verbose]} {
     utl::error FLW 371 "route: some nets are not routed"
 }
+# Extraction drops the router's patches from every wire, so each routed
+# state is written before it is extracted.
 global_connect
 write_db $build_dir/detail_route.odb
+write_db $build_dir/eco.odb
 
 # ------------------------------------------------------------------ repair
 # Hold and electrical repair on the routed top's own extraction, in the
-# session that routed it, so that the second detailed_route reroutes only
-# the nets that the repair created or changed. In a new session the router
-# took every net again (412,909 violations in run 07). The 5 ps hold margin
-# covers the reroute of the changed nets, which moved the repaired paths by
-# up to 7.4 ps when the whole top was rerouted in run 09.
+# session that routed it, so that the second detailed_route starts from the
+# routed wires. In a new session the router took every net again (412,909
+# violations in run 07). The second route still revisits every region, so
+# the result is extracted and timed again until it holds. The 5 ps hold
+# margin covers the rerouted wires, which moved a repaired path by 7.4 ps
+# in run 09.
 proc wire_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -50,6 +54,7 @@ proc read_extraction {name} {
 
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
+set routed [wire_signatures]
 read_extraction route
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
@@ -64,7 +69,6 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 
-    set before   [wire_signatures]
     set existing [llength [$block getInsts]]
     set locked   {}
     foreach inst [$block getInsts] {
@@ -90,21 +94,20 @@ for {set round 1} {$round <= 3} {incr round} {
         -verbose         1
     set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-    set after   [wire_signatures]
+    # Nets whose wires differ from the first route's, with its patches
     set changed 0
-    dict for {name signature} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+    dict for {name signature} [wire_signatures] {
+        if {![dict exists $routed $name] || [dict get $routed $name] ne $signature} {
             incr changed
         }
     }
-    utl::info FLW 373 [format "route: round %d added %d cells; %d nets changed their wires;\
+    utl::info FLW 373 [format "route: round %d added %d cells; %d of %d nets changed their wires;\
         reroute %.1f minutes, %d violations" $round [expr {[llength [$block getInsts]] - $existing}] \
-        $changed $minutes [detailed_route_num_drvs]]
+        $changed [dict size $routed] $minutes [detailed_route_num_drvs]]
     if {![design_is_routed -verbose]} {
         utl::error FLW 374 "route: some nets are not routed after repair"
     }
+    global_connect
+    write_db $build_dir/eco.odb
     read_extraction route
 }
-
-global_connect
-write_db $build_dir/eco.odb
