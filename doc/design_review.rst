@@ -658,3 +658,114 @@ or the RTL carries the fix.
      - Section 1 and the tile's banner now say 3 words per accepted cycle,
        one masked 16-bit entry per step, and detector engines.
      - text only
+
+7. Closure Findings
+===================
+
+The findings below come from the sign-off runs of the routed levels (runs 08
+and 09) and from the closure work that followed (run 10). Each names the run
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 9 26 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - R33
+     - The tree builder clustered the top's 100 clock gates with the tiles
+       as macro sinks, in groups of up to 4 over a diameter of 162.5 um.
+       The gates' clock pins were reached between 262 and 482 ps at SS,
+       which left 170.5 ps of register skew, 51 of 233 port registers
+       outside the 56.5 ps window and 4,005 hold buffers (run 09). Smaller
+       clusters (30 um) still left 320 to 470 ps.
+     - serious
+     - fixed
+     - An own trunk from the floorplan with the tree builder's leaf trees
+       below the gates, and balancing of every register group by delay
+       buffers (specification section 10.3).
+     - ``signoff`` check ``clocks``; the flow's stage report
+       (``make timing-cts-top``); ``runs/10_top_clock_tree.rst``
+   * - R34
+     - The top's tree reached each tile's ``clk`` pin early by the
+       longest clock tree path of the tile's model (166.6 ps at SS), while
+       the tile's registers lie at 136.7 ps on average. Tile registers ran
+       29 to 70 ps ahead of the top registers that feed them (run 06).
+     - moderate
+     - fixed
+     - The tile's views record the registers' mean latency at each
+       corner, and the top balances each tile by it.
+     - the flow's stage report (tile balance); ``runs/10_top_clock_tree.rst``
+   * - R35
+     - The hold ECO measured +5.1 ps on its own extraction and then
+       rerouted every net, after which the flow's extraction and sign-off
+       both read -2.3 ps on ``u_tile3/srv_valid`` into a survivor register
+       file's ``wen_in`` at FF (run 09). The reroute, not the corner, the
+       RC rules or the tile model, moved the path.
+     - moderate
+     - fixed
+     - The repair runs in the session that routed, and the second
+       detailed route reroutes only the nets that the repair changed. The
+       stage after it extracts again and fails on negative slack at SS,
+       TT and FF in both modes.
+     - ``make eco-top``; ``signoff`` check ``slack``
+   * - R36
+     - One select net of the corner-turn read path (``net3549``, BUFx5,
+       34 loads, 76.6 um routed) had its driver at the west end of its
+       loads and read 323 to 331 ps of slew against 320 ps at SS and FF
+       after extraction, although global-route repair had kept 20 ps of
+       margin (run 09).
+     - minor
+     - fixed
+     - Electrical repair on the routed top's own extraction, in the
+       routing session. The blanket 20 ps margin at global route was
+       removed.
+     - ``signoff`` check ``electrical``
+   * - R37
+     - VSS dropped 2.60% against 2.5% at the west end of the spine (18.2 mV
+       at the input stage's clock buffer), VDD 2.06% (run 09). The VSS
+       bumps stand 25 um off the VDD bumps in both directions, so the
+       spine's west end (x 5 to 30 um) has a VDD bump at (25, 125) but the
+       nearest VSS bumps at (50, 100) and (50, 150). Its VSS current runs
+       about 35 um further through M8 and M9 straps of 1.6 um at a 10 um
+       pitch.
+     - moderate
+     - fixed
+     - M8 and M9 straps of 1.8 um at a 6 um pitch, the densest that the
+       deck's 2 um width and 1 um spacing for wide straps allow, with two
+       or three straps of each net under every pad.
+     - ``signoff`` check ``ir``; own check ``ir_sum.py``
+   * - R38
+     - Synthesis replaced the constant low bits of each window base
+       (``base_q[2:0]``) by constants, so twelve lane address and bank
+       registers differed from the RTL's unknown value before a tile's
+       first window, and the ``rtl`` check failed (run 09).
+     - minor
+     - fixed
+     - The RTL registers only bits [8:3] and states the low bits as the
+       constant ``BASE_LOW``, with an elaboration error if the stride stops
+       being a multiple of the eight banks.
+     - ``signoff`` checks ``rtl``, ``equiv``, ``bench``
+   * - R39
+     - ``make signoff`` passed ``--record`` to both sign-off runs, so the
+       ``record`` check compared each run with itself and could not fail.
+     - moderate
+     - fixed
+     - ``make signoff`` no longer records; ``make record`` renews
+       ``runs/signoff.csv`` by hand after a change that moves the figures.
+     - ``signoff`` check ``record``
+   * - R40
+     - Sign-off adds the limits' ``macro_mw`` (1.1 and 1.8 mW) to the power
+       that the register files' Liberty gives (4.9 mW each at the
+       workload's activity, 98.0 mW for the twenty), so the top's power
+       and IR drop count 125.6 mW of macro power where the requirements
+       assume 27.6 mW (run 09, ``power/instances.tsv``).
+     - minor
+     - open
+     - The locked limits are kept as they are, so the power and IR
+       figures err high by the Liberty's 98.0 mW.
+     - ``signoff`` checks ``power`` and ``ir``

@@ -930,8 +930,35 @@ are not yet routed figures.
      - 6.1% of 29,573 cells, against at most 32%
 
 Routed and extracted, the tile keeps +21.9 ps of setup at SS, +9.9 ps of
-hold at SS and +0.8 ps at FF, and flat timing of both levels reads +2.4 ps
-of hold at FF (``runs/08_signoff_first_pass.rst``).
+hold at SS and +0.8 ps at FF (``runs/08_signoff_first_pass.rst``).
+
+Each level's hold margin follows from the measured difference between the
+flow's timing and sign-off's. On the same routed database the flow's
+extraction and sign-off's agree: the tile reads +0.8 ps of hold at FF in
+both (run 08), and the top -2.3 ps in both (run 09). The differences come
+before that, and each margin is set to cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Margin
+     - Difference that it covers
+     - Measured
+   * - tile, 6 ps at clock tree and global route
+     - global-route estimate against extraction, and the tile alone
+       against flat timing of both levels
+     - +6.0 to +0.8 ps (runs 05 and 08); +0.8 to +0.7 ps (run 09)
+   * - top, 10 ps at clock tree and global route
+     - global-route estimate against extraction
+     - +9.3 to -8.9 ps on register-file inputs (run 07)
+   * - top, 5 ps after the detailed route
+     - the reroute of the nets that the repair changed
+     - +5.1 to -2.3 ps when every net was rerouted (run 09)
+
+The top's repair after the detailed route runs until its own extraction
+reads no negative hold, and the stage after it fails on any negative slack
+at SS, TT and FF.
 
 11.6 Power and IR drop
 ----------------------
