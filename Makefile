@@ -161,6 +161,7 @@ early-tile: global-place-tile
 
 # ================================================================== mlse_top
 -include flow/mlse_top/top.mk
+include formal/formal.mk
 
 # =================================================================== hand-off
 # Every view that chip integration takes, in build/handoff with a manifest.

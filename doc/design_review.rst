@@ -769,3 +769,40 @@ or check that covers it.
      - The locked limits are kept as they are, so the power and IR
        figures err high by the Liberty's 98.0 mW.
      - ``signoff`` checks ``power`` and ``ir``
+   * - R41
+     - Survivor 8 of the top's mutant check
+       (``rtl/mlse_survivor_memory.sv:69``, ``g_trace[0].u_survivor.read_last_q``
+       stuck at 1) was called equivalent by reasoning and simulation only
+       (run 08). At the survivor memory's own ports it is not: a read cut
+       off by a core reset is loaded by the mutant and not by the original.
+     - minor
+     - fixed
+     - Proved equivalent at the ports of the survivor memory with its
+       traceback unit, by k-induction. No RTL change.
+     - ``make mutant-proofs``, case ``top_mutant_08``; bad case
+       ``mutant_read_capture_lost`` (counterexample)
+   * - R42
+     - Survivor 13 (``rtl/mlse_commit_core.sv:38``, ``~commit_ack`` stuck
+       at 1 in ``u_commit_core.capture``) was called equivalent by reasoning
+       and simulation only (run 08). With ``hclk`` slower than three ``clk``
+       periods the mutant applies a commit to a second window.
+     - minor
+     - fixed
+     - Proved equivalent in the context of the fabric, scheduler, input
+       stage and reset synchronizer, under the specified periods (one or
+       two rising ``clk`` edges in each ``hclk`` period, an assumption of
+       the proof). The term is needed only for a slower ``hclk``. No RTL
+       change.
+     - ``make mutant-proofs``, case ``top_mutant_13``; bad case
+       ``mutant_commit_slow_fabric``, ``hclk`` at 10 ns (counterexample)
+   * - R43
+     - Survivor 23 (``rtl/mlse_engine_compare.sv:22``,
+       ``!below(metric[3], metric[1])`` stuck at 1 in
+       ``u_tile3.u_engine0.u_best_compare``) was called equivalent by
+       reasoning and simulation only (run 08).
+     - minor
+     - fixed
+     - Proved equivalent at the engine's ports by k-induction, with the
+       path metrics held within 127 of each other. No RTL change.
+     - ``make mutant-proofs``, case ``top_mutant_23``; bad case
+       ``mutant_best_state_visible`` (counterexample)
