@@ -46,6 +46,9 @@ step scan-shift-tile python3 scripts/scan_shift.py mlse_tile
 step scan-shift-top python3 scripts/scan_shift.py mlse_top
 step xcheck scripts/xcheck
 
+# Equivalence proofs of the top's surviving mutants
+step mutant-proofs make --no-print-directory mutant-proofs
+
 # Hold buffers of the top by endpoint class, for the run record
 step hold-buffers sh -c "openroad -no_init -exit -python scripts/hold_buffers.py build/mlse_top/final.odb \
     > build/own/hold_buffers_top.rpt && cat build/own/hold_buffers_top.rpt"
