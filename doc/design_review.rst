@@ -709,7 +709,7 @@ or check that covers it.
      - moderate
      - fixed
      - The repair runs in the session that routed, and the second
-       detailed route reroutes only the nets that the repair changed. The
+       detailed route changes the wires of 81 of 18,096 nets (run 11). The
        stage after it extracts again and fails on negative slack at SS,
        TT and FF in both modes.
      - ``make eco-top``; ``signoff`` check ``slack``

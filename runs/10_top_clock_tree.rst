@@ -210,17 +210,18 @@ The run failed elsewhere::
 ``route.tcl`` wrote ``eco.odb`` after its last extraction, which drops the
 router's patches from every wire. It now writes each routed state before
 extracting it, and counts the changed nets against the first route with its
-patches, so the count of 18,118 in section 4 is too high: the second route
-restored the patches that the first extraction had dropped. The
+patches. The count of 18,118 in section 4 was therefore too high: the
+second route restored the patches that the first extraction had dropped.
+Counted against the first route, the same repair changed the wires of 81
+of 18,096 nets (run 11). The
 ``levels`` item also failed, because the tile's sign-off report predates
 the RTL change. The corrected route stage is part of run 11.
 
 6. Open
 =======
 
-The second detailed route revisits every region. A reroute that leaves the
-untouched nets' wires in place needs them held as fixed shapes while the
-changed nets are routed, which was not tried. The trunk's balancing pads
+The second detailed route walks every region, which takes 21.6 minutes
+for the 22 added cells. The trunk's balancing pads
 every gate's branch separately, so the delay buffers lie below the point
 where branches part and add to the derated clock path on both sides of a
 hold check.
