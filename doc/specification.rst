@@ -956,9 +956,12 @@ before that, and each margin is set to cover them:
      - the reroute of the nets that the repair changed
      - +5.1 to -2.3 ps when every net was rerouted (run 09)
 
-The top's repair after the detailed route runs until its own extraction
-reads no negative hold, and the stage after it fails on any negative slack
-at SS, TT and FF.
+The top's repair after the detailed route runs up to three rounds, until
+its own extraction reads no negative hold, and the stage after it fails on
+any negative slack at SS, TT and FF. Flat timing of run 11 found -1.6 ps
+of hold at FF on a path into a tile's scan input, which sign-off passes
+because it times the tile by its model. No margin covers that difference
+yet (``runs/11_clean_signoff.rst``).
 
 11.6 Power and IR drop
 ----------------------
@@ -972,7 +975,13 @@ each ``fakeregfile_128x64`` (``signoff/mlse_top.limits.toml``), which gives
 draws 11.64 mW and the block 230 mW. The tile drops 0.36%. The first
 routed top dropped 4.66% (``runs/08_signoff_first_pass.rst``), and 2.06% on
 VDD and 2.60% on VSS once every row reached an M5 strap and each register
-file had straps of its own (``runs/09_top_grid_fix.rst``).
+file had straps of its own (``runs/09_top_grid_fix.rst``). The VSS bumps
+stand 25 um off the VDD bumps, so the spine's west end is fed 35 um further
+through the mesh on VSS. With M8 and M9 straps of 1.8 um at a 6 um pitch the
+top drops 1.38% on VDD and 1.62% on VSS, and both levels together 1.65% and
+1.98% (run 11). These are estimates: sign-off adds the limits' macro power
+to the 4.9 mW that each register file's Liberty gives at the workload's
+activity, so it counts 125.6 mW for the twenty macros.
 
 12. Verification
 ================
@@ -1028,12 +1037,17 @@ final netlist and checks each chain's length, inversion and flop order.
 and fails if a control output or a register's reset value is unknown or
 wrong once both resets have ended. Flat timing of both levels, the SLVT
 share, utilization, outline and channels, the IR-drop sum of both levels
-and the bit-slice report are run by ``make signoff`` as well.
+and the bit-slice report are run by ``make signoff`` as well, and so are
+the SBY proofs that the top's three surviving mutants of the first draw
+change no port (``make mutant-proofs``, review R41 to R43).
 
 12.1 RTL Freeze
 ---------------
 
-The RTL is frozen as of commit ``2cc619b``, the last to change ``rtl/``.
+The RTL is frozen as of commit ``2cc619b``. One change has followed, with
+the sign-off line that gave its reason in the commit message: the scheduler
+registers only the upper bits of each window base (``1bfcfff``, review
+R38).
 Coverage from all testbench runs is 100% of lines and branches at both
 levels, and the mutant bars are met (top 27 of 30 and 16 of 20 control,
 tile 29 of 30 and 15 of 20). Any later change to ``rtl/`` needs a reason

@@ -95,3 +95,21 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 18,630 cells; 23 passed, 5 failed
+   * - 10
+     - top
+     - own clock trunk, repair in the routing session, sign-off
+     - +175.3
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 12,447 (patches dropped)
+     - 16,968 cells; pending rows met
+   * - 11
+     - both
+     - make signoff, clean checkout, 8 threads
+     - +21.9 tile, +175.3 top
+     - 0
+     - +0.8 tile, +1.8 top (FF); flat -1.6
+     - 0
+     - 0
+     - tile and top SIGNOFF PASS; flat timing fails
