@@ -2,9 +2,9 @@
 .. 11_clean_signoff.rst: make signoff from a clean checkout
 .. ===========================================================================
 
-=====================================
+==========================================
 Run 11: make signoff from a Clean Checkout
-=====================================
+==========================================
 
 1. Run
 ======
@@ -86,13 +86,22 @@ The own checks gave the results in the table below.
    * - bit-slice registers
      - pass, worst 0.81 um
    * - scan shift
-     - @SCAN@
+     - pass, 4 tile chains (757 and 758 flops) and 17 top chains (1,704 or
+       1,705 flops through the tiles, and the fabric's 194)
    * - four-state reset
-     - @XCHECK@
+     - pass, 424 samples
    * - hold buffers of the top
      - 2,621 (runs/10_top_clock_tree.rst, section 3)
 
-``signoff run --release`` on the same build gave @RELEASE@.
+``signoff run --release`` on the same build gave SIGNOFF PASS at both
+levels (tile 27 checks, top 29). ``make handoff`` on the same build then
+gave ``HANDOFF PASS: 30 views in build/handoff`` in 49 s at 8 threads; its
+manifest is ``runs/11_handoff_manifest.txt``. The script's summary line
+was::
+
+    signoff at 8 threads: 12 passed, 2 failed
+    failed: flat-timing-func
+    failed: flat-timing-shift
 
 4. Flat Timing
 ==============

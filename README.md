@@ -62,7 +62,9 @@ Still open:
 - The flat-timing hold miss above, at a path into a tile's scan input
   whose first flop the tile clocks 40.5 ps after its mean latency
   (runs/11).
-- Release 1.0 waits for a clean run without that miss.
+- Release 1.0 waits for a clean run without that miss. On run 11's build,
+  `signoff run --release` already gives SIGNOFF PASS at both levels, and
+  `make handoff` writes all 30 views (runs/11).
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
   each register file's Liberty gives, so the top's power and IR drop count
   98 mW of macro power beyond the requirements' assumption and err high
