@@ -19,9 +19,10 @@ registers in Carnforth-MLSE Ports and Registers.
 
 The block accepts 12 joint samples from the equalizer in at most every
 second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
-pairs to the FEC for each accepted cycle. Both levels are routed to GDS. The
-tile signs off (run 08). The top does not, and its misses are listed in
-section 11 (run 09).
+pairs to the FEC for each accepted cycle. Both levels were built to GDS by
+``make signoff`` from a clean checkout in run 11. Sign-off passes at both
+levels, but the flat timing of both levels misses hold at FF by 1.6 ps, so
+the block is not signed off (section 11).
 
 1.1 Throughput and block count
 ------------------------------
@@ -32,7 +33,7 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 09::
+the sign-off of run 11::
 
     lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
     engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
@@ -175,36 +176,72 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 09. The port budgets of section 4 count from
+as measured by sign-off in run 11. The port budgets of section 4 count from
 this mean arrival, not from the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 09)
+   * - Figure (run 11)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 401.2 ps
-     - 300.5 ps
-     - 243.7 ps
+     - 356.2 ps
+     - 272.6 ps
+     - 225.7 ps
    * - ``hclk``, mean arrival
-     - 147.4 ps
-     - 110.1 ps
-     - 89.0 ps
+     - 144.9 ps
+     - 107.7 ps
+     - 87.4 ps
    * - ``clk``, widest port register from the mean (limit 56.5 ps)
-     - 98.8 ps
-     - 75.1 ps
-     - 61.6 ps
+     - 13.4 ps
+     - 12.6 ps
+     - 16.6 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 8.0 ps
-     - 6.3 ps
+     - 7.6 ps
+     - 5.9 ps
      - 5.5 ps
 
-The ``clk`` tree has 170.5 ps of register skew at SS and a clock-pin slew
-of at most 37.7 ps at TT (run 09).
+The top's ``clk`` tree is built from the floorplan (Datasheet, section
+10.3). A trunk of BUFx16f buffers runs from the pin through the middle
+channel to the centre of the spine and splits the spine's width into 32 taps
+of equal depth. Each tap drives the clock gates of its column, the
+register-file macros beside it and its ungated flops. The tree builder makes
+only the leaf trees below the clock gates and the whole of ``hclk``. Each
+tile's ``clk`` pin is driven from the first level under the centre. Every
+group of registers (a clock gate with its leaf tree, a macro, a tap's
+ungated flops or a tile) then gets as many BUFx2 delay buffers ahead of its
+clock pin as bring it to the arrival of the latest group, timed at SS on
+placement parasitics. A tile counts at its ``clk`` pin plus the mean latency
+of its own registers (section 10), so that the tile's registers are clocked
+with the top registers that feed them.
+
+The figures of the tree in run 11 are given in the table below. They come
+from the flow's report on the final database, and the slew from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (run 11)
+     - SS
+     - TT
+     - FF
+   * - register skew at the top (target under 70 ps at SS)
+     - 32.7 ps
+     - 30.4 ps
+     - 32.4 ps
+   * - largest offset of a tile's mean register from the top registers
+       that feed it (target 20 ps)
+     - 16.5 ps
+     - 11.3 ps
+     - 8.0 ps
+   * - clock-pin slew (limit 60 ps at TT)
+     -
+     - 44.7 ps
+     -
 
 4. Port Timing
 ==============
@@ -278,13 +315,14 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 09 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +167.1 ps at SS, and
-the worst output hold slack +13.1 ps at FF (``dec_data[17]``). The
-``rst_n`` recovery check at the synchronizer passed by +1,103.7 ps at SS.
+edge. In run 11 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +175.3 ps at SS,
+and the worst output hold slack +40.5 ps at FF (``ahb_rdata[16]``). The
+``rst_n`` recovery check at the synchronizer passed by +1,099.2 ps at SS.
 Sign-off of the top times each tile through its Liberty model. Flat timing
 of both levels, which times the tiles as laid out, gave +21.9 ps of setup at
-SS and +0.7 ps of hold at FF in run 09.
+SS in run 11, but -1.6 ps of hold at FF in both modes (-5.0 ps in all),
+which section 11 lists as open.
 
 5. Resets
 =========
@@ -380,7 +418,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 09).
+sections 10.2 and 11.2, run 11).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +448,7 @@ sections 10.2 and 11.2, run 09).
 7.2 Pin table
 -------------
 
-The pin and supply tables below are generated from the routed top of run 09
+The pin and supply tables below are generated from the routed top of run 11
 by ``scripts/pin_table.py``. The south pins are not in bit order
 (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be taken from
 the full table.
@@ -424,10 +462,10 @@ the full table.
 ----------------
 
 The block has one power domain, VDD and VSS, on the M9 straps of section
-7.2. The top's grid (``flow/mlse_top/pdn.tcl``) runs M8 and M9 at a 10 um
-pitch per net, 1.6 um wide, under the die's bumps, and M7 straps at 10.8 um
-that reach the M6 supply straps of every tile. The IR-drop analysis assumes
-the bump pattern in the table below, in block coordinates from the
+7.2. The top's grid (``flow/mlse_top/pdn.tcl``) runs M8 and M9 straps
+1.8 um wide at a 6 um pitch per net under the die's bumps, and M7 straps at
+10.8 um that reach the M6 supply straps of every tile. The IR-drop analysis
+assumes the bump pattern in the table below, in block coordinates from the
 lower-left corner of the outline in R0 (``scripts/bumps.tcl``).
 
 .. list-table::
@@ -443,16 +481,17 @@ lower-left corner of the outline in R0 (``scripts/bumps.tcl``).
      - (25 + 50 i, 25 + 50 j)
      - 16 um square
      - 35
-     - 210, three on each VDD strap under the pad
+     - 270, three on each VDD strap under the pad
    * - VSS
      - (50 + 50 i, 50 + 50 j)
      - 16 um square
      - 28
-     - 168, three on each VSS strap under the pad
+     - 228, three on each VSS strap under the pad
 
 A bump counts where its whole pad lies inside the outline. Each pad covers
-two M9 straps of its net, and the feed points lie on them at the pad's
-centre line and 6 um to either side. ``scripts/bumps.tcl`` writes them into
+two or three M9 straps of its net (three under 20 of the VDD pads and 20 of
+the VSS pads), and the feed points lie on them at the pad's centre line and
+6 um to either side. ``scripts/bumps.tcl`` writes them into
 ``signoff/mlse_top.bumps.toml`` from the grid of the top, where sign-off
 takes them as ideal supplies. The die must align its bump grid to the block
 in this way, or write the feed points again from its own bumps and repeat
@@ -480,31 +519,35 @@ own share.
      - 0.5%
      - 0.27%
      - 0.36%
-     - run 08
+     - run 11
    * - Top
      - 2.5%
-     - 2.06%
-     - 2.60% (miss)
-     - run 09
+     - 1.38%
+     - 1.62%
+     - run 11
    * - Both levels
      - 3%
-     - 2.33%
-     - 2.95%
-     - runs 08 and 09
+     - 1.65%
+     - 1.98%
+     - run 11
    * - Left to the die
      -
-     - 0.67%
-     - 0.05%
+     - 1.35%
+     - 1.02%
      -
 
-The worst VSS drop at the top is 18.2 mV at a clock buffer of the input
-stage, at the west end of the spine (run 09). These drops are estimates.
-They rest on the register files' typical-only models, with the
-specification's 1.1 mW per ``fakeregfile_64x64`` and 1.8 mW per
-``fakeregfile_128x64``, and on activity from a simulation without cell
-delays, which leaves out glitch power. In the testbench workload the block
-draws 230 mW, with each tile at the 11.64 mW of its own run (runs 08 and
-09, estimate), so forty blocks draw about 9.2 W.
+The worst drops at the top are 9.7 mV on VDD at corner-turn bank 3 (142.4,
+118.9 um) and 11.4 mV on VSS at the input stage's clock buffer at the west
+end of the spine (15.4, 123.4 um), both in run 11. These drops are
+estimates. They rest on the register files' typical-only models and on
+activity from a simulation without cell delays, which leaves out glitch
+power. Sign-off adds the specification's 1.1 mW per ``fakeregfile_64x64``
+and 1.8 mW per ``fakeregfile_128x64`` to the 4.9 mW that the register files'
+Liberty gives for each of them in the workload, so the twenty macros count
+125.6 mW where the specification assumes 27.6 mW, and the power and the
+drops err high. In the testbench workload the block draws 229.8 mW on this
+count, with each tile at the 11.64 mW of its own run (run 11, estimate), so
+forty blocks draw at most about 9.2 W.
 
 9. Test
 =======
@@ -516,8 +559,8 @@ every clock gate, and ``test_mode`` bypasses the core reset synchronizer, so
 that ``rst_n`` drives the core reset directly. Chains never mix the clock
 domains. Core chain k runs through a share of the top's ``clk`` flops near
 tile k/2 and then through two of that tile's four chains (758 and 757
-flops, run 08). The chains are listed in the table below, from the routed
-top of run 09.
+flops, run 11). The chains are listed in the table below, from the routed
+top of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -635,10 +678,13 @@ top of run 09.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 09 the shift paths met timing with +4,602 ps of
-setup at SS, and a logic simulation of the final netlist shifted a pattern
-through all 17 chains with both resets high and ``scan_en`` and
-``test_mode`` at 1, matching every chain's length, inversion and flop order.
+17.05 us at 100 MHz. In run 11 sign-off timed the shift paths with
++4,610.6 ps of setup at SS and +1.8 ps of hold at FF, with each tile
+through its model. Flat timing of both levels misses hold at FF by 1.6 ps
+in ``shift`` as in ``func`` (section 11). A logic simulation of the final
+netlist shifted a pattern through all 17 chains with both resets high and
+``scan_en`` and ``test_mode`` at 1, matching every chain's length,
+inversion and flop order (run 11).
 
 The chains exist only in the placed and routed netlists. In the RTL and the
 synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
@@ -649,10 +695,12 @@ own. The repository produces no test patterns and no fault coverage.
 ==================
 
 ``make handoff`` builds both levels through ``handoff-tile`` and
-``handoff-top`` and then writes every view into ``build/handoff/``, with a
-manifest that names each file, its level, corner and mode, and the commit
-and thread count that built it. The views and their folders in
-``build/handoff/`` are given in the table below.
+``handoff-top``, and ``scripts/handoff.py`` then writes every view into
+``build/handoff/``, with a manifest that names each file, its level, corner
+and mode, and the commit and thread count that built it. The script stops
+unless the last sign-off run of each level read exactly the databases and
+views that it hands off, because the SPEF comes from that run. The views and
+their folders in ``build/handoff/`` are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -672,8 +720,8 @@ and thread count that built it. The views and their folders in
      - ``lef/``
      - abstract with its pins on the spine-facing edge and obstructions on
        M1 to M6
-     - abstract for placement on the die, obstructions on M1 to M7 and
-       supply pins on M9
+     - abstract for placement on the die, obstructions on M1 to M8 (M8
+       holds the power mesh) and supply pins on M9
      -
    * - Liberty
      - ``liberty/``
@@ -682,6 +730,12 @@ and thread count that built it. The views and their folders in
      - ``func``, from the routed and extracted top. An estimate, because it
        rests on the register files' typical-only timing.
      - SS and FF, and TT for the tile
+   * - Clock latency
+     - ``liberty/``
+     - mean clock latency of the tile's registers from ``clk``, in ns
+       (``mlse_tile_ss.latency`` and likewise for TT and FF)
+     -
+     - SS, TT, FF
    * - Netlist
      - ``netlist/``
      - final, with and without supply pins
@@ -709,10 +763,24 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics. A tile model written with several corners loaded
 would carry the slow corner's clock-to-output at every corner, and a driving
 cell on ``clk`` would be folded into every arc, which is why each is written
-alone and without one. The tile's GDS, netlist, LEF and Liberty were built
-in run 05 and the top's GDS and netlist in run 09. Sign-off extracted the
-tile's SPEF in run 08 and the top's in run 09. The top's LEF and Liberty
-first come from ``make handoff``, which has not yet been recorded in a run.
+alone and without one. The tile's model gives the shortest and longest
+clock tree paths from ``clk``, and the latency files give the mean over its
+3,030 registers (136.7 ps at SS, 100.6 ps at TT and 80.3 ps at FF in run
+11). The top's clock tree reads the SS file to reach each tile's ``clk`` pin
+early by that latency, and the flow's timing reports read all three to check
+the balance of section 3. The common SDC file of each level takes
+``at_mean_arrival`` from the sign-off installation
+(``/opt/signoff/sdc.tcl``), so the constraints need that procedure wherever
+they are read.
+
+In run 11 ``make signoff`` built the GDS and netlists of both levels and the
+tile's LEF, Liberty and latency files from a clean checkout, and sign-off
+extracted the SPEF of both levels. The run took three invocations in one
+build folder. The first two were stopped in the top's global and detailed
+routing, and each later one reused the stages whose inputs had not changed,
+so every stage was built once in that folder. ``make signoff`` does not run
+``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off folder
+have not yet been written in a recorded run.
 
 The sources of the views stay in the repository and are listed in the table
 below.
@@ -732,12 +800,19 @@ below.
      - ``flow/``, the ``Makefile`` and ``flow/mlse_top/top.mk``
    * - Sign-off
      - ``signoff/mlse_tile.toml``, ``signoff/mlse_top.toml``, the limits,
-       the bump feed points and the open items in ``signoff/pending``
+       the bump feed points and ``signoff/pending``, which lists no open
+       item
 
 11. Open Items
 ==============
 
-The items in the table below are open. The block is not signed off.
+Every row that ``signoff/pending`` held for the top (IR drop, port-register
+skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
+in run 11, and the list is empty. In run 11 sign-off passed at both levels
+(SIGNOFF PASS), and 12 of the 14 steps of ``make signoff`` passed. The two
+that failed are the flat timing of both levels in ``func`` and ``shift``,
+so the block is not signed off. The items in the table below are still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -745,25 +820,31 @@ The items in the table below are open. The block is not signed off.
 
    * - Item
      - State
-   * - VSS IR drop at the top
-     - 2.60% against 2.5% (run 09). With the tile, 0.05% of the 3% is left
-       to the die.
-   * - Port-register skew
-     - 98.8 ps at SS, 75.1 ps at TT and 61.6 ps at FF against 56.5 ps, with
-       51 of 233 port registers over at SS (run 09). The tree balances its
-       gated branches coarsely.
-   * - Hold
-     - -2.3 ps at FF on one endpoint inside the block, ``u_tile3/srv_valid``
-       to a survivor register file (run 09)
-   * - Slew
-     - 8 pins at SS and 12 at FF, up to 330.6 ps against 320 ps (run 09)
-   * - RTL comparison
-     - 12 scheduler registers differ from the RTL before each tile's first
-       window, because synthesis removed constant bits (runs 08 and 09)
-   * - Register-file timing
+   * - Hold in flat timing
+     - -1.6 ps at FF, -5.0 ps in all, in both modes (run 11). In ``func``
+       six tile registers fed from top registers fail by 0.3 to 1.6 ps: the
+       sample inputs ``data_q[11]``, ``data_q[16]`` and ``data_q[52]`` of
+       ``u_tile3`` and ``data_q[30]`` of ``u_tile0``, and the scan inputs of
+       ``out_count_q[0]`` in ``u_tile4`` and ``u_tile5``. Sign-off of the
+       top, which times each tile through its model, reads +1.8 ps at FF.
+   * - Register-file models
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
-       both corners, so figures through the macros, the top's Liberty and
-       the IR drop are estimates
+       both corners and with 50 ps of hold at every corner, so timing
+       through their pins, the top's Liberty, the macro power and the IR
+       drop are estimates (sign-off notes them as such in run 11)
+   * - Register-file power
+     - sign-off adds the specification's 1.1 and 1.8 mW per register file
+       to the 4.9 mW of its Liberty, so the top's power and IR drop count
+       125.6 mW for the twenty macros where 27.6 mW is assumed, and err high
+       (section 8.2, design review, R40)
+   * - Reroute after the hold repair
+     - the repair after the detailed route adds its cells in the routing
+       session, and the second detailed route visits every routing region
+       again. In run 11 it took 21.6 minutes for 22 added cells and changed
+       the wires of 81 of 18,096 nets (``runs/10_top_clock_tree.rst``).
+   * - Hand-off folder
+     - ``scripts/handoff.py`` is not part of ``make signoff``, and the top's
+       LEF and Liberty have not been written in a recorded run (section 10)
    * - ``hresetn`` high time
      - the rule of 2 ``hclk`` cycles between two fabric resets binds the
        die's reset controller and is not checked in the block (design
@@ -771,6 +852,3 @@ The items in the table below are open. The block is not signed off.
    * - ``rst_n`` inside a setup window
      - the core reset then asserts one edge later, which is specified but
        not simulated (design review, R28)
-   * - Clean build
-     - ``make signoff`` has not been run from a clean checkout, and runs 08
-       and 09 reused built stages of unchanged inputs

@@ -660,11 +660,11 @@ The top's pins are placed on three edges, as given in the table below
    * - west
      - ``smp_valid``, ``smp_data``
      - 169
-     - within the spine's height, on M4 and M6
+     - within the spine's height, on M4
    * - east
      - ``dec_valid``, ``dec_data``
      - 49
-     - within the spine's height, on M4 and M6
+     - within the spine's height, on M4
    * - south
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
@@ -699,14 +699,15 @@ are listed in the table below (``flow/mlse_top/pdn.tcl``).
      - straps across the whole core, joined to the M6 supply pins of every
        tile
    * - M8, M9
-     - 1.6 um
-     - 10 um
-     - mesh under the bumps. M9 holds the top's supply pins.
+     - 1.8 um
+     - 6 um
+     - mesh under the bumps, as dense as the deck's 2 um width limit and
+       1 um spacing of wide straps allow. M9 holds the top's supply pins.
 
 The die's bumps are taken as one VDD and one VSS bump every 50 um in each
-direction, staggered, each on a 16 um pad. The 10 um pitch of M9 puts a
-strap of each net under every pad, and the static IR-drop check feeds each
-bump at several points on the M9 straps under its pad.
+direction, staggered, each on a 16 um pad. The 6 um pitch of M9 puts two
+or three straps of each net under every pad, and the static IR-drop check
+feeds each bump at several points on the M9 straps under its pad.
 
 10.3 Clocking
 -------------
@@ -958,9 +959,9 @@ before that, and each margin is set to cover them:
 
 The top's repair after the detailed route runs up to three rounds, until
 its own extraction reads no negative hold, and the stage after it fails on
-any negative slack at SS, TT and FF. Flat timing of run 11 found -1.6 ps
-of hold at FF on a path into a tile's scan input, which sign-off passes
-because it times the tile by its model. No margin covers that difference
+any negative slack at SS, TT and FF. Flat timing of run 11 found up to
+-1.6 ps of hold at FF on six paths from top registers into tile inputs,
+which sign-off passes because it times the tiles by their models. No margin covers that difference
 yet (``runs/11_clean_signoff.rst``).
 
 11.6 Power and IR drop

@@ -106,7 +106,12 @@ was::
 4. Flat Timing
 ==============
 
-The failing hold path runs from the top's feed register
+Six tile registers fed directly by top registers miss hold at FF by 0.3 to
+1.6 ps: ``data_q[11]``, ``data_q[16]`` and ``data_q[52]`` of ``u_tile3`` and
+``data_q[30]`` of ``u_tile0`` on the sample inputs, and ``out_count_q[0]``
+of ``u_tile4`` and ``u_tile5`` on the scan inputs (a second run of
+``scripts/flat_timing.tcl`` in ``func`` with a list of the failing
+endpoints, not committed). The worst path runs from the top's feed register
 ``g_feed[4].u_feed.smp_data[24]`` into ``u_tile4``'s ``scan_in`` and on to
 its first chain flop ``out_count_q[0]``::
 
@@ -122,8 +127,8 @@ with an input delay of 0 ps at its mean arrival, where it keeps +0.8 ps,
 and three hold buffers. At the top the launching register is clocked a
 further 24 ps early (201.6 against a mean of 225.7 ps at FF). The top's
 sign-off times the path through the tile's model and passes. The fix
-needs hold margin on the top's paths into the tiles' scan inputs, at the
-top's repair, and is the next work. The row stands in
+needs hold margin on the top's paths into the tiles' inputs at the top's
+repair after routing, which uses 5 ps today, and is the next work. The row stands in
 ``signoff/pending``.
 
 5. Open

@@ -18,8 +18,9 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 The design is not yet signed off. `make signoff` from a clean checkout at
 8 threads (run 11, commit `c0188cf`) gave SIGNOFF PASS for the tile and for
 the top, and every own check passed but one: flat timing of both levels
-reads -1.6 ps of hold at FF on the scan path from the top into `u_tile4`,
-which sign-off passes because it times each tile by its model. That miss
+reads up to -1.6 ps of hold at FF on six paths from top registers into tile
+inputs (samples and scan), which sign-off passes because it times each tile
+by its model. That miss
 stands in `signoff/pending`. The figures below come from run 11, which
 reused the stages of two stopped attempts with identical inputs
 (runs/11). Timing is at SS (0.63 V, 100 C) with 5%
@@ -31,7 +32,7 @@ the IR drop that follows from it.
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock | 1129.4 ps | setup +21.9 ps tile, +175.3 ps top (*est.*); flat timing of both levels +21.9 ps | run 11 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +11.0 ps SS, +1.8 ps FF (*est.*); flat timing -1.6 ps FF on a scan path into a tile (miss) | run 11 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +11.0 ps SS, +1.8 ps FF (*est.*); flat timing -1.6 ps FF on six paths into tiles (miss) | run 11 |
 | Port-register skew at the top | 56.5 ps | 13.4 ps SS, 12.6 ps TT, 16.6 ps FF, no register over | run 11 |
 | Top register skew (flow's report) | under 70 ps | 32.7 ps SS, 30.4 ps TT, 32.4 ps FF | run 11 |
 | Tile against the top registers that feed it | within 20 ps | 16.5 ps SS, 11.3 ps TT, 8.0 ps FF (mean register arrival) | run 11 |
@@ -59,9 +60,8 @@ change followed, with its sign-off line as the reason: the scheduler
 registers only the upper bits of each window base (`1bfcfff`).
 
 Still open:
-- The flat-timing hold miss above, at a path into a tile's scan input
-  whose first flop the tile clocks 40.5 ps after its mean latency
-  (runs/11).
+- The flat-timing hold miss above, on tile registers that their tile
+  clocks after its mean latency, by which the top balances it (runs/11).
 - Release 1.0 waits for a clean run without that miss. On run 11's build,
   `signoff run --release` already gives SIGNOFF PASS at both levels, and
   `make handoff` writes all 30 views (runs/11).
