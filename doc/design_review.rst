@@ -806,3 +806,15 @@ or check that covers it.
        path metrics held within 127 of each other. No RTL change.
      - ``make mutant-proofs``, case ``top_mutant_23``; bad case
        ``mutant_best_state_visible`` (counterexample)
+   * - R44
+     - Flat timing of both levels misses hold at FF by up to 1.6 ps on six
+       tile registers fed directly by top registers (``data_q`` of
+       ``u_tile0`` and ``u_tile3``, ``out_count_q[0]`` of ``u_tile4`` and
+       ``u_tile5``). The top balances each tile by its mean latency, and
+       the tile clocks these flops up to 40.5 ps after it. Sign-off, which
+       times the tiles by their models, passes them (run 11).
+     - moderate
+     - open
+     - Hold margin on the top's paths into the tiles' inputs at the repair
+       after routing, then a clean run.
+     - own check ``scripts/flat_timing.tcl``; ``signoff/pending``
