@@ -115,13 +115,13 @@ gds-tile: final-tile
 # One corner in each session, so that each model keeps its own
 # clock-to-output.
 views-tile: final-tile
-	$(STAGE) mlse_tile views_ss --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	$(STAGE) mlse_tile views_ss --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl flow/common/model_checks.tcl $(SETUP) $(TILE_SDC) \
 	    --outputs $(TILE_VIEWS_DIR)/mlse_tile.lef $(TILE_VIEWS_DIR)/mlse_tile_ss.lib $(TILE_VIEWS_DIR)/mlse_tile_ss.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=slow $(OPENROAD) $(TILE)/views.tcl
-	$(STAGE) mlse_tile views_tt --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	$(STAGE) mlse_tile views_tt --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl flow/common/model_checks.tcl $(SETUP) $(TILE_SDC) \
 	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_tt.lib $(TILE_VIEWS_DIR)/mlse_tile_tt.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=typical $(OPENROAD) $(TILE)/views.tcl
-	$(STAGE) mlse_tile views_ff --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl $(SETUP) $(TILE_SDC) \
+	$(STAGE) mlse_tile views_ff --after final --inputs $(TILE)/views.tcl flow/common/latency.tcl flow/common/model_checks.tcl $(SETUP) $(TILE_SDC) \
 	    --outputs $(TILE_VIEWS_DIR)/mlse_tile_ff.lib $(TILE_VIEWS_DIR)/mlse_tile_ff.latency \
 	    -- env BUILD_DIR=build/mlse_tile FLOW_CORNERS=fast $(OPENROAD) $(TILE)/views.tcl
 

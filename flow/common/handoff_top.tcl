@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/mlse_top/setup.tcl
+source flow/common/model_checks.tcl
 
 # With several corners loaded, every model gets the slow corner's
 # clock-to-output.
@@ -32,6 +33,10 @@ rename kept_set_driving_cell set_driving_cell
 # ------------------------------------------------------------ timing model
 set model $handoff/liberty/mlse_top_$suffix.lib
 write_timing_model -library_name mlse_top_$suffix -cell_name mlse_top $model
+# write_timing_model sets the derates aside while it measures the input
+# checks: measure them again with the derates in force.
+set changes [derate_model_checks $model]
+utl::info FLW 402 "handoff: [llength $changes] input checks measured again with the derates"
 
 set source [open $model r]
 set text   [read $source]

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/latency.tcl
+source flow/common/model_checks.tcl
 
 # With several corners loaded, every model gets the slow corner's
 # clock-to-output, which hides hold at the top.
@@ -17,14 +18,20 @@ file mkdir $views
 open_database final
 
 # ------------------------------------------------------------- parasitics
+# extract_parasitics does not annotate the timer: the extraction is written
+# and read back. Without it the views of run 11 had no wire delay, and the
+# tile's clock latency at FF read 99.8 ps for 111.7 on one register.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/views_$suffix.spef
+read_spef $build_dir/views_$suffix.spef
 
 # ------------------------------------------------------------ constraints
 # The constraints are read without set_driving_cell, which
 # write_timing_model would fold into every arc (about 25 ps on the clock
-# port). The derates stay in, so the top counts 5% twice on the tile's
-# output arcs, which is pessimistic for both setup and hold.
+# port). write_timing_model sets the derates aside: the top derates the
+# model's output arcs, and flow/common/model_checks.tcl measures the input
+# checks again with the derates.
 set ::clock_tree_built 1
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
@@ -32,10 +39,29 @@ read_sdc constraints/mlse_tile.func.sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
+# The top ends its tree on each tile's clk pin with a BUFx2 delay buffer or
+# a BUFx16f tap. The views take the slower edge: a BUFx2's rising
+# transition at this pin, 49.8, 34.1 and 26.1 ps at SS, TT and FF on the
+# run 11 tile. A faster edge reaches the registers earlier, which leaves
+# the top's hold at tile inputs on the safe side.
+set_input_transition [dict get {ss 50 tt 34 ff 26} $suffix] [get_ports clk]
+
 # ------------------------------------------------------------------- views
-write_timing_model -library_name mlse_tile_$suffix -cell_name mlse_tile $views/mlse_tile_$suffix.lib
+set model $views/mlse_tile_$suffix.lib
+write_timing_model -library_name mlse_tile_$suffix -cell_name mlse_tile $model
 if {$suffix eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/mlse_tile.lef
 }
 
 write_mean_latency clk $views/mlse_tile_$suffix.latency
+
+# Last, since it unsets the derates.
+set changes [derate_model_checks $model]
+set report [open $build_dir/views_$suffix.checks w]
+puts $report [format "%-20s %-6s %-13s %-5s %10s %10s" pin clock type edge model derated]
+foreach change $changes {
+    lassign $change arc old new
+    puts $report [format "%-20s %-6s %-13s %-5s %10.2f %10.2f" {*}$arc $old $new]
+}
+close $report
+utl::info FLW 81 "views: [llength $changes] input checks measured again with the derates"

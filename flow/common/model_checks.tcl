@@ -1,0 +1,152 @@
+# ============================================================================
+# model_checks.tcl: derated setup and hold checks in a block's timing model
+# ============================================================================
+# write_timing_model sets the SDC's derates aside while it measures the
+# input checks, so each check in the model lacks the 5% on the block's own
+# clock and data paths: about 8 ps of hold on a tile input at FF, and
+# 15 ps on the top's inputs, whose clock tree is longer. This file adds
+# that share to each input check of the model.
+#
+# The model's check from input pin P, for a data edge RF, against clock
+# edge E of clock C is (for an input delay of 0 relative to C, with no
+# uncertainty):
+#   hold:  capture latency - data delay + library hold  = -(hold slack)
+#   setup: data delay - capture latency + library setup = period - setup slack
+# as in write_timing_model, always the largest over the pin's endpoints.
+
+# Values of every check arc: a dict of {pin related_pin type rf} to value.
+proc model_check_arcs {model} {
+    set source [open $model r]
+    set lines  [split [read $source] \n]
+    close $source
+    set arcs [dict create]
+    set pin ""
+    set related ""
+    set type ""
+    set rf ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+            set related $name
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> name]} {
+            set rf $name
+        } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> value] && $rf ne ""} {
+            dict set arcs [list $pin $related $type $rf] $value
+            set rf ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+            set rf ""
+        }
+    }
+    return $arcs
+}
+
+proc rewrite_model_checks {model values} {
+    set source [open $model r]
+    set lines  [split [read $source] \n]
+    close $source
+    set out {}
+    set pin ""
+    set related ""
+    set type ""
+    set rf ""
+    set written 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+            set related $name
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> name]} {
+            set rf $name
+        } elseif {[regexp {^(\s*values\(")[^"]+("\).*)$} $line -> head tail] && $rf ne ""} {
+            set key [list $pin $related $type $rf]
+            if {[dict exists $values $key]} {
+                set line [format "%s%.5f%s" $head [dict get $values $key] $tail]
+                incr written
+            }
+            set rf ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+            set rf ""
+        }
+        lappend out $line
+    }
+    if {$written != [dict size $values]} {
+        utl::error FLW 91 "model checks: wrote $written of [dict size $values] values into $model"
+    }
+    set sink [open $model w]
+    puts -nonewline $sink [join $out \n]
+    close $sink
+}
+
+# The check of one arc, measured from its input pin with an input delay
+# of 0 and no uncertainty: for hold, -(slack); for setup, period - slack.
+# An arc under a path delay exception gets the period where its bound
+# belongs, which the difference between two measurements cancels.
+proc measure_model_check {pin related type rf} {
+    switch -- $type {
+        hold_rising  { set side min }
+        setup_rising { set side max }
+        default {
+            utl::error FLW 93 "model checks: $pin has a $type arc, which this file does not measure"
+        }
+    }
+    set clocks [lmap clock [all_clocks] {
+        expr {$related in [lmap source [get_property $clock sources] {get_full_name $source}] ? $clock : [continue]}
+    }]
+    if {[llength $clocks] != 1} {
+        utl::error FLW 94 "model checks: $related is the source of [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    set_input_delay -clock $clock 0 [get_ports $pin]
+    set path [lindex [find_timing_paths -${rf}_from [get_ports $pin] -to $clock -path_delay $side] 0]
+    if {$path eq ""} {
+        utl::error FLW 95 "model checks: no $side path from $pin ($rf) to $clock, though the model has one"
+    }
+    # A port has no hierarchy separator; the model holds no output check.
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[string first / $endpoint] < 0} {
+        utl::error FLW 96 "model checks: the worst path from $pin ends at port $endpoint"
+    }
+    # Both properties are in the SDC's time unit (ps).
+    set slack [get_property $path slack]
+    if {$side eq "min"} {
+        return [expr {-$slack}]
+    }
+    return [expr {[get_property $clock period] - $slack}]
+}
+
+# Each check arc of the model gains the share of the loaded SDC's derates:
+# its value measured with them, less its value measured without them. The
+# derates are unset at the end, so this runs last in a session. Returns a
+# list of {arc model derated}.
+proc derate_model_checks {model} {
+    set arcs [model_check_arcs $model]
+    if {![dict size $arcs]} {
+        utl::error FLW 92 "model checks: $model holds no check arc"
+    }
+    foreach clock [all_clocks] {
+        set_clock_uncertainty 0 $clock
+    }
+    set derated [dict create]
+    dict for {arc old} $arcs {
+        dict set derated $arc [measure_model_check {*}$arc]
+    }
+    unset_timing_derate
+    set values  [dict create]
+    set changes {}
+    dict for {arc old} $arcs {
+        set new [expr {$old + [dict get $derated $arc] - [measure_model_check {*}$arc]}]
+        dict set values $arc $new
+        lappend changes [list $arc $old $new]
+    }
+    rewrite_model_checks $model $values
+    return $changes
+}
