@@ -724,13 +724,24 @@ of every gate is driven by ``scan_en`` so that shift reaches every flop.
 
 Each tile carries its own tree from its ``clk`` pin, built with BUFx4 to
 BUFx12f buffers and M5 wire estimates. The tile's views record, for each
-corner, the mean latency of its registers from ``clk`` (136.7 ps at SS,
-100.6 ps at TT and 80.3 ps at FF, ``make views-tile``) beside the timing
+corner, the mean latency of its registers from ``clk`` (175.6 ps at SS,
+131.3 ps at TT and 106.2 ps at FF, ``make views-tile``) beside the timing
 model, whose clock tree paths give the shortest and longest latencies. The
-views are written one corner to a session, from constraints without a
-driving cell on the ports, because a model written with several corners
-loaded carries the slow corner's clock-to-output at every corner, and a
-driving cell on ``clk`` would be folded into every arc.
+views are written with these rules:
+
+* one corner to a session, because a model written with several corners
+  loaded carries the slow corner's clock-to-output at every corner;
+* from the tile's own extraction, read back into the timer, since
+  ``extract_parasitics`` alone does not annotate it (up to run 11 the views
+  had no wire delay, and the mean latency read 80.3 ps at FF);
+* from constraints without a driving cell on the ports, which
+  ``write_timing_model`` would fold into every arc, and with the edge at
+  ``clk`` that the top's tree delivers (16, 13 and 11 ps at SS, TT and FF;
+  the top's stage timing reports the delivered edge in every run);
+* with the derates in every input check: ``write_timing_model`` sets the
+  SDC's derates aside while it measures the checks, and
+  ``flow/common/model_checks.tcl`` adds their share, about 8 ps of hold on
+  a tile input at FF.
 
 The top's ``clk`` tree is planned from the floorplan and built by
 ``flow/mlse_top/cts.tcl``, which finds every object by query. Its loads are
@@ -766,6 +777,9 @@ below.
      - Each tile's ``clk`` pin is driven by a BUFx16f on the trunk below
        it, fed from the first level under the centre, which is the
        earliest point that reaches both rows without a stub on the trunk.
+       A north tile's pin lies 60 um from the trunk, and that run alone
+       gave 67 ps of slew at the pin at TT, so a BUFx12f beside the pin
+       drives it.
    * - Balancing
      - Each group of registers is timed at SS on placement parasitics: a
        clock gate with its leaf tree, a register-file macro, a tap's
@@ -774,7 +788,9 @@ below.
        target, and every earlier group gets as many BUFx2 delay buffers
        ahead of its clock pin as make up the difference, at about 18 ps
        each, in at most six rounds. The target stays fixed, so that a
-       buffer's overshoot never raises it.
+       buffer's overshoot never raises it. A tile's delay buffers go ahead
+       of the buffer that drives its pin, since a BUFx2 driving the pin
+       itself takes about 34 ps at SS and leaves the pin a slow edge.
 
 The tree must meet the following targets at SS, TT and FF in both modes:
 every port register within the ``clocks`` check's window of 56.5 ps from

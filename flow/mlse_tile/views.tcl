@@ -39,12 +39,13 @@ read_sdc constraints/mlse_tile.func.sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
-# The top ends its tree on each tile's clk pin with a BUFx2 delay buffer or
-# a BUFx16f tap. The views take the slower edge: a BUFx2's rising
-# transition at this pin, 49.8, 34.1 and 26.1 ps at SS, TT and FF on the
-# run 11 tile. A faster edge reaches the registers earlier, which leaves
-# the top's hold at tile inputs on the safe side.
-set_input_transition [dict get {ss 50 tt 34 ff 26} $suffix] [get_ports clk]
+# The top drives each tile's clk pin from a clock buffer beside it
+# (flow/mlse_top/cts.tcl). The views take the edge that the top's tree
+# delivered there at global route, worst tile, 16.1, 12.8 and 11.3 ps at
+# SS, TT and FF; the top's stage timing reports it for every run ("tile"
+# in its clock slew table). A faster edge at the pin reaches the registers
+# earlier than the views assume: about 1 ps for 5 ps of edge.
+set_input_transition [dict get {ss 16 tt 13 ff 11} $suffix] [get_ports clk]
 
 # ------------------------------------------------------------------- views
 set model $views/mlse_tile_$suffix.lib

@@ -246,7 +246,9 @@ if {[llength $channel_sinks] > 0} {
 
 # Each tile's clk pin gets a buffer on the trunk below it, one level below
 # the centre, which drives the run to the pin. Buffers beside the north
-# pins put 60 um stubs on the level's net and 86 ps of slew at TT.
+# pins put 60 um stubs on the level's net and 86 ps of slew at TT. A north
+# pin lies 60 um from the trunk, and that run alone gave 67 ps of slew at
+# the pin at TT, so a tap buffer beside the pin drives it.
 set tile_nets {}
 foreach half {w e} low [list $core_west [expr {($core_west + $core_east) / 2}]] \
     high [list [expr {($core_west + $core_east) / 2}] $core_east] {
@@ -259,9 +261,12 @@ foreach half {w e} low [list $core_west [expr {($core_west + $core_east) / 2}]] 
     set pins  [concat [all_pins $part] [lmap iterm $half_tiles {pin_name $iterm}]]
     set child [buffer_loads $net $pins [expr {($low + $high) / 2}] $trunk_y $half]
     foreach iterm $half_tiles {
-        set x    [lindex [microns_xy $iterm] 0]
+        lassign [microns_xy $iterm] x pin_y
         set tile [[$iterm getInst] getName]
-        buffer_loads $child [list [pin_name $iterm]] $x $trunk_y $tile
+        set run  [buffer_loads $child [list [pin_name $iterm]] $x $trunk_y $tile]
+        if {$pin_y > $spine_high - 1.0} {
+            buffer_loads $run [list [pin_name $iterm]] $x [expr {$spine_high - 1.0}] ${tile}_pin $tap_buffer
+        }
     }
     build_level $child $part $low $high 2 $half
 }
@@ -368,12 +373,24 @@ for {set round 1} {$round <= 6} {incr round} {
             continue
         }
         set iterm [$block findITerm $pin]
+        # A BUFx2 that drives a tile's clk pin (5.4 fF and its wire) takes
+        # about 34 ps at SS, not 18, and left four tiles 16 ps late. A
+        # tile's delay buffers go ahead of the buffer that drives its pin
+        # instead, which also keeps that pin's edge sharp.
+        if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [list $trunk_buffer $tap_buffer]
+                    || [llength [[$iterm getNet] getITerms]] != 2} {
+                utl::error FLW 357 "cts: $pin is not driven by a clock buffer of its own"
+            }
+            set iterm [[$driver getInst] findITerm A]
+        }
         lassign [microns_xy $iterm] x y
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer \
                 -buffer_cell $delay_buffer \
                 -net         [[$iterm getNet] getName] \
-                -load_pins   [list $pin] \
+                -load_pins   [list [pin_name $iterm]] \
                 -location    [list $x $y] \
                 -buffer_name clkdelay \
                 -net_name    clknet_delay

@@ -205,13 +205,18 @@ foreach pin [get_pins -hierarchical *] {
             if {![dict exists $worst $corner,$kind] || $slew > [lindex [dict get $worst $corner,$kind] 0]} {
                 dict set worst $corner,$kind [list $slew [get_full_name $pin]]
             }
+            # The tile views assume a rising edge at clk (views.tcl).
+            if {$cell eq "mlse_tile" && $edge eq "rise"
+                    && (![dict exists $worst $corner,tile] || $slew > [lindex [dict get $worst $corner,tile] 0])} {
+                dict set worst $corner,tile [list $slew [get_full_name $pin]]
+            }
         }
     }
 }
 puts $out "\nclock slew, worst pin"
 puts $out [format "%-8s %-5s %8s  %s" corner pins slew pin]
 foreach corner $corners {
-    foreach kind {sink tree} {
+    foreach kind {sink tree tile} {
         if {[dict exists $worst $corner,$kind]} {
             lassign [dict get $worst $corner,$kind] slew name
             puts $out [format "%-8s %-5s %8.1f  %s" $corner $kind $slew $name]
