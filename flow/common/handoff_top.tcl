@@ -34,9 +34,11 @@ rename kept_set_driving_cell set_driving_cell
 set model $handoff/liberty/mlse_top_$suffix.lib
 write_timing_model -library_name mlse_top_$suffix -cell_name mlse_top $model
 # write_timing_model sets the derates aside while it measures the input
-# checks: measure them again with the derates in force.
-set changes [derate_model_checks $model]
-utl::info FLW 402 "handoff: [llength $changes] input checks measured again with the derates"
+# checks, and gives each output its latest arrival: the checks are
+# measured again with the derates, and the FF model gives each output its
+# earliest arrival (flow/common/model_checks.tcl).
+set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}]]
+utl::info FLW 402 "handoff: [llength $changes] checks and output arcs measured again"
 
 set source [open $model r]
 set text   [read $source]

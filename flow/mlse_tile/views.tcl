@@ -56,8 +56,12 @@ if {$suffix eq "ss"} {
 
 write_mean_latency clk $views/mlse_tile_$suffix.latency
 
-# Last, since it unsets the derates.
-set changes [derate_model_checks $model]
+# Last, since it unsets the derates. Setup binds at SS, where the model
+# keeps each output's latest arrival. Hold binds at FF, and the TT and FF
+# models give each output's earliest arrival; their setup from the tile
+# then reads early by the outputs' spread, against more than 200 ps of
+# setup slack at the top at TT and FF.
+set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}]]
 set report [open $build_dir/views_$suffix.checks w]
 puts $report [format "%-20s %-6s %-13s %-5s %10s %10s" pin clock type edge model derated]
 foreach change $changes {
@@ -65,4 +69,4 @@ foreach change $changes {
     puts $report [format "%-20s %-6s %-13s %-5s %10.2f %10.2f" {*}$arc $old $new]
 }
 close $report
-utl::info FLW 81 "views: [llength $changes] input checks measured again with the derates"
+utl::info FLW 81 "views: [llength $changes] checks and output arcs measured again"

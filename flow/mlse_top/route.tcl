@@ -29,9 +29,12 @@ write_db $build_dir/eco.odb
 # session that routed it, so that the second detailed_route starts from the
 # routed wires. In a new session the router took every net again (412,909
 # violations in run 07). The second route still revisits every region, so
-# the result is extracted and timed again until it holds. The 5 ps hold
-# margin covers the rerouted wires, which moved a repaired path by 7.4 ps
-# in run 09.
+# the result is extracted and timed again until it holds. A round runs
+# while hold is under 5 ps, and repairs to 10 ps. The floor covers the tile
+# model's one known optimism, the load of a tile output taken as lumped:
+# the top's hold from a tile output read up to 5.1 ps better than flat
+# timing at FF (run 12's layout). The margin adds the rerouted wires, which
+# moved a repaired path by 7.4 ps in run 09.
 proc wire_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -58,14 +61,15 @@ set routed [wire_signatures]
 read_extraction route
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
-set hold_margin 5
+set hold_floor  5
+set hold_margin 10
 for {set round 1} {$round <= 3} {incr round} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slew [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
     utl::info FLW 372 [format "route: round %d, hold %.1f ps, %d slew and %d capacitance violations" \
         $round $hold $slew $caps]
-    if {$hold >= 0 && $slew == 0 && $caps == 0} {
+    if {$hold >= $hold_floor && $slew == 0 && $caps == 0} {
         break
     }
 
