@@ -169,8 +169,10 @@ include formal/formal.mk
 # read the databases handed off, so the target fails until make signoff has
 # run on them.
 .PHONY: handoff
+# SIGNOFF_OUT names the sign-off runs whose extraction is handed off.
+SIGNOFF_OUT ?= build/signoff
 handoff: handoff-tile handoff-top
-	python3 scripts/handoff.py --out build/handoff --threads $(THREADS)
+	python3 scripts/handoff.py --out build/handoff --signoff $(SIGNOFF_OUT) --threads $(THREADS)
 
 # ======================================================================== CI
 # Model tests, function sign-off of both levels, the tile through global
