@@ -807,14 +807,86 @@ or check that covers it.
      - ``make mutant-proofs``, case ``top_mutant_23``; bad case
        ``mutant_best_state_visible`` (counterexample)
    * - R44
-     - Flat timing of both levels misses hold at FF by up to 1.6 ps on six
+     - Flat timing of both levels missed hold at FF by up to 1.6 ps on six
        tile registers fed directly by top registers (``data_q`` of
        ``u_tile0`` and ``u_tile3``, ``out_count_q[0]`` of ``u_tile4`` and
-       ``u_tile5``). The top balances each tile by its mean latency, and
-       the tile clocks these flops up to 40.5 ps after it. Sign-off, which
-       times the tiles by their models, passes them (run 11).
+       ``u_tile5``), which sign-off, timing the tiles by their models,
+       passed (run 11). Per tile input pin at FF, the model's hold slack
+       read up to 26.5 ps better than flat timing's. The tile views had
+       extracted the tile but never read the extraction into the timer, so
+       the models and the mean latency files carried no wire delay (mean
+       latency 80.3 ps at FF for 106.2 ps); ``write_timing_model`` also
+       sets the derates aside while it measures the input checks (about
+       8 ps of hold), and the views took a zero edge at ``clk``. Once
+       those were corrected, the tiles were clocked earlier, and flat
+       timing missed by 4.5 ps at FF from ``u_tile2/srv_data[1]`` into a
+       survivor register file, where the flow read +5.0 ps: the model's
+       clock-to-output arcs hold only the latest arrival, 18 ps later than
+       the earliest at FF.
+     - serious
+     - fixed
+     - The views read their extraction back, take the edge that the top's
+       tree delivers at ``clk``, carry derated input checks, and at TT and
+       FF give each output's earliest arrival
+       (``flow/common/model_checks.tcl``). The top balances the tiles by
+       the corrected latency, and its routed repair works to 10 ps while
+       hold is under 5 ps. Against flat timing at FF, the corrected model
+       reads 2 to 16 ps worse at every tile input but ``scan_in[1]`` (R46,
+       run 11's layout), and 2.4 to 5.1 ps better at the tile outputs into
+       the top's flops and register files (the lumped output load; the
+       preview layout of run 12), up to 9.8 ps on the scan outputs that
+       leave through ``scan_out`` ports with 106.3 ps of flat slack. Flat
+       timing of run 12 passes: hold +15.4 ps at SS and +5.2 ps at FF in
+       both modes.
+     - own check ``scripts/flat_timing.tcl``; ``runs/12_clean_signoff.rst``
+   * - R45
+     - The top's hand-off Liberty model lacked the derates in its input
+       checks in the same way: 13.2 to 19.6 ps of hold on the ``clk``
+       inputs and 5.9 to 10.8 ps on the ``hclk`` inputs at FF (run 11's
+       top, model written again). Its outputs held only the latest
+       arrival.
      - moderate
+     - fixed
+     - ``flow/common/handoff_top.tcl`` adds the derates' share, and the FF
+       model gives each output's earliest arrival
+       (``flow/common/model_checks.tcl``).
+     - ``make handoff``
+   * - R46
+     - At each tile's ``scan_in[1]`` the model's hold slack at FF reads up
+       to 15.1 ps better than flat timing's (run 11's layouts, corrected
+       model). The worst path through that pin starts inside the same tile
+       (a gated engine register through ``scan_out`` and the top back into
+       the tile's next chain), so model and flat timing differ in the
+       launch and its common clock path; the cause has not been read. Flat
+       slack there is +79.9 ps.
+     - minor
      - open
-     - Hold margin on the top's paths into the tiles' inputs at the repair
-       after routing, then a clean run.
-     - own check ``scripts/flat_timing.tcl``; ``signoff/pending``
+     - None yet; flat timing remains the check on these paths.
+     - own check ``scripts/flat_timing.tcl``
+   * - R47
+     - With the corrected tile latency the north tiles needed no delay
+       buffer, and each north tile's ``clk`` pin was driven over the 60 um
+       from the trunk: 67 ps of slew at TT at global route. A BUFx2 delay
+       buffer that drove a tile's pin took about 34 ps at SS against the
+       18 ps step, which left four tiles 16 ps late.
+     - moderate
+     - fixed
+     - A BUFx12f beside each north tile's pin drives it, and a tile's
+       delay buffers go ahead of the buffer that drives its pin
+       (specification section 10.3). Global route: tile pin slew 16.5,
+       12.5 and 11.0 ps, tiles within 10.8, 7.5 and 5.5 ps of the top
+       registers that feed them at SS, TT and FF.
+     - the flow's stage report (tile balance, clock slew)
+   * - R48
+     - The tiles' mean register arrival lies 21.7 ps after that of the top
+       registers that feed them at SS on the final database, against the
+       20 ps aim (15.3 ps at TT, 11.8 ps at FF; 10.8 ps at global route,
+       run 12). The tree is balanced on placement parasitics, and the
+       routed top's tree runs faster than that estimate while the tile's
+       latency does not.
+     - minor
+     - open
+     - Balancing on global-route parasitics, or a target that allows for
+       the difference, would bring the tiles within the aim. Flat timing
+       passes at SS and FF.
+     - the flow's stage report (tile balance), ``make timing-final-top``

@@ -20,9 +20,9 @@ registers in Carnforth-MLSE Ports and Registers.
 The block accepts 12 joint samples from the equalizer in at most every
 second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
 pairs to the FEC for each accepted cycle. Both levels were built to GDS by
-``make signoff`` from a clean checkout in run 11. Sign-off passes at both
-levels, but the flat timing of both levels misses hold at FF by 1.6 ps, so
-the block is not signed off (section 11).
+``make signoff`` from a clean checkout in run 12. Sign-off passed at the
+tile, and at the top every check but ``record`` passed (section 11). The
+flat timing of both levels passes in ``func`` and ``shift``.
 
 1.1 Throughput and block count
 ------------------------------
@@ -33,7 +33,7 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 11::
+the sign-off of run 12::
 
     lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
     engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
@@ -176,33 +176,33 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 11. The port budgets of section 4 count from
+as measured by sign-off in run 12. The port budgets of section 4 count from
 this mean arrival, not from the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 11)
+   * - Figure (run 12)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 356.2 ps
-     - 272.6 ps
-     - 225.7 ps
+     - 375.9 ps
+     - 285.7 ps
+     - 234.9 ps
    * - ``hclk``, mean arrival
-     - 144.9 ps
-     - 107.7 ps
-     - 87.4 ps
+     - 148.4 ps
+     - 110.4 ps
+     - 89.6 ps
    * - ``clk``, widest port register from the mean (limit 56.5 ps)
-     - 13.4 ps
-     - 12.6 ps
-     - 16.6 ps
+     - 10.9 ps
+     - 11.0 ps
+     - 11.3 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 7.6 ps
-     - 5.9 ps
+     - 6.5 ps
      - 5.5 ps
+     - 5.1 ps
 
 The top's ``clk`` tree is built from the floorplan (Datasheet, section
 10.3). A trunk of BUFx16f buffers runs from the pin through the middle
@@ -210,38 +210,44 @@ channel to the centre of the spine and splits the spine's width into 32 taps
 of equal depth. Each tap drives the clock gates of its column, the
 register-file macros beside it and its ungated flops. The tree builder makes
 only the leaf trees below the clock gates and the whole of ``hclk``. Each
-tile's ``clk`` pin is driven from the first level under the centre. Every
-group of registers (a clock gate with its leaf tree, a macro, a tap's
+tile's ``clk`` pin is driven from the first level under the centre, through
+a BUFx16f on the trunk and, for a north tile, a BUFx12f beside the pin.
+Every group of registers (a clock gate with its leaf tree, a macro, a tap's
 ungated flops or a tile) then gets as many BUFx2 delay buffers ahead of its
-clock pin as bring it to the arrival of the latest group, timed at SS on
-placement parasitics. A tile counts at its ``clk`` pin plus the mean latency
-of its own registers (section 10), so that the tile's registers are clocked
-with the top registers that feed them.
+clock pin, or ahead of the buffer that drives a tile's pin, as bring it to
+the arrival of the latest group, timed at SS on placement parasitics. A tile
+counts at its ``clk`` pin plus the mean latency of its own registers
+(section 10), so that the tile's registers are clocked with the top
+registers that feed them.
 
-The figures of the tree in run 11 are given in the table below. They come
+The figures of the tree in run 12 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 11)
+   * - Figure (run 12)
      - SS
      - TT
      - FF
    * - register skew at the top (target under 70 ps at SS)
-     - 32.7 ps
-     - 30.4 ps
-     - 32.4 ps
+     - 38.2 ps
+     - 30.7 ps
+     - 33.2 ps
    * - largest offset of a tile's mean register from the top registers
        that feed it (target 20 ps)
-     - 16.5 ps
-     - 11.3 ps
-     - 8.0 ps
+     - 21.7 ps
+     - 15.3 ps
+     - 11.8 ps
    * - clock-pin slew (limit 60 ps at TT)
      -
-     - 44.7 ps
+     - 34.7 ps
      -
+
+The offset misses its 20 ps target by 1.7 ps at SS. The tree is balanced on
+placement parasitics, and the routed top's tree runs faster than that
+estimate while the tile's latency does not.
 
 4. Port Timing
 ==============
@@ -315,14 +321,15 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 11 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +175.3 ps at SS,
-and the worst output hold slack +40.5 ps at FF (``ahb_rdata[16]``). The
-``rst_n`` recovery check at the synchronizer passed by +1,099.2 ps at SS.
-Sign-off of the top times each tile through its Liberty model. Flat timing
-of both levels, which times the tiles as laid out, gave +21.9 ps of setup at
-SS in run 11, but -1.6 ps of hold at FF in both modes (-5.0 ps in all),
-which section 11 lists as open.
+edge. In run 12 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +112.3 ps at SS, from
+the scan output of ``u_tile7`` to ``scan_out[15]`` in ``func``. The worst
+output hold slack was +42.3 ps at FF (``dec_data[11]``). The ``rst_n``
+recovery check at the synchronizer passed by +1,084.5 ps at SS. Sign-off of
+the top times each tile through its Liberty model. Flat timing of both
+levels, which times the tiles as laid out, passes in run 12 in both modes.
+It gives +21.9 ps of setup at SS in ``func``, and +15.4 ps of hold at SS and
++5.2 ps at FF in ``func`` and ``shift``.
 
 5. Resets
 =========
@@ -418,7 +425,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 11).
+sections 10.2 and 11.2, run 12).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +456,8 @@ sections 10.2 and 11.2, run 11).
 -------------
 
 The pin and supply tables below are generated from the routed top of run 11
-by ``scripts/pin_table.py``. The south pins are not in bit order
+by ``scripts/pin_table.py``. The routed top of run 12 has its pins and
+supply straps in the same places. The south pins are not in bit order
 (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be taken from
 the full table.
 
@@ -519,35 +527,35 @@ own share.
      - 0.5%
      - 0.27%
      - 0.36%
-     - run 11
+     - run 12
    * - Top
      - 2.5%
-     - 1.38%
-     - 1.62%
-     - run 11
+     - 1.41%
+     - 1.57%
+     - run 12
    * - Both levels
      - 3%
-     - 1.65%
-     - 1.98%
-     - run 11
+     - 1.68%
+     - 1.92%
+     - run 12
    * - Left to the die
      -
-     - 1.35%
-     - 1.02%
+     - 1.32%
+     - 1.08%
      -
 
-The worst drops at the top are 9.7 mV on VDD at corner-turn bank 3 (142.4,
-118.9 um) and 11.4 mV on VSS at the input stage's clock buffer at the west
-end of the spine (15.4, 123.4 um), both in run 11. These drops are
-estimates. They rest on the register files' typical-only models and on
-activity from a simulation without cell delays, which leaves out glitch
-power. Sign-off adds the specification's 1.1 mW per ``fakeregfile_64x64``
-and 1.8 mW per ``fakeregfile_128x64`` to the 4.9 mW that the register files'
-Liberty gives for each of them in the workload, so the twenty macros count
-125.6 mW where the specification assumes 27.6 mW, and the power and the
-drops err high. In the testbench workload the block draws 229.8 mW on this
-count, with each tile at the 11.64 mW of its own run (run 11, estimate), so
-forty blocks draw at most about 9.2 W.
+The worst drops at the top are 9.9 mV on VDD at the clock-trunk buffer
+``clktrunk_wwew_macro5430`` (60.7, 133.9 um) and 11.0 mV on VSS at the flop
+``g_trace[1].u_survivor.write_half_q`` (60.9, 123.9 um), both in run 12.
+These drops are estimates. They rest on the register files' typical-only
+models and on activity from a simulation without cell delays, which leaves
+out glitch power. Sign-off adds the specification's 1.1 mW per
+``fakeregfile_64x64`` and 1.8 mW per ``fakeregfile_128x64`` to the 4.9 mW
+that the register files' Liberty gives for each of them in the workload, so
+the twenty macros count 125.6 mW where the specification assumes 27.6 mW,
+and the power and the drops err high. In the testbench workload the block
+draws 230.1 mW on this count, with each tile at the 11.64 mW of its own run
+(run 12, estimate), so forty blocks draw at most about 9.2 W.
 
 9. Test
 =======
@@ -559,8 +567,8 @@ every clock gate, and ``test_mode`` bypasses the core reset synchronizer, so
 that ``rst_n`` drives the core reset directly. Chains never mix the clock
 domains. Core chain k runs through a share of the top's ``clk`` flops near
 tile k/2 and then through two of that tile's four chains (758 and 757
-flops, run 11). The chains are listed in the table below, from the routed
-top of run 11.
+flops, run 12). The chains are listed in the table below, from the routed
+top of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -678,13 +686,13 @@ top of run 11.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 11 sign-off timed the shift paths with
-+4,610.6 ps of setup at SS and +1.8 ps of hold at FF, with each tile
-through its model. Flat timing of both levels misses hold at FF by 1.6 ps
-in ``shift`` as in ``func`` (section 11). A logic simulation of the final
-netlist shifted a pattern through all 17 chains with both resets high and
-``scan_en`` and ``test_mode`` at 1, matching every chain's length,
-inversion and flop order (run 11).
+17.05 us at 100 MHz. In run 12 sign-off timed the shift paths with
++4,547.6 ps of setup at SS and +5.3 ps of hold at FF, with each tile through
+its model. Flat timing of both levels passes in ``shift`` with +4,577.5 ps
+of setup at SS, and +15.4 ps of hold at SS and +5.2 ps at FF. A logic
+simulation of the final netlist shifted a pattern through all 17 chains with
+both resets high and ``scan_en`` and ``test_mode`` at 1, matching every
+chain's length, inversion and flop order (run 11).
 
 The chains exist only in the placed and routed netlists. In the RTL and the
 synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
@@ -725,10 +733,14 @@ their folders in ``build/handoff/`` are given in the table below.
      -
    * - Liberty
      - ``liberty/``
-     - ``func``, written one corner to a session and without a driving cell
-       on the ports
-     - ``func``, from the routed and extracted top. An estimate, because it
-       rests on the register files' typical-only timing.
+     - ``func``, written one corner to a session from the tile's
+       extraction, without a driving cell on the ports and with the
+       delivered edge at ``clk``; derated input checks; outputs at their
+       latest arrival at SS and their earliest at TT and FF
+     - ``func``, from the routed and extracted top; derated input checks;
+       outputs at their latest arrival at SS and their earliest at FF. An
+       estimate, because it rests on the register files' typical-only
+       timing.
      - SS and FF, and TT for the tile
    * - Clock latency
      - ``liberty/``
@@ -763,24 +775,29 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics. A tile model written with several corners loaded
 would carry the slow corner's clock-to-output at every corner, and a driving
 cell on ``clk`` would be folded into every arc, which is why each is written
-alone and without one. The tile's model gives the shortest and longest
-clock tree paths from ``clk``, and the latency files give the mean over its
-3,030 registers (136.7 ps at SS, 100.6 ps at TT and 80.3 ps at FF in run
-11). The top's clock tree reads the SS file to reach each tile's ``clk`` pin
-early by that latency, and the flow's timing reports read all three to check
-the balance of section 3. The common SDC file of each level takes
-``at_mean_arrival`` from the sign-off installation
-(``/opt/signoff/sdc.tcl``), so the constraints need that procedure wherever
-they are read.
+alone and without one. ``write_timing_model`` sets the derates aside when it
+measures input checks and gives each output only its latest arrival, so
+``flow/common/model_checks.tcl`` adds the derates' share to every check and
+moves the outputs of a hold corner's model to their earliest arrival
+(Datasheet, section 10.3). A model used at a corner where hold binds should
+be one of these. The tile's model gives the shortest and longest clock tree
+paths from ``clk``, and the latency files give the mean over its 3,030
+registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in run 12; 80.3
+ps at FF up to run 11, whose views carried no wire delay). The top's clock
+tree reads the SS file to reach each tile's ``clk`` pin early by that
+latency, and the flow's timing reports read all three to check the balance
+of section 3. The common SDC file of each level takes ``at_mean_arrival``
+from the sign-off installation (``/opt/signoff/sdc.tcl``), so the
+constraints need that procedure wherever they are read.
 
-In run 11 ``make signoff`` built the GDS and netlists of both levels and the
+In run 12 ``make signoff`` built the GDS and netlists of both levels and the
 tile's LEF, Liberty and latency files from a clean checkout, and sign-off
-extracted the SPEF of both levels. The run took three invocations in one
-build folder. The first two were stopped in the top's global and detailed
-routing, and each later one reused the stages whose inputs had not changed,
-so every stage was built once in that folder. ``make signoff`` does not run
-``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off folder
-have not yet been written in a recorded run.
+extracted the SPEF of both levels. The run took one invocation in a fresh
+clone, with an empty build folder and an empty HOME. The tile's and the
+top's ``signoff run --release`` and ``make handoff`` were then run on the
+same build. ``make signoff`` does not run ``scripts/handoff.py``, so the
+top's LEF and Liberty and the hand-off folder are written only by
+``make handoff``.
 
 The sources of the views stay in the repository and are listed in the table
 below.
@@ -808,11 +825,12 @@ below.
 
 Every row that ``signoff/pending`` held for the top (IR drop, port-register
 skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
-in run 11, and the list is empty. In run 11 sign-off passed at both levels
-(SIGNOFF PASS), and 12 of the 14 steps of ``make signoff`` passed. The two
-that failed are the flat timing of both levels in ``func`` and ``shift``,
-so the block is not signed off. The items in the table below are still
-open.
+in runs 11 and 12, and the list is empty. In run 12 sign-off passed at the
+tile (SIGNOFF PASS). At the top every check but ``record`` passed. That
+check failed because the top's cell area (2,561.4 um2) and setup slack
+(+112.3 ps) moved from the record of run 10, and ``make record`` renewed
+``runs/signoff.csv``. The flat timing of both levels passed in ``func`` and
+``shift``. The items in the table below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -820,18 +838,11 @@ open.
 
    * - Item
      - State
-   * - Hold in flat timing
-     - -1.6 ps at FF, -5.0 ps in all, in both modes (run 11). In ``func``
-       six tile registers fed from top registers fail by 0.3 to 1.6 ps: the
-       sample inputs ``data_q[11]``, ``data_q[16]`` and ``data_q[52]`` of
-       ``u_tile3`` and ``data_q[30]`` of ``u_tile0``, and the scan inputs of
-       ``out_count_q[0]`` in ``u_tile4`` and ``u_tile5``. Sign-off of the
-       top, which times each tile through its model, reads +1.8 ps at FF.
    * - Register-file models
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
        both corners and with 50 ps of hold at every corner, so timing
        through their pins, the top's Liberty, the macro power and the IR
-       drop are estimates (sign-off notes them as such in run 11)
+       drop are estimates (sign-off notes them as such in run 12)
    * - Register-file power
      - sign-off adds the specification's 1.1 and 1.8 mW per register file
        to the 4.9 mW of its Liberty, so the top's power and IR drop count
@@ -840,11 +851,18 @@ open.
    * - Reroute after the hold repair
      - the repair after the detailed route adds its cells in the routing
        session, and the second detailed route visits every routing region
-       again. In run 11 it took 21.6 minutes for 22 added cells and changed
-       the wires of 81 of 18,096 nets (``runs/10_top_clock_tree.rst``).
+       again. The repair runs while hold is under 5 ps and repairs to
+       10 ps. In run 12 the first round added 179 cells, changed the wires
+       of 844 of 18,615 nets and took 22.0 minutes to reroute. The second
+       added 7 cells, with 866 of 18,615 nets changed in all, and took
+       17.4 minutes. The third round read 5.3 ps of hold and stopped.
+   * - Tile clock offset
+     - the tiles' mean register arrival lies 21.7 ps after that of the top
+       registers that feed them at SS, against the 20 ps aim (section 3).
+       Flat timing passes at SS and FF.
    * - Hand-off folder
-     - ``scripts/handoff.py`` is not part of ``make signoff``, and the top's
-       LEF and Liberty have not been written in a recorded run (section 10)
+     - ``scripts/handoff.py`` is not part of ``make signoff``, so the top's
+       LEF and Liberty are written only by ``make handoff`` (section 10)
    * - ``hresetn`` high time
      - the rule of 2 ``hclk`` cycles between two fabric resets binds the
        die's reset controller and is not checked in the block (design

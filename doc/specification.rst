@@ -6,6 +6,8 @@
 Carnforth-MLSE Sequence Detector Datasheet
 ==========================================
 
+Version 1.0 (section 12.2).
+
 1. Design
 =========
 
@@ -725,7 +727,7 @@ of every gate is driven by ``scan_en`` so that shift reaches every flop.
 Each tile carries its own tree from its ``clk`` pin, built with BUFx4 to
 BUFx12f buffers and M5 wire estimates. The tile's views record, for each
 corner, the mean latency of its registers from ``clk`` (175.6 ps at SS,
-131.3 ps at TT and 106.2 ps at FF, ``make views-tile``) beside the timing
+131.3 ps at TT and 106.2 ps at FF in run 12, ``make views-tile``) beside the timing
 model, whose clock tree paths give the shortest and longest latencies. The
 views are written with these rules:
 
@@ -741,7 +743,13 @@ views are written with these rules:
 * with the derates in every input check: ``write_timing_model`` sets the
   SDC's derates aside while it measures the checks, and
   ``flow/common/model_checks.tcl`` adds their share, about 8 ps of hold on
-  a tile input at FF.
+  a tile input at FF;
+* with each output's earliest arrival at TT and FF, where hold binds:
+  ``write_timing_model`` gives only the latest (with the derates), which
+  read the top's hold from a tile output 18 ps better than flat timing at
+  FF. The SS model keeps the latest arrival, for setup. At TT and FF the
+  top's setup from a tile then reads early by the outputs' spread, against
+  more than 200 ps of setup slack there.
 
 The top's ``clk`` tree is planned from the floorplan and built by
 ``flow/mlse_top/cts.tcl``, which finds every object by query. Its loads are
@@ -802,8 +810,8 @@ The register-file macros are clocked with the flops around them, because
 their typical-only view sets 50 ps of hold at every corner and a macro
 clocked early would need more hold buffers on every input. The flow repairs
 hold at the slow and the fast corner together. The margins are 10 ps at the
-top's clock tree and global route, 5 ps in the routed top's own repair, and
-6 ps in the tile (section 11.5).
+top's clock tree and global route, 10 ps in the routed top's own repair
+when its hold is under 5 ps, and 6 ps in the tile (section 11.5).
 
 11. Sizes and Margins
 =====================
@@ -969,16 +977,21 @@ before that, and each margin is set to cover them:
    * - top, 10 ps at clock tree and global route
      - global-route estimate against extraction
      - +9.3 to -8.9 ps on register-file inputs (run 07)
-   * - top, 5 ps after the detailed route
-     - the reroute of the nets that the repair changed
-     - +5.1 to -2.3 ps when every net was rerouted (run 09)
+   * - top, repair to 10 ps after the detailed route while hold is under
+       5 ps
+     - the tile model's lumped output load, and the reroute of the nets
+       that the repair changed
+     - tile outputs into the top read up to 5.1 ps better in the model
+       than in flat timing at FF (section 10.3, layout of run 12's
+       preview); a full reroute moved a path by 7.4 ps (run 09)
 
 The top's repair after the detailed route runs up to three rounds, until
-its own extraction reads no negative hold, and the stage after it fails on
-any negative slack at SS, TT and FF. Flat timing of run 11 found up to
--1.6 ps of hold at FF on six paths from top registers into tile inputs,
-which sign-off passes because it times the tiles by their models. No margin covers that difference
-yet (``runs/11_clean_signoff.rst``).
+its own extraction reads at least 5 ps of hold, and the stage after it
+fails on any negative slack at SS, TT and FF. Up to run 11 the tile's
+views carried no wire delay, their input checks no derates and their
+outputs only the latest arrival, so the top read hold at the tiles' ports
+up to 26.5 ps better than flat timing, which missed by 1.6 ps at FF (run
+11). Section 10.3 gives the corrected views.
 
 11.6 Power and IR drop
 ----------------------
@@ -1069,3 +1082,16 @@ Coverage from all testbench runs is 100% of lines and branches at both
 levels, and the mutant bars are met (top 27 of 30 and 16 of 20 control,
 tile 29 of 30 and 15 of 20). Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, stated in its commit message.
+
+12.2 Release 1.0
+----------------
+
+Version 1.0 of the block is built from the checkout of this release by
+``make signoff`` and handed off by ``make handoff``. It contains the RTL of
+both levels and its testbench, the constraints by level and mode, the flow
+stages from synthesis to GDS, the sign-off configurations with their
+locked limits and record, and these documents. Run 12 built it from a
+clean checkout and gives its figures (``runs/12_clean_signoff.rst``). The
+tiles' mean register arrival lies 21.7 ps after the top registers that
+feed them at SS, against the 20 ps aim of section 10.3, and the register
+files' figures are estimates (section 11.6).

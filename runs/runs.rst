@@ -113,3 +113,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile and top SIGNOFF PASS; flat timing fails
+   * - 12
+     - both
+     - tile views corrected, make signoff, clean checkout, 8 threads
+     - +21.9 tile, +112.3 top
+     - 0
+     - +0.8 tile, +5.3 top (FF); flat +5.2
+     - 0
+     - 0
+     - RUNS_ROW

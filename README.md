@@ -15,67 +15,70 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-The design is not yet signed off. `make signoff` from a clean checkout at
-8 threads (run 11, commit `c0188cf`) gave SIGNOFF PASS for the tile and for
-the top, and every own check passed but one: flat timing of both levels
-reads up to -1.6 ps of hold at FF on six paths from top registers into tile
-inputs (samples and scan), which sign-off passes because it times each tile
-by its model. That miss
-stands in `signoff/pending`. The figures below come from run 11, which
-reused the stages of two stopped attempts with identical inputs
-(runs/11). Timing is at SS (0.63 V, 100 C) with 5%
-OCV and extracted parasitics unless a corner is named. Figures marked *est.*
-rest on the tile's abstract and timing views or on the register files'
-typical-only models: timing through the register-file pins, macro power and
-the IR drop that follows from it.
+Version 1.0. RELEASE_SENTENCE Run 12 (commit `d9f12d7`, 8 threads) built
+both levels with `make signoff` from a clean checkout with an empty HOME.
+The tile gave SIGNOFF PASS. The top passed every check but `record`, whose
+figures of run 10 the corrected tile views moved (setup 175.3 to 112.3 ps,
+cell area 2,509.8 to 2,561.4 um2); `make record` renewed `runs/signoff.csv`
+from this build. Every own check passed, flat timing of both levels
+included. Timing is at SS (0.63 V, 100 C) with 5% OCV and extracted
+parasitics unless a corner is named. Figures marked *est.* rest on the
+tile's abstract and timing views or on the register files' typical-only
+models: timing through the register-file pins, macro power and the IR drop
+that follows from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1129.4 ps | setup +21.9 ps tile, +175.3 ps top (*est.*); flat timing of both levels +21.9 ps | run 11 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +11.0 ps SS, +1.8 ps FF (*est.*); flat timing -1.6 ps FF on six paths into tiles (miss) | run 11 |
-| Port-register skew at the top | 56.5 ps | 13.4 ps SS, 12.6 ps TT, 16.6 ps FF, no register over | run 11 |
-| Top register skew (flow's report) | under 70 ps | 32.7 ps SS, 30.4 ps TT, 32.4 ps FF | run 11 |
-| Tile against the top registers that feed it | within 20 ps | 16.5 ps SS, 11.3 ps TT, 8.0 ps FF (mean register arrival) | run 11 |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 44.7 ps | run 11 |
-| Slew | 320 ps | tile met; top 312.5 ps worst | run 11 |
-| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,611 ps top; every chain flushed at both levels | run 11 |
+| Core clock | 1129.4 ps | setup +21.9 ps tile, +112.3 ps top (*est.*); flat timing of both levels +21.9 ps | run 12 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +15.5 ps SS, +5.3 ps FF (*est.*); flat timing of both levels +15.4 ps SS, +5.2 ps FF in both modes | run 12 |
+| Port-register skew at the top | 56.5 ps | 10.9 ps SS, 11.0 ps TT, 11.3 ps FF, no register over | run 12 |
+| Top register skew (flow's report) | under 70 ps | 38.2 ps SS, 30.7 ps TT, 33.2 ps FF | run 12 |
+| Tile against the top registers that feed it | within 20 ps | 21.7 ps SS (miss), 15.3 ps TT, 11.8 ps FF (mean register arrival) | run 12 |
+| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 34.7 ps | run 12 |
+| Slew | 320 ps | tile met; top 298.3 ps worst | run 12 |
+| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,548 ps top; every chain flushed at both levels | run 12 |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
 | Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
-| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 11 |
-| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 cells in all levels | run 11 |
-| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 11 |
-| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 11 |
-| Channels between tiles | at most 10 um | 9.88 um | run 11 |
-| SLVT share | at most 32% per level | tile 6.1%, top 3.7% | run 11 |
-| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 11 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | run 11 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 11; `make mutant-proofs` on `f5d45e1` (6 of 6 cases, 16 min) |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 1.38% VDD, 1.62% VSS; together 1.65% VDD, 1.98% VSS (*est.*) | run 11 |
-| Hold buffers at the top | | 2,621 (4,516 in run 09) | run 11 |
-| DRC, LVS, routing | clean | both levels pass | run 11 |
-| Power in the workload | | tile 11.64 mW, block 229.8 mW (*est.*) | run 11 |
+| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 12 |
+| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 cells in all levels | run 12 |
+| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 12 |
+| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 12 |
+| Channels between tiles | at most 10 um | 9.88 um | run 12 |
+| SLVT share | at most 32% per level | tile 6.1%, top 3.5% | run 12 |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 12 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | run 12 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 12; MUTANT_PROOFS |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 1.41% VDD, 1.57% VSS; together 1.68% VDD, 1.92% VSS (*est.*) | run 12 |
+| Hold buffers at the top | | HOLD_BUFFERS | run 12 |
+| DRC, LVS, routing | clean | both levels pass | run 12 |
+| Power in the workload | | tile 11.64 mW, block 230.1 mW (*est.*) | run 12 |
 
 The RTL was frozen at commit `2cc619b` (specification section 12.1). One
 change followed, with its sign-off line as the reason: the scheduler
 registers only the upper bits of each window base (`1bfcfff`).
 
-Still open:
-- The flat-timing hold miss above, on tile registers that their tile
-  clocks after its mean latency, by which the top balances it (runs/11).
-- Release 1.0 waits for a clean run without that miss. On run 11's build,
-  `signoff run --release` already gives SIGNOFF PASS at both levels, and
-  `make handoff` writes all 30 views (runs/11).
+Release 1.0 contains RTL and testbench, constraints by level and mode, the
+flow that builds both levels to GDS, the sign-off configurations, the
+documents in `doc/`, and `make handoff`, which writes the 30 hand-off views
+of both levels with a manifest (runs/12). Still open:
+- The tiles' mean register arrival lies 21.7 ps after that of the top
+  registers that feed them at SS, against the 20 ps aim (15.3 ps at TT and
+  11.8 ps at FF). The tree is balanced on placement parasitics, and the
+  routed top's tree runs faster than that estimate while the tile's latency
+  does not (10.8 ps at global route). Flat timing passes at SS and FF.
+- The tile's model reads hold 2.4 to 5.1 ps better than flat timing from
+  the tile's outputs into the top, and up to 15.1 ps better through
+  `scan_in[1]`, whose path starts in the same tile (review R46); the
+  routed repair's floor and margin cover the first, flat timing is the
+  check on both.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
   each register file's Liberty gives, so the top's power and IR drop count
   98 mW of macro power beyond the requirements' assumption and err high
   (review R40).
-- The second detailed route after the hold repair walks every region, 21.6
-  minutes for 22 added cells, although it changes only 81 nets' wires
-  (runs/10).
-- The trunk's balancing pads each clock gate's branch on its own. The
-  remaining hold buffers come from the register files' 50 ps library hold,
-  the input ports' minimum delay of 0 ps, and the 5% derates on the clock
-  paths below the trunk's centre (runs/10).
+- The second detailed route after the hold repair walks every region:
+  22.0 and 17.4 minutes for two rounds of 179 and 7 cells in run 12.
+- `flow/common/model_checks.tcl` reads and rewrites a model with two copies
+  of one line parser.
 
 ## Use
 
@@ -89,7 +92,7 @@ sign-off.
 | `make ci` | the test command: model tests, schedule proof, function, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels |
 | `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; it names its thread count (8 by default, `THREADS=`) |
 | `make record` | renews `runs/signoff.csv` from a sign-off run of both built levels, by hand after a change that moves the figures |
-| `make handoff` | every hand-off view of both levels in `build/handoff/` with a manifest, after `make signoff` |
+| `make handoff` | every hand-off view of both levels in `build/handoff/` with a manifest, after `make signoff`; `SIGNOFF_OUT=` names the sign-off runs whose extraction it hands off (`build/signoff`) |
 | `make mutant-proofs` | the SBY proofs that the top's surviving mutants are equivalent at the ports, and their counterexample cases |
 | `make tile` | the tile from synthesis through detailed placement, reports and picture |
 | `make handoff-tile` | the tile's clock tree, routing, fill, GDS and SS, TT and FF views |
