@@ -794,8 +794,9 @@ In run 12 ``make signoff`` built the GDS and netlists of both levels and the
 tile's LEF, Liberty and latency files from a clean checkout, and sign-off
 extracted the SPEF of both levels. The run took one invocation in a fresh
 clone, with an empty build folder and an empty HOME. The tile's and the
-top's ``signoff run --release`` and ``make handoff`` were then run on the
-same build. ``make signoff`` does not run ``scripts/handoff.py``, so the
+top's ``signoff run --release`` were then run on the same build, both with
+SIGNOFF PASS, and ``make handoff`` wrote all 30 views from it (HANDOFF
+PASS). ``make signoff`` does not run ``scripts/handoff.py``, so the
 top's LEF and Liberty and the hand-off folder are written only by
 ``make handoff``.
 

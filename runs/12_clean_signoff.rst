@@ -185,7 +185,7 @@ named; flow's report on the final database for skew and offset).
      - 230.1 mW
    * - hold buffers of the top
      - 2,621
-     - HOLD_BUFFERS
+     - 3,102
 
 The tile offset is 10.8 ps at global route and 21.7 ps on the final
 database at SS, for ``u_tile3`` and ``u_tile0``, whose registers follow the
@@ -193,6 +193,41 @@ top registers that feed them. The tree is balanced on placement
 parasitics, and the routed top's tree runs faster than that estimate while
 the tile's latency does not. This misses the 20 ps aim of specification
 section 10.3 by 1.7 ps; flat timing passes.
+
+The top holds 3,102 hold buffers (``scripts/hold_buffers.py``), 481 more
+than in run 11, in the classes of the table below. The tiles are now
+clocked with the top registers that feed them instead of late, the models
+no longer hide hold at the tiles' ports, and the routed repair works to
+10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Endpoint class
+     - Chain starts at
+     - Run 11
+     - Run 12
+   * - register-file input
+     - top logic
+     - 731
+     - 791
+   * - register-file input
+     - tile output
+     -
+     - 25
+   * - top flop
+     - top logic
+     - 658
+     - 809
+   * - top flop
+     - input port
+     - 507
+     - 511
+   * - shift path (SI)
+     - top logic and input ports
+     - 725
+     - 966
 
 The own checks gave the results in the table below.
 
@@ -219,9 +254,18 @@ The own checks gave the results in the table below.
    * - four-state reset
      - pass, 424 samples
    * - mutant proofs
-     - PROOFS_ROW
+     - pass, 6 of 6 cases as expected in 890 s
 
-RELEASE_SECTION
+``signoff run --release`` gave SIGNOFF PASS at both levels on this build:
+the tile with 27 checks at ``d9f12d7``, run beside the top's flow, and the
+top with 29 checks, ``record`` included, at ``11e7de5``. ``make handoff
+SIGNOFF_OUT=build/signoff-release`` on the same build at ``bad7625`` then
+gave ``HANDOFF PASS: 30 views in build/handoff`` in 99 s at 8 threads; its
+manifest is ``runs/12_handoff_manifest.txt``. ``make signoff``'s summary
+line was::
+
+    failed: signoff-top
+    signoff at 8 threads: 14 passed, 1 failed
 
 6. Open
 =======

@@ -121,4 +121,4 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - +0.8 tile, +5.3 top (FF); flat +5.2
      - 0
      - 0
-     - RUNS_ROW
+     - 17,654 cells; tile PASS; top every check but record; flat timing passes; --release PASS at both levels

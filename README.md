@@ -15,17 +15,18 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.0. RELEASE_SENTENCE Run 12 (commit `d9f12d7`, 8 threads) built
-both levels with `make signoff` from a clean checkout with an empty HOME.
-The tile gave SIGNOFF PASS. The top passed every check but `record`, whose
-figures of run 10 the corrected tile views moved (setup 175.3 to 112.3 ps,
-cell area 2,509.8 to 2,561.4 um2); `make record` renewed `runs/signoff.csv`
-from this build. Every own check passed, flat timing of both levels
-included. Timing is at SS (0.63 V, 100 C) with 5% OCV and extracted
-parasitics unless a corner is named. Figures marked *est.* rest on the
-tile's abstract and timing views or on the register files' typical-only
-models: timing through the register-file pins, macro power and the IR drop
-that follows from it.
+Version 1.0. `signoff run --release` gives SIGNOFF PASS at both levels on
+the build of run 12, and `make handoff` writes all 30 views from it
+(runs/12). Run 12 (commit `d9f12d7`, 8 threads) built both levels with `make
+signoff` from a clean checkout with an empty HOME. The tile gave SIGNOFF
+PASS. The top passed every check but `record`, whose figures of run 10 the
+corrected tile views moved (setup 175.3 to 112.3 ps, cell area 2,509.8 to
+2,561.4 um2); `make record` renewed `runs/signoff.csv` from this build.
+Every own check passed, flat timing of both levels included. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and extracted parasitics unless a corner is
+named. Figures marked *est.* rest on the tile's abstract and timing views or
+on the register files' typical-only models: timing through the register-file
+pins, macro power and the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -47,9 +48,9 @@ that follows from it.
 | SLVT share | at most 32% per level | tile 6.1%, top 3.5% | run 12 |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 12 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | run 12 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 12; MUTANT_PROOFS |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 12; `make mutant-proofs` in run 12 (6 of 6 cases, 15 min) |
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 1.41% VDD, 1.57% VSS; together 1.68% VDD, 1.92% VSS (*est.*) | run 12 |
-| Hold buffers at the top | | HOLD_BUFFERS | run 12 |
+| Hold buffers at the top | | 3,102 (2,621 in run 11), section 5 of runs/12 | run 12 |
 | DRC, LVS, routing | clean | both levels pass | run 12 |
 | Power in the workload | | tile 11.64 mW, block 230.1 mW (*est.*) | run 12 |
 
@@ -61,11 +62,15 @@ Release 1.0 contains RTL and testbench, constraints by level and mode, the
 flow that builds both levels to GDS, the sign-off configurations, the
 documents in `doc/`, and `make handoff`, which writes the 30 hand-off views
 of both levels with a manifest (runs/12). Still open:
+- No `make signoff` has yet run from a clean checkout with the renewed
+  record. Run 12's own top verdict was SIGNOFF FAIL on `record` alone, and
+  the `--release` runs on its build pass.
 - The tiles' mean register arrival lies 21.7 ps after that of the top
   registers that feed them at SS, against the 20 ps aim (15.3 ps at TT and
   11.8 ps at FF). The tree is balanced on placement parasitics, and the
   routed top's tree runs faster than that estimate while the tile's latency
-  does not (10.8 ps at global route). Flat timing passes at SS and FF.
+  does not (10.8 ps at global route, review R48). Flat timing passes at SS
+  and FF.
 - The tile's model reads hold 2.4 to 5.1 ps better than flat timing from
   the tile's outputs into the top, and up to 15.1 ps better through
   `scan_in[1]`, whose path starts in the same tile (review R46); the
