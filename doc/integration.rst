@@ -213,12 +213,13 @@ only the leaf trees below the clock gates and the whole of ``hclk``. Each
 tile's ``clk`` pin is driven from the first level under the centre, through
 a BUFx16f on the trunk and, for a north tile, a BUFx12f beside the pin.
 Every group of registers (a clock gate with its leaf tree, a macro, a tap's
-ungated flops or a tile) then gets as many BUFx2 delay buffers ahead of its
-clock pin, or ahead of the buffer that drives a tile's pin, as bring it to
-the arrival of the latest group, timed at SS on placement parasitics. A tile
-counts at its ``clk`` pin plus the mean latency of its own registers
-(section 10), so that the tile's registers are clocked with the top
-registers that feed them.
+ungated flops) then gets as many BUFx2 delay buffers ahead of its clock pin
+as bring it to the arrival of the latest group, timed at SS on placement
+parasitics. A tile counts at its ``clk`` pin plus the mean latency of its
+own registers (section 10), and gets delay buffers ahead of the buffer that
+drives its pin until it is within half a buffer of the mean arrival of the
+top registers that launch into it or capture from it, so that the tile's
+registers are clocked with the top registers that feed them.
 
 The figures of the tree in run 12 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.

@@ -793,12 +793,17 @@ below.
        clock gate with its leaf tree, a register-file macro, a tap's
        ungated flops, and a tile, whose arrival is its ``clk`` pin plus
        the tile's mean latency. The latest group before balancing sets the
-       target, and every earlier group gets as many BUFx2 delay buffers
-       ahead of its clock pin as make up the difference, at about 18 ps
-       each, in at most six rounds. The target stays fixed, so that a
-       buffer's overshoot never raises it. A tile's delay buffers go ahead
-       of the buffer that drives its pin, since a BUFx2 driving the pin
-       itself takes about 34 ps at SS and leaves the pin a slow edge.
+       target, and every earlier group but the tiles gets as many BUFx2
+       delay buffers ahead of its clock pin as make up the difference, at
+       about 18 ps each, in at most six rounds. The target stays fixed, so
+       that a buffer's overshoot never raises it. Each tile is then
+       brought to the mean arrival of the top registers that launch into
+       it or capture from it (``flow/mlse_top/tile_ports.tcl``, the same
+       registers as the flow's tile balance report), one delay buffer a
+       round while it is early by more than half a buffer (19.9 ps at
+       SS). A tile's delay buffers go ahead of the buffer that drives its
+       pin, since a BUFx2 driving the pin itself takes about 34 ps at SS
+       and leaves the pin a slow edge.
 
 The tree must meet the following targets at SS, TT and FF in both modes:
 every port register within the ``clocks`` check's window of 56.5 ps from

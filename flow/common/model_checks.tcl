@@ -17,14 +17,15 @@
 #   setup: data delay - capture latency + library setup = period - setup slack
 # as in write_timing_model, always the largest over the pin's endpoints.
 
-# Every check value and clock-to-output table of a model: a dict of
-# {pin related_pin timing_type edge} to the values' text. A check has one
-# value; an output arc's table has one value for each load.
-proc model_arcs {model} {
+# Walks a model's lines and calls VISIT with the key {pin related_pin
+# timing_type edge} of each check value and clock-to-output table, the
+# line's head up to the values' text, the text and the line's tail. VISIT
+# returns the line to keep. Returns every line kept.
+proc walk_model {model visit} {
     set source [open $model r]
     set lines  [split [read $source] \n]
     close $source
-    set arcs [dict create]
+    set out {}
     set pin ""
     set related ""
     set type ""
@@ -40,15 +41,29 @@ proc model_arcs {model} {
             set rf "$check$cell"
         } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
             set rf ""
-        } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $rf ne ""} {
-            dict set arcs [list $pin $related $type $rf] $values
+        } elseif {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail] && $rf ne ""} {
+            set line [uplevel 1 [list {*}$visit [list $pin $related $type $rf] $head $values $tail]]
             set rf ""
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set related ""
             set type ""
             set rf ""
         }
+        lappend out $line
     }
+    return $out
+}
+
+# Every check value and clock-to-output table of a model: a dict of
+# {pin related_pin timing_type edge} to the values' text. A check has one
+# value; an output arc's table has one value for each load.
+proc model_arcs {model} {
+    set arcs [dict create]
+    walk_model $model [list apply {{arcs_name key head values tail} {
+        upvar 1 $arcs_name arcs
+        dict set arcs $key $values
+        return "$head$values$tail"
+    }} arcs]
     return $arcs
 }
 
@@ -60,40 +75,15 @@ proc model_check_arcs {model} {
 
 # Writes new values text for the given arcs; every one must be found.
 proc rewrite_model_checks {model values} {
-    set source [open $model r]
-    set lines  [split [read $source] \n]
-    close $source
-    set out {}
-    set pin ""
-    set related ""
-    set type ""
-    set rf ""
     set written 0
-    foreach line $lines {
-        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
-            set related $name
-        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
-            set type $name
-        } elseif {[regexp {^\s*(?:(rise|fall)_constraint|cell_(rise|fall))\(} $line -> check cell]} {
-            set rf "$check$cell"
-        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-            set rf ""
-        } elseif {[regexp {^(\s*values\(")[^"]+("\).*)$} $line -> head tail] && $rf ne ""} {
-            set key [list $pin $related $type $rf]
-            if {[dict exists $values $key]} {
-                set line "$head[dict get $values $key]$tail"
-                incr written
-            }
-            set rf ""
-        } elseif {[regexp {^\s*timing\(\)} $line]} {
-            set related ""
-            set type ""
-            set rf ""
+    set out [walk_model $model [list apply {{new written_name key head old tail} {
+        upvar 1 $written_name written
+        if {[dict exists $new $key]} {
+            incr written
+            return "$head[dict get $new $key]$tail"
         }
-        lappend out $line
-    }
+        return "$head$old$tail"
+    }} $values written]]
     if {$written != [dict size $values]} {
         utl::error FLW 91 "model checks: wrote $written of [dict size $values] values into $model"
     }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/mlse_top/setup.tcl
+source flow/mlse_top/tile_ports.tcl
 open_database detail_place
 
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
@@ -353,13 +354,43 @@ proc leaf_times {iterm by_inst} {
     return $times
 }
 
+# Delay buffers ahead of a group's clock pin.
+proc insert_delay {iterm count} {
+    global block delay_buffer trunk_buffer tap_buffer
+    set pin [pin_name $iterm]
+    # A BUFx2 that drives a tile's clk pin (5.4 fF and its wire) takes
+    # about 34 ps at SS, not 18, and left four tiles 16 ps late. A
+    # tile's delay buffers go ahead of the buffer that drives its pin
+    # instead, which also keeps that pin's edge sharp.
+    if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [list $trunk_buffer $tap_buffer]
+                || [llength [[$iterm getNet] getITerms]] != 2} {
+            utl::error FLW 357 "cts: $pin is not driven by a clock buffer of its own"
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+    lassign [microns_xy $iterm] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer \
+            -buffer_cell $delay_buffer \
+            -net         [[$iterm getNet] getName] \
+            -load_pins   [list [pin_name $iterm]] \
+            -location    [list $x $y] \
+            -buffer_name clkdelay \
+            -net_name    clknet_delay
+    }
+}
+
 # The target is the latest group's arrival before balancing, and stays
 # fixed, so that a delay buffer's overshoot never raises it. A group that
 # is early by more than two thirds of a buffer gets as many as make up the
-# difference.
+# difference. Tiles are balanced after the other groups, against their own
+# port registers (below).
 set step   18e-12
 set groups [group_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $groups]]
+set tile_groups [lmap iterm $tile_pins {pin_name $iterm}]
 set out [open $build_dir/cts_balance_initial.rpt w]
 dict for {pin time} $groups {
     puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
@@ -369,32 +400,10 @@ for {set round 1} {$round <= 6} {incr round} {
     set added 0
     dict for {pin time} $groups {
         set count [expr {int(($target - $time) / $step + 1.0 / 3)}]
-        if {$count < 1} {
+        if {$count < 1 || $pin in $tile_groups} {
             continue
         }
-        set iterm [$block findITerm $pin]
-        # A BUFx2 that drives a tile's clk pin (5.4 fF and its wire) takes
-        # about 34 ps at SS, not 18, and left four tiles 16 ps late. A
-        # tile's delay buffers go ahead of the buffer that drives its pin
-        # instead, which also keeps that pin's edge sharp.
-        if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [list $trunk_buffer $tap_buffer]
-                    || [llength [[$iterm getNet] getITerms]] != 2} {
-                utl::error FLW 357 "cts: $pin is not driven by a clock buffer of its own"
-            }
-            set iterm [[$driver getInst] findITerm A]
-        }
-        lassign [microns_xy $iterm] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer \
-                -buffer_cell $delay_buffer \
-                -net         [[$iterm getNet] getName] \
-                -load_pins   [list [pin_name $iterm]] \
-                -location    [list $x $y] \
-                -buffer_name clkdelay \
-                -net_name    clknet_delay
-        }
+        insert_delay [$block findITerm $pin] $count
         incr added $count
     }
     if {$added > 0} {
@@ -402,13 +411,61 @@ for {set round 1} {$round <= 6} {incr round} {
         estimate_parasitics -placement
     }
     set groups [group_arrivals]
-    set spread [expr {($target - [tcl::mathfunc::min {*}[dict values $groups]]) * 1e12}]
-    set late   [expr {([tcl::mathfunc::max {*}[dict values $groups]] - $target) * 1e12}]
+    set times  [dict values [dict filter $groups script {pin time} {expr {$pin ni $tile_groups}}]]
+    set spread [expr {($target - [tcl::mathfunc::min {*}$times]) * 1e12}]
+    set late   [expr {([tcl::mathfunc::max {*}$times] - $target) * 1e12}]
     utl::info FLW 354 [format "cts: balancing round %d, %d delay buffers, %d groups up to %.1f ps early and %.1f ps late" \
-        $round $added [dict size $groups] $spread $late]
+        $round $added [llength $times] $spread $late]
     if {$added == 0} {
         break
     }
+}
+
+# A tile is brought to the mean arrival of the top registers that launch
+# into it or capture from it (tile_ports.tcl), one delay buffer a round
+# while it is early by more than half a buffer's delay ahead of its pin
+# driver (19.9 ps at SS). Balanced to the latest group instead, the north
+# tiles took two buffers and stood 14.6 and 17.4 ps after their port
+# registers at the tree, and 20.6 and 21.7 ps after them once routed.
+set tile_step 19.9e-12
+proc tile_port_means {} {
+    global block tile_pins
+    set by_inst [dict create]
+    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set by_inst [string map {\\ ""} [[sta::sta_to_db_inst [$pin instance]] getName]] [dict get $times slow]
+    }
+    set means [dict create]
+    foreach iterm $tile_pins {
+        set times [lmap name [port_flops [$iterm getInst]] {
+            expr {[dict exists $by_inst $name] ? [dict get $by_inst $name] : [continue]}
+        }]
+        if {[llength $times] == 0} {
+            utl::error FLW 358 "cts: no port registers found for [[$iterm getInst] getName]"
+        }
+        dict set means [pin_name $iterm] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+set tile_report {}
+for {set round 1} {$round <= 4} {incr round} {
+    set groups [group_arrivals]
+    set means  [tile_port_means]
+    set added  0
+    set tile_report {}
+    dict for {pin mean} $means {
+        set early [expr {$mean - [dict get $groups $pin]}]
+        lappend tile_report [format "%8.1f  %8.1f  %s" [expr {[dict get $groups $pin] * 1e12}] [expr {$mean * 1e12}] $pin]
+        if {$early > $tile_step / 2} {
+            insert_delay [$block findITerm $pin] 1
+            incr added
+        }
+    }
+    utl::info FLW 359 "cts: tile round $round, $added delay buffers"
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 set out [open $build_dir/cts_balance.rpt w]
@@ -416,6 +473,8 @@ puts $out "group mean arrival at SS (ps), placement parasitics"
 dict for {pin time} [group_arrivals] {
     puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
 }
+puts $out "\ntile mean arrival and its port registers' mean at SS (ps), placement parasitics"
+puts $out [join $tile_report \n]
 close $out
 
 report_cts

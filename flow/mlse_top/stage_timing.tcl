@@ -9,6 +9,7 @@ foreach master $regfile_masters {
 }
 dict lappend extra_libs typical $tile_views/mlse_tile_tt.lib
 source flow/common/setup.tcl
+source flow/mlse_top/tile_ports.tcl
 
 set stage      $::env(TIMING_STAGE)
 set mode       $::env(MODE)
@@ -94,53 +95,6 @@ puts $out "against the top's port flops"
 puts $out [format "%-8s %-8s %9s %9s %9s %9s %6s %9s %9s %9s %7s" corner tile clk_pin tile_mean tile_min tile_max \
     flops top_mean top_min top_max offset]
 set balance_worst [dict create]
-# Flops within eight cells of a tile's signal pins, through any logic.
-proc port_flops {tile} {
-    set found    [dict create]
-    set frontier {}
-    foreach iterm [$tile getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getName] ne "clk" && [$net getSigType] eq "SIGNAL"} {
-            lappend frontier [list $net [$iterm getIoType]]
-        }
-    }
-    set visited [dict create]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
-        set next {}
-        foreach entry $frontier {
-            lassign $entry net direction
-            if {[dict exists $visited $net,$direction] || [llength [$net getITerms]] > 64} {
-                continue
-            }
-            dict set visited $net,$direction 1
-            # Toward the tile's inputs the search goes to drivers, from its
-            # outputs to loads.
-            set wanted [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {$inst eq $tile || [$iterm getIoType] ne $wanted} {
-                    continue
-                }
-                if {[[$inst getMaster] isSequential]} {
-                    dict set found [string map {\\ ""} [$inst getName]] 1
-                    continue
-                }
-                if {[[$inst getMaster] isBlock]} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    if {[$other getIoType] eq $direction && [$other getNet] ne "NULL"
-                        && [[$other getNet] getSigType] eq "SIGNAL"} {
-                        lappend next [list [$other getNet] $direction]
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict keys $found]
-}
-
 foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
     set clock_pin [get_pins $tile/clk]
     set port_flops [lmap name [port_flops [[ord::get_db_block] findInst $tile]] {
