@@ -852,16 +852,21 @@ or check that covers it.
        (``flow/common/model_checks.tcl``).
      - ``make handoff``
    * - R46
-     - At each tile's ``scan_in[1]`` the model's hold slack at FF reads up
-       to 15.1 ps better than flat timing's (run 11's layouts, corrected
-       model). The worst path through that pin starts inside the same tile
-       (a gated engine register through ``scan_out`` and the top back into
-       the tile's next chain), so model and flat timing differ in the
-       launch and its common clock path; the cause has not been read. Flat
-       slack there is +79.9 ps.
+     - At each tile's ``scan_in[1]`` the model's hold slack at FF read up
+       to 15.1 ps better than flat timing's (run 11's layouts, model with
+       the first three corrections of R44). The worst path through that
+       pin starts inside the same tile, at ``u_engine0.word_q[7]``, and
+       leaves through ``scan_out[0]``, whose clock-to-output arc then held
+       only the latest arrival: the fourth cause of R44.
      - minor
-     - open
-     - None yet; flat timing remains the check on these paths.
+     - fixed
+     - Fixed with R44's earliest outputs. On run 14's layout at FF in
+       ``shift`` the model reads 81.2 to 82.6 ps at ``scan_in[1]`` of the
+       eight tiles, and flat timing 82.3 to 84.2 ps, so the model is now
+       1.1 to 1.7 ps pessimistic there (an OpenSTA session of each side,
+       ``find_timing_paths`` through each pin, not committed). In
+       ``func`` flat timing has no check on the scan inputs, which
+       ``scan_en`` holds inactive, while the model keeps one.
      - own check ``scripts/flat_timing.tcl``
    * - R47
      - With the corrected tile latency the north tiles needed no delay
@@ -878,15 +883,19 @@ or check that covers it.
        registers that feed them at SS, TT and FF.
      - the flow's stage report (tile balance, clock slew)
    * - R48
-     - The tiles' mean register arrival lies 21.7 ps after that of the top
+     - The tiles' mean register arrival lay 21.7 ps after that of the top
        registers that feed them at SS on the final database, against the
-       20 ps aim (15.3 ps at TT, 11.8 ps at FF; 10.8 ps at global route,
-       run 12). The tree is balanced on placement parasitics, and the
-       routed top's tree runs faster than that estimate while the tile's
-       latency does not.
+       20 ps aim (15.3 ps at TT, 11.8 ps at FF; run 12). The tree balanced
+       each tile, like any group, to the latest group's arrival: the south
+       tiles took two delay buffers of about 19.9 ps and stood 14.6 and
+       17.4 ps after their port registers already at the tree. From the
+       tree to the final database the offsets moved by -12.5 to +6.0 ps,
+       tile by tile.
      - minor
-     - open
-     - Balancing on global-route parasitics, or a target that allows for
-       the difference, would bring the tiles within the aim. Flat timing
-       passes at SS and FF.
+     - fixed
+     - Each tile is balanced after the other groups, one delay buffer a
+       round, to the mean arrival of its own port registers
+       (``flow/mlse_top/cts.tcl``, ``tile_ports.tcl``; specification
+       section 10.3). Run 14: largest offset -12.1, -9.2 and -7.3 ps at
+       SS, TT and FF in ``func``, and -10.2, 6.7 and 9.9 ps in ``shift``.
      - the flow's stage report (tile balance), ``make timing-final-top``

@@ -20,9 +20,9 @@ registers in Carnforth-MLSE Ports and Registers.
 The block accepts 12 joint samples from the equalizer in at most every
 second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
 pairs to the FEC for each accepted cycle. Both levels were built to GDS by
-``make signoff`` from a clean checkout in run 12. Sign-off passed at the
-tile, and at the top every check but ``record`` passed (section 11). The
-flat timing of both levels passes in ``func`` and ``shift``.
+``make signoff`` from a clean checkout in run 14. Sign-off passed at both
+levels (section 11). The flat timing of both levels passes in ``func`` and
+``shift``.
 
 1.1 Throughput and block count
 ------------------------------
@@ -33,7 +33,7 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 12::
+the sign-off of run 14::
 
     lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
     engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
@@ -176,33 +176,33 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 12. The port budgets of section 4 count from
+as measured by sign-off in run 14. The port budgets of section 4 count from
 this mean arrival, not from the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 12)
+   * - Figure (run 14)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 375.9 ps
-     - 285.7 ps
-     - 234.9 ps
+     - 375.8 ps
+     - 285.5 ps
+     - 234.7 ps
    * - ``hclk``, mean arrival
-     - 148.4 ps
-     - 110.4 ps
-     - 89.6 ps
+     - 147.0 ps
+     - 109.3 ps
+     - 88.7 ps
    * - ``clk``, widest port register from the mean (limit 56.5 ps)
-     - 10.9 ps
-     - 11.0 ps
-     - 11.3 ps
+     - 10.4 ps
+     - 10.0 ps
+     - 10.1 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 6.5 ps
-     - 5.5 ps
-     - 5.1 ps
+     - 5.8 ps
+     - 4.9 ps
+     - 4.5 ps
 
 The top's ``clk`` tree is built from the floorplan (Datasheet, section
 10.3). A trunk of BUFx16f buffers runs from the pin through the middle
@@ -221,34 +221,37 @@ drives its pin until it is within half a buffer of the mean arrival of the
 top registers that launch into it or capture from it, so that the tile's
 registers are clocked with the top registers that feed them.
 
-The figures of the tree in run 12 are given in the table below. They come
+The figures of the tree in run 14 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 12)
+   * - Figure (run 14)
      - SS
      - TT
      - FF
    * - register skew at the top (target under 70 ps at SS)
-     - 38.2 ps
-     - 30.7 ps
-     - 33.2 ps
+     - 33.8 ps
+     - 26.0 ps
+     - 30.3 ps
    * - largest offset of a tile's mean register from the top registers
-       that feed it (target 20 ps)
-     - 21.7 ps
-     - 15.3 ps
-     - 11.8 ps
+       that feed it (target 20 ps), ``func``
+     - -12.1 ps
+     - -9.2 ps
+     - -7.3 ps
+   * - the same in ``shift``
+     - -10.2 ps
+     - 6.7 ps
+     - 9.9 ps
    * - clock-pin slew (limit 60 ps at TT)
      -
-     - 34.7 ps
+     - 32.7 ps
      -
 
-The offset misses its 20 ps target by 1.7 ps at SS. The tree is balanced on
-placement parasitics, and the routed top's tree runs faster than that
-estimate while the tile's latency does not.
+A negative offset means that the tile's registers are clocked before the
+top registers that feed them.
 
 4. Port Timing
 ==============
@@ -322,14 +325,14 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 12 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +112.3 ps at SS, from
+edge. In run 14 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +111.9 ps at SS, from
 the scan output of ``u_tile7`` to ``scan_out[15]`` in ``func``. The worst
-output hold slack was +42.3 ps at FF (``dec_data[11]``). The ``rst_n``
-recovery check at the synchronizer passed by +1,084.5 ps at SS. Sign-off of
+output hold slack was +42.1 ps at FF (``ahb_rdata[4]``). The ``rst_n``
+recovery check at the synchronizer passed by +1,084.6 ps at SS. Sign-off of
 the top times each tile through its Liberty model. Flat timing of both
-levels, which times the tiles as laid out, passes in run 12 in both modes.
-It gives +21.9 ps of setup at SS in ``func``, and +15.4 ps of hold at SS and
+levels, which times the tiles as laid out, passes in run 14 in both modes.
+It gives +21.9 ps of setup at SS in ``func``, and +17.6 ps of hold at SS and
 +5.2 ps at FF in ``func`` and ``shift``.
 
 5. Resets
@@ -426,7 +429,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 12).
+sections 10.2 and 11.2, run 14).
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +460,7 @@ sections 10.2 and 11.2, run 12).
 -------------
 
 The pin and supply tables below are generated from the routed top of run 11
-by ``scripts/pin_table.py``. The routed top of run 12 has its pins and
+by ``scripts/pin_table.py``. The routed tops of runs 12 and 14 have their pins and
 supply straps in the same places. The south pins are not in bit order
 (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be taken from
 the full table.
@@ -528,26 +531,26 @@ own share.
      - 0.5%
      - 0.27%
      - 0.36%
-     - run 12
+     - run 14
    * - Top
      - 2.5%
-     - 1.41%
-     - 1.57%
-     - run 12
+     - 1.44%
+     - 1.56%
+     - run 14
    * - Both levels
      - 3%
-     - 1.68%
+     - 1.71%
      - 1.92%
-     - run 12
+     - run 14
    * - Left to the die
      -
-     - 1.32%
+     - 1.29%
      - 1.08%
      -
 
-The worst drops at the top are 9.9 mV on VDD at the clock-trunk buffer
-``clktrunk_wwew_macro5430`` (60.7, 133.9 um) and 11.0 mV on VSS at the flop
-``g_trace[1].u_survivor.write_half_q`` (60.9, 123.9 um), both in run 12.
+The worst drops at the top are 10.1 mV on VDD at the clock-trunk buffer
+``clktrunk_wwew_macro5430`` (60.7, 133.9 um) and 10.9 mV on VSS at the flop
+``g_trace[1].u_survivor.write_half_q`` (60.9, 123.9 um), both in run 14.
 These drops are estimates. They rest on the register files' typical-only
 models and on activity from a simulation without cell delays, which leaves
 out glitch power. Sign-off adds the specification's 1.1 mW per
@@ -555,8 +558,8 @@ out glitch power. Sign-off adds the specification's 1.1 mW per
 that the register files' Liberty gives for each of them in the workload, so
 the twenty macros count 125.6 mW where the specification assumes 27.6 mW,
 and the power and the drops err high. In the testbench workload the block
-draws 230.1 mW on this count, with each tile at the 11.64 mW of its own run
-(run 12, estimate), so forty blocks draw at most about 9.2 W.
+draws 230.2 mW on this count, with each tile at the 11.64 mW of its own run
+(run 14, estimate), so forty blocks draw at most about 9.2 W.
 
 9. Test
 =======
@@ -569,7 +572,8 @@ that ``rst_n`` drives the core reset directly. Chains never mix the clock
 domains. Core chain k runs through a share of the top's ``clk`` flops near
 tile k/2 and then through two of that tile's four chains (758 and 757
 flops, run 12). The chains are listed in the table below, from the routed
-top of run 12.
+top of run 12; they are stitched at placement, which run 14 built from the
+same stages.
 
 .. list-table::
    :header-rows: 1
@@ -687,10 +691,10 @@ top of run 12.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 12 sign-off timed the shift paths with
-+4,547.6 ps of setup at SS and +5.3 ps of hold at FF, with each tile through
-its model. Flat timing of both levels passes in ``shift`` with +4,577.5 ps
-of setup at SS, and +15.4 ps of hold at SS and +5.2 ps at FF. A logic
+17.05 us at 100 MHz. In run 14 sign-off timed the shift paths with
++4,547.2 ps of setup at SS and +10.0 ps of hold at FF, with each tile through
+its model. Flat timing of both levels passes in ``shift`` with +4,571.8 ps
+of setup at SS, and +17.6 ps of hold at SS and +5.2 ps at FF. A logic
 simulation of the final netlist shifted a pattern through all 17 chains with
 both resets high and ``scan_en`` and ``test_mode`` at 1, matching every
 chain's length, inversion and flop order (run 11).
@@ -783,20 +787,20 @@ moves the outputs of a hold corner's model to their earliest arrival
 (Datasheet, section 10.3). A model used at a corner where hold binds should
 be one of these. The tile's model gives the shortest and longest clock tree
 paths from ``clk``, and the latency files give the mean over its 3,030
-registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in run 12; 80.3
+registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in runs 12 to 14; 80.3
 ps at FF up to run 11, whose views carried no wire delay). The top's clock
-tree reads the SS file to reach each tile's ``clk`` pin early by that
-latency, and the flow's timing reports read all three to check the balance
+tree reads the SS file to bring each tile's registers to the mean arrival
+of the top registers that feed them, and the flow's timing reports read all three to check the balance
 of section 3. The common SDC file of each level takes ``at_mean_arrival``
 from the sign-off installation (``/opt/signoff/sdc.tcl``), so the
 constraints need that procedure wherever they are read.
 
-In run 12 ``make signoff`` built the GDS and netlists of both levels and the
+In run 14 ``make signoff`` built the GDS and netlists of both levels and the
 tile's LEF, Liberty and latency files from a clean checkout, and sign-off
 extracted the SPEF of both levels. The run took one invocation in a fresh
 clone, with an empty build folder and an empty HOME. The tile's and the
-top's ``signoff run --release`` were then run on the same build, both with
-SIGNOFF PASS, and ``make handoff`` wrote all 30 views from it (HANDOFF
+top's ``signoff run --release`` were run on a build of the same commit, both
+with SIGNOFF PASS, and ``make handoff`` wrote all 30 views from it (HANDOFF
 PASS). ``make signoff`` does not run ``scripts/handoff.py``, so the
 top's LEF and Liberty and the hand-off folder are written only by
 ``make handoff``.
@@ -827,12 +831,10 @@ below.
 
 Every row that ``signoff/pending`` held for the top (IR drop, port-register
 skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
-in runs 11 and 12, and the list is empty. In run 12 sign-off passed at the
-tile (SIGNOFF PASS). At the top every check but ``record`` passed. That
-check failed because the top's cell area (2,561.4 um2) and setup slack
-(+112.3 ps) moved from the record of run 10, and ``make record`` renewed
-``runs/signoff.csv``. The flat timing of both levels passed in ``func`` and
-``shift``. The items in the table below are still open.
+in runs 11 to 14, and the list is empty. In run 14 sign-off passed at both
+levels (SIGNOFF PASS), ``record`` included, and the flat timing of both
+levels passed in ``func`` and ``shift``. The items in the table below are
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -844,7 +846,7 @@ check failed because the top's cell area (2,561.4 um2) and setup slack
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
        both corners and with 50 ps of hold at every corner, so timing
        through their pins, the top's Liberty, the macro power and the IR
-       drop are estimates (sign-off notes them as such in run 12)
+       drop are estimates (sign-off notes them as such in run 14)
    * - Register-file power
      - sign-off adds the specification's 1.1 and 1.8 mW per register file
        to the 4.9 mW of its Liberty, so the top's power and IR drop count
@@ -854,14 +856,10 @@ check failed because the top's cell area (2,561.4 um2) and setup slack
      - the repair after the detailed route adds its cells in the routing
        session, and the second detailed route visits every routing region
        again. The repair runs while hold is under 5 ps and repairs to
-       10 ps. In run 12 the first round added 179 cells, changed the wires
-       of 844 of 18,615 nets and took 22.0 minutes to reroute. The second
-       added 7 cells, with 866 of 18,615 nets changed in all, and took
-       17.4 minutes. The third round read 5.3 ps of hold and stopped.
-   * - Tile clock offset
-     - the tiles' mean register arrival lies 21.7 ps after that of the top
-       registers that feed them at SS, against the 20 ps aim (section 3).
-       Flat timing passes at SS and FF.
+       10 ps. In run 14 the first round added 153 cells, changed the wires
+       of 679 of 18,747 nets and took 25.7 minutes to reroute. The second
+       added 13 cells, with 738 of 18,747 nets changed in all, and took
+       20.9 minutes. The third round read 10.0 ps of hold and stopped.
    * - Hand-off folder
      - ``scripts/handoff.py`` is not part of ``make signoff``, so the top's
        LEF and Liberty are written only by ``make handoff`` (section 10)

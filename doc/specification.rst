@@ -1096,7 +1096,9 @@ Version 1.0 of the block is built from the checkout of this release by
 both levels and its testbench, the constraints by level and mode, the flow
 stages from synthesis to GDS, the sign-off configurations with their
 locked limits and record, and these documents. Run 12 built it from a
-clean checkout and gives its figures (``runs/12_clean_signoff.rst``). The
-tiles' mean register arrival lies 21.7 ps after the top registers that
-feed them at SS, against the 20 ps aim of section 10.3, and the register
-files' figures are estimates (section 11.6).
+clean checkout first (``runs/12_clean_signoff.rst``). Its tiles' mean
+register arrival lay 21.7 ps after the top registers that feed them at SS,
+against the 20 ps aim of section 10.3, and the tree now balances each tile
+against those registers. Run 14 built the release with that tree from a
+clean checkout and gives its figures (``runs/14_tile_balance.rst``). The
+register files' figures are estimates (section 11.6).

@@ -122,3 +122,21 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 17,654 cells; tile PASS; top every check but record; flat timing passes; --release PASS at both levels
+   * - 13
+     - both
+     - make signoff, clean checkout, 8 threads, renewed record
+     - +21.9 tile, +112.3 top
+     - 0
+     - +0.8 tile, +5.3 top (FF); flat +5.2
+     - 0
+     - 0
+     - 17,654 cells; tile and top SIGNOFF PASS; every own check passed
+   * - 14
+     - both
+     - tiles balanced against their port registers; make signoff, clean checkout, 8 threads
+     - +21.9 tile, +111.9 top
+     - 0
+     - +0.8 tile, +10.0 top (FF); flat +5.2
+     - 0
+     - 0
+     - 17,766 cells; tile and top SIGNOFF PASS; every own check passed; tile offset -12.1 ps

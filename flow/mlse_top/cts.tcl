@@ -279,8 +279,9 @@ check_placement -verbose
 # --------------------------------------------------------------- balancing
 # Every group of registers is brought to the latest group's mean arrival at
 # SS by delay buffers ahead of it: a clock gate with its registers, a
-# register file, a tap's ungated flops and a tile, whose registers follow
-# its clk pin by the mean insertion delay that the tile's views record.
+# register file and a tap's ungated flops. A tile, whose registers follow
+# its clk pin by the mean insertion delay that the tile's views record, is
+# brought to its own port registers afterwards.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -424,9 +425,10 @@ for {set round 1} {$round <= 6} {incr round} {
 # A tile is brought to the mean arrival of the top registers that launch
 # into it or capture from it (tile_ports.tcl), one delay buffer a round
 # while it is early by more than half a buffer's delay ahead of its pin
-# driver (19.9 ps at SS). Balanced to the latest group instead, the north
-# tiles took two buffers and stood 14.6 and 17.4 ps after their port
-# registers at the tree, and 20.6 and 21.7 ps after them once routed.
+# driver (19.9 ps at SS). Balanced to the latest group instead, the south
+# tiles took two buffers each, and u_tile0 and u_tile3 stood 14.6 and
+# 17.4 ps after their port registers at the tree, 20.6 and 21.7 ps once
+# routed.
 set tile_step 19.9e-12
 proc tile_port_means {} {
     global block tile_pins

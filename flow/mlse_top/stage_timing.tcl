@@ -56,9 +56,10 @@ foreach corner $corners {
 
 # ------------------------------------------------------------ tile balance
 # A tile's flops are clocked between its clk pin's arrival plus the model's
-# min and max clock tree paths (rising edge). The tree builder aims the
-# latest of them at the top's registers. The top's port flops are those
-# that launch into or capture from the tile.
+# min and max clock tree paths (rising edge). The tree (cts.tcl) brings
+# their mean, the clk pin's arrival plus the tile's mean latency, to the
+# mean of the top's port flops, those that launch into or capture from the
+# tile (tile_ports.tcl).
 proc tile_insertion {lib} {
     set source [open $lib r]
     set text   [read $source]

@@ -15,44 +15,46 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.0. `signoff run --release` gives SIGNOFF PASS at both levels on
-the build of run 12, and `make handoff` writes all 30 views from it
-(runs/12). Run 12 (commit `d9f12d7`, 8 threads) built both levels with `make
-signoff` from a clean checkout with an empty HOME. The tile gave SIGNOFF
-PASS. The top passed every check but `record`, whose figures of run 10 the
-corrected tile views moved (setup 175.3 to 112.3 ps, cell area 2,509.8 to
-2,561.4 um2); `make record` renewed `runs/signoff.csv` from this build.
-Every own check passed, flat timing of both levels included. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and extracted parasitics unless a corner is
-named. Figures marked *est.* rest on the tile's abstract and timing views or
-on the register files' typical-only models: timing through the register-file
-pins, macro power and the IR drop that follows from it.
+Version 1.0, with the top's clock tree changed after its first build so
+that each tile is balanced against the top registers that feed it. Run 14
+(commit `6eca10e`, 8 threads) built both levels with `make signoff` from a
+clean checkout with an empty HOME: SIGNOFF PASS at both levels, `record`
+included, and every own check passed. `signoff run --release` gives SIGNOFF
+PASS at both levels on a build of the same commit, and `make handoff` writes
+all 30 views from it (runs/14). Later commits change documents, run records
+and comments; `cts.tcl` with its corrected comments writes a byte-identical
+clock tree. Run 13 had passed in the same way with the flow before the
+change (commit `27546b8`, runs/13). Timing is at SS (0.63 V, 100 C) with 5% OCV and
+extracted parasitics unless a corner is named. Figures marked *est.* rest on
+the tile's abstract and timing views or on the register files'
+typical-only models: timing through the register-file pins, macro power and
+the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1129.4 ps | setup +21.9 ps tile, +112.3 ps top (*est.*); flat timing of both levels +21.9 ps | run 12 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +15.5 ps SS, +5.3 ps FF (*est.*); flat timing of both levels +15.4 ps SS, +5.2 ps FF in both modes | run 12 |
-| Port-register skew at the top | 56.5 ps | 10.9 ps SS, 11.0 ps TT, 11.3 ps FF, no register over | run 12 |
-| Top register skew (flow's report) | under 70 ps | 38.2 ps SS, 30.7 ps TT, 33.2 ps FF | run 12 |
-| Tile against the top registers that feed it | within 20 ps | 21.7 ps SS (miss), 15.3 ps TT, 11.8 ps FF (mean register arrival) | run 12 |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 34.7 ps | run 12 |
-| Slew | 320 ps | tile met; top 298.3 ps worst | run 12 |
-| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,548 ps top; every chain flushed at both levels | run 12 |
+| Core clock | 1129.4 ps | setup +21.9 ps tile, +111.9 ps top (*est.*); flat timing of both levels +21.9 ps | run 14 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +17.6 ps SS, +10.0 ps FF (*est.*); flat timing of both levels +17.6 ps SS, +5.2 ps FF in both modes | run 14 |
+| Port-register skew at the top | 56.5 ps | 10.4 ps SS, 10.0 ps TT, 10.1 ps FF, no register over | run 14 |
+| Top register skew (flow's report) | under 70 ps | 33.8 ps SS, 26.0 ps TT, 30.3 ps FF | run 14 |
+| Tile against the top registers that feed it | within 20 ps | -12.1 ps SS, -9.2 ps TT, -7.3 ps FF (largest, mean register arrival; -10.2, 6.7 and 9.9 ps in `shift`) | run 14 |
+| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 32.7 ps | run 14 |
+| Slew | 320 ps | tile met; top 302.2 ps worst | run 14 |
+| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,547 ps top; every chain flushed at both levels | run 14 |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
 | Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
-| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 12 |
-| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 cells in all levels | run 12 |
-| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 12 |
-| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 12 |
-| Channels between tiles | at most 10 um | 9.88 um | run 12 |
-| SLVT share | at most 32% per level | tile 6.1%, top 3.5% | run 12 |
-| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 12 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | run 12 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 12; `make mutant-proofs` in run 12 (6 of 6 cases, 15 min) |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 1.41% VDD, 1.57% VSS; together 1.68% VDD, 1.92% VSS (*est.*) | run 12 |
-| Hold buffers at the top | | 3,102 (2,621 in run 11), section 5 of runs/12 | run 12 |
-| DRC, LVS, routing | clean | both levels pass | run 12 |
-| Power in the workload | | tile 11.64 mW, block 230.1 mW (*est.*) | run 12 |
+| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 14 |
+| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 logic cells in all levels | run 14 |
+| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 14 |
+| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 14 |
+| Channels between tiles | at most 10 um | 9.88 um | run 14 |
+| SLVT share | at most 32% per level | tile 6.1%, top 3.5% | run 14 |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 14 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | run 14 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 14; `make mutant-proofs` in run 14 (6 of 6 cases) |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.36%; top 1.44% VDD, 1.56% VSS; together 1.71% VDD, 1.92% VSS (*est.*) | run 14 |
+| Hold buffers at the top | | 3,228 (3,102 in run 12), section 4 of runs/14 | run 14 |
+| DRC, LVS, routing | clean | both levels pass | run 14 |
+| Power in the workload | | tile 11.64 mW, block 230.2 mW (*est.*) | run 14 |
 
 The RTL was frozen at commit `2cc619b` (specification section 12.1). One
 change followed, with its sign-off line as the reason: the scheduler
@@ -61,29 +63,17 @@ registers only the upper bits of each window base (`1bfcfff`).
 Release 1.0 contains RTL and testbench, constraints by level and mode, the
 flow that builds both levels to GDS, the sign-off configurations, the
 documents in `doc/`, and `make handoff`, which writes the 30 hand-off views
-of both levels with a manifest (runs/12). Still open:
-- No `make signoff` has yet run from a clean checkout with the renewed
-  record. Run 12's own top verdict was SIGNOFF FAIL on `record` alone, and
-  the `--release` runs on its build pass.
-- The tiles' mean register arrival lies 21.7 ps after that of the top
-  registers that feed them at SS, against the 20 ps aim (15.3 ps at TT and
-  11.8 ps at FF). The tree is balanced on placement parasitics, and the
-  routed top's tree runs faster than that estimate while the tile's latency
-  does not (10.8 ps at global route, review R48). Flat timing passes at SS
-  and FF.
+of both levels with a manifest (runs/14). Still open:
 - The tile's model reads hold 2.4 to 5.1 ps better than flat timing from
-  the tile's outputs into the top, and up to 15.1 ps better through
-  `scan_in[1]`, whose path starts in the same tile (review R46); the
-  routed repair's floor and margin cover the first, flat timing is the
-  check on both.
+  the tile's outputs into the top's flops and register files (run 12's
+  preview layout, review R44); the routed repair's floor and margin cover
+  it, and flat timing is the check.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
   each register file's Liberty gives, so the top's power and IR drop count
   98 mW of macro power beyond the requirements' assumption and err high
   (review R40).
 - The second detailed route after the hold repair walks every region:
-  22.0 and 17.4 minutes for two rounds of 179 and 7 cells in run 12.
-- `flow/common/model_checks.tcl` reads and rewrites a model with two copies
-  of one line parser.
+  25.7 and 20.9 minutes for two rounds of 153 and 13 cells in run 14.
 
 ## Use
 
