@@ -51,7 +51,8 @@ def endpoints(inst):
 
 
 def source(inst):
-    """Where the chain of hold buffers that holds an instance starts."""
+    """Where the chain of hold buffers that holds an instance starts,
+    through the port buffers and other plain buffers that split it."""
     for _ in range(64):
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
         if not inputs:
@@ -61,7 +62,7 @@ def source(inst):
         if driver is None:
             return "input port" if net.getBTerms() else "?"
         inst = driver.getInst()
-        if not inst.getName().startswith("hold"):
+        if not inst.getName().startswith("hold") and not inst.getMaster().getName().startswith("BUF"):
             master = inst.getMaster().getName()
             if master == TILE:
                 return "tile output"
