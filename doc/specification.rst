@@ -793,10 +793,13 @@ below.
        clock gate with its leaf tree, a register-file macro, a tap's
        ungated flops, and a tile, whose arrival is its ``clk`` pin plus
        the tile's mean latency. The latest group before balancing sets the
-       target, and every earlier group but the tiles gets as many BUFx2
-       delay buffers ahead of its clock pin as make up the difference, at
-       about 18 ps each, in at most six rounds. The target stays fixed, so
-       that a buffer's overshoot never raises it. Each tile is then
+       target, and a group's goal is the target less its advance (below).
+       Every group but the tiles gets as many BUFx2 delay buffers ahead of
+       its clock pin as make up the difference to its goal, at about
+       18 ps each, in at most six rounds. In the first round, the buffers
+       that every group on one tap needs go ahead of the tap instead, so
+       that paths between those groups share them. The target stays
+       fixed, so that a buffer's overshoot never raises it. Each tile is then
        brought to the mean arrival of the top registers that launch into
        it or capture from it (``flow/mlse_top/tile_ports.tcl``, the same
        registers as the flow's tile balance report), one delay buffer a
@@ -805,18 +808,55 @@ below.
        pin, since a BUFx2 driving the pin itself takes about 34 ps at SS
        and leaves the pin a slow edge.
 
+Two kinds of group are clocked ahead of the target by whole delay buffers
+(``flow/mlse_top/schedule.tcl``, found by query), as listed in the table
+below. Each advance is taken from the slack on both sides of the group in
+run 15, the build of release 1.0 on its clock-repaired database, where
+every group still stood at the target. A delay buffer moves a clock pin by
+about 18 ps at SS and 11 ps at FF, since the tree's delays at FF are 0.62
+of those at SS (mean register latency 241.9 and 390.4 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 46
+
+   * - Group
+     - Members
+     - Advance
+     - Derivation (run 15, placement parasitics)
+   * - Register files
+     - every hard macro but the tile, by the group of its clock pins
+     - 5 buffers, 90 ps at SS
+     - Each input carries 50 ps of library hold and 8 ps of
+       uncertainty. The worst input read -30.7 ps of hold at FF before
+       repair, so 40.7 ps at FF (66 ps at SS) reach the 10 ps margin;
+       291 inputs took 732 hold buffers. Setup into the macros was at
+       least 468.6 ps at SS and hold out of them at least 147.5 ps at
+       FF, so both keep more than 90 ps after the advance.
+   * - Input stage
+     - the registers whose D pin the sample ports reach, and the
+       registers that those feed
+     - 2 buffers, 36 ps at SS
+     - The sample ports' minimum input delay of 0 counts from the mean
+       arrival, against a capture register whose whole clock path is
+       derated late: -52.3 ps of hold at SS and -41.6 ps at FF before
+       repair, about 970 hold buffers. The capture registers are port
+       registers, so the advance stays inside the ``clocks`` check's
+       56.5 ps window with their own spread. The registers that they
+       feed move with them, so that the transfer between the two keeps
+       its hold. Setup into either set was at least 507 ps at SS.
+
 The tree must meet the following targets at SS, TT and FF in both modes:
 every port register within the ``clocks`` check's window of 56.5 ps from
-the mean, the top's own register skew under 70 ps at SS on the flow's own
-report, each tile's mean register arrival within 20 ps of the top registers
-that feed it, and a clock-pin slew under 60 ps at TT.
+the mean, the skew of the balanced groups' flops under 70 ps at SS on the
+flow's own report, each early group within one delay buffer of its goal,
+each tile's mean register arrival within 20 ps of the top registers that
+feed it, and a clock-pin slew under 60 ps at TT.
 
-The register-file macros are clocked with the flops around them, because
-their typical-only view sets 50 ps of hold at every corner and a macro
-clocked early would need more hold buffers on every input. The flow repairs
-hold at the slow and the fast corner together. The margins are 10 ps at the
-top's clock tree and global route, 10 ps in the routed top's own repair
-when its hold is under 5 ps, and 6 ps in the tile (section 11.5).
+The flow repairs hold at the slow and the fast corner together. The
+margins are 10 ps at the top's clock tree and global route, 10 ps in the
+routed top's own repair when its hold is under 5 ps, and 6 ps in the tile
+(section 11.5).
 
 11. Sizes and Margins
 =====================

@@ -4,6 +4,7 @@
 
 source flow/mlse_top/setup.tcl
 source flow/mlse_top/tile_ports.tcl
+source flow/mlse_top/schedule.tcl
 open_database detail_place
 
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
@@ -77,7 +78,7 @@ foreach iterm [$clock_net getITerms] {
         lappend gates $inst
     } elseif {$master eq "mlse_tile"} {
         lappend tile_pins $iterm
-    } elseif {$master in $regfile_masters} {
+    } elseif {[[$inst getMaster] isBlock]} {
         dict lappend macros [$inst getName] $iterm
     } elseif {[[$inst getMaster] isSequential]} {
         lappend flops $iterm
@@ -383,6 +384,12 @@ proc insert_delay {iterm count} {
     }
 }
 
+# --------------------------------------------------------------- schedule
+# Register files and the input stage are clocked ahead of the target
+# (schedule.tcl).
+set advance [scheduled_groups]
+utl::info FLW 365 "cts: [dict size $advance] groups scheduled early"
+
 # The target is the latest group's arrival before balancing, and stays
 # fixed, so that a delay buffer's overshoot never raises it. A group that
 # is early by more than two thirds of a buffer gets as many as make up the
@@ -397,26 +404,69 @@ dict for {pin time} $groups {
     puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
 }
 close $out
-for {set round 1} {$round <= 6} {incr round} {
-    set added 0
-    dict for {pin time} $groups {
-        set count [expr {int(($target - $time) / $step + 1.0 / 3)}]
-        if {$count < 1 || $pin in $tile_groups} {
+proc goal {pin} {
+    global advance target step
+    return [expr {$target - ([dict exists $advance $pin] ? [dict get $advance $pin] * $step : 0)}]
+}
+
+# In the first round, buffers that every group on a tap's net needs go
+# ahead of the tap, shared, so that the paths between those groups see
+# them as common clock path.
+proc shared_delay {counts} {
+    global block
+    set shared 0
+    set drivers {}
+    dict for {pin count} $counts {
+        lappend drivers [[[$block findITerm $pin] getNet] getFirstOutput]
+    }
+    foreach driver [lsort -unique $drivers] {
+        set loads [lmap iterm [[$driver getNet] getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" ? [pin_name $iterm] : [continue]}
+        }]
+        if {[llength $loads] < 2 || [llength [lmap pin $loads {expr {[dict exists $counts $pin] ? $pin : [continue]}}]] < [llength $loads]} {
             continue
         }
-        insert_delay [$block findITerm $pin] $count
-        incr added $count
+        set common [tcl::mathfunc::min {*}[lmap pin $loads {dict get $counts $pin}]]
+        if {$common < 1} {
+            continue
+        }
+        insert_delay [[$driver getInst] findITerm A] $common
+        foreach pin $loads {
+            dict incr counts $pin [expr {-$common}]
+        }
+        incr shared $common
+    }
+    utl::info FLW 366 "cts: $shared delay buffers shared ahead of taps"
+    return [list $counts $shared]
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    set added  0
+    set counts [dict create]
+    dict for {pin time} $groups {
+        if {$pin ni $tile_groups} {
+            dict set counts $pin [expr {max(0, int(([goal $pin] - $time) / $step + 1.0 / 3))}]
+        }
+    }
+    if {$round == 1} {
+        lassign [shared_delay $counts] counts added
+    }
+    dict for {pin count} $counts {
+        if {$count > 0} {
+            insert_delay [$block findITerm $pin] $count
+            incr added $count
+        }
     }
     if {$added > 0} {
         detailed_placement
         estimate_parasitics -placement
     }
     set groups [group_arrivals]
-    set times  [dict values [dict filter $groups script {pin time} {expr {$pin ni $tile_groups}}]]
-    set spread [expr {($target - [tcl::mathfunc::min {*}$times]) * 1e12}]
-    set late   [expr {([tcl::mathfunc::max {*}$times] - $target) * 1e12}]
+    set offsets [lmap {pin time} $groups {expr {$pin in $tile_groups ? [continue] : $time - [goal $pin]}}]
+    set spread [expr {-[tcl::mathfunc::min {*}$offsets] * 1e12}]
+    set late   [expr {[tcl::mathfunc::max {*}$offsets] * 1e12}]
     utl::info FLW 354 [format "cts: balancing round %d, %d delay buffers, %d groups up to %.1f ps early and %.1f ps late" \
-        $round $added [llength $times] $spread $late]
+        $round $added [llength $offsets] $spread $late]
     if {$added == 0} {
         break
     }
@@ -471,9 +521,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 set out [open $build_dir/cts_balance.rpt w]
-puts $out "group mean arrival at SS (ps), placement parasitics"
+puts $out "group mean arrival and its goal at SS (ps), placement parasitics"
 dict for {pin time} [group_arrivals] {
-    puts $out [format "%8.1f  %s" [expr {$time * 1e12}] $pin]
+    set aim [expr {$pin in $tile_groups ? "tile" : [format %.1f [expr {[goal $pin] * 1e12}]]}]
+    puts $out [format "%8.1f  %8s  %s" [expr {$time * 1e12}] $aim $pin]
 }
 puts $out "\ntile mean arrival and its port registers' mean at SS (ps), placement parasitics"
 puts $out [join $tile_report \n]

@@ -10,6 +10,7 @@ foreach master $regfile_masters {
 dict lappend extra_libs typical $tile_views/mlse_tile_tt.lib
 source flow/common/setup.tcl
 source flow/mlse_top/tile_ports.tcl
+source flow/mlse_top/schedule.tcl
 
 set stage      $::env(TIMING_STAGE)
 set mode       $::env(MODE)
@@ -127,19 +128,38 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------- clock tree
+# The skew is taken over the flops of the balanced groups. Those of the
+# early groups (schedule.tcl) and the scan chains' lock-up latches, which
+# open on the falling edge, are given against the balanced mean.
+set advance   [scheduled_groups]
 set by_corner {}
+set early     {}
 dict for {pin times} $latencies {
-    dict for {corner time} $times {
-        dict lappend by_corner $corner [sta::time_sta_ui $time]
+    set group [clock_group [sta::sta_to_db_pin $pin]]
+    if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq "fall"} {
+        set kind latches
+    } elseif {[dict exists $advance $group]} {
+        set kind early[dict get $advance $group]
+    } else {
+        set kind balanced
     }
+    dict for {corner time} $times {
+        dict lappend by_corner $kind,$corner [sta::time_sta_ui $time]
+    }
+    dict incr early $kind
 }
 puts $out "\nclk at [dict size $latencies] top register clock pins"
-puts $out [format "%-8s %10s %10s %10s %10s" corner mean_delay min_delay max_delay skew]
+puts $out [format "%-8s %-10s %6s %10s %10s %10s %10s %12s" corner registers count mean_delay min_delay max_delay skew \
+    from_balanced]
 foreach corner $corners {
-    set times [dict get $by_corner $corner]
-    set low   [tcl::mathfunc::min {*}$times]
-    set high  [tcl::mathfunc::max {*}$times]
-    puts $out [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner [mean $times] $low $high [expr {$high - $low}]]
+    set balanced [mean [dict get $by_corner balanced,$corner]]
+    foreach kind [lsort [dict keys $early]] {
+        set times [dict get $by_corner $kind,$corner]
+        set low   [tcl::mathfunc::min {*}$times]
+        set high  [tcl::mathfunc::max {*}$times]
+        puts $out [format "%-8s %-10s %6d %10.1f %10.1f %10.1f %10.1f %12.1f" $corner $kind [dict get $early $kind] \
+            [mean $times] $low $high [expr {$high - $low}] [expr {[mean $times] - $balanced}]]
+    }
 }
 
 # Sinks are register, gate and macro clock pins, and tree pins the inputs

@@ -71,7 +71,8 @@ place-top: floorplan-top
 
 # --------------------------------------------------------------- clock tree
 cts-top: place-top
-	$(call level_stage,mlse_top,cts,detail_place,$(TOP)/cts.tcl,$(TOP_SETUP) $(TOP_SDC) $(TOP)/tile_ports.tcl)
+	$(call level_stage,mlse_top,cts,detail_place,$(TOP)/cts.tcl,$(TOP_SETUP) $(TOP_SDC) $(TOP)/tile_ports.tcl \
+	    $(TOP)/schedule.tcl)
 	$(call level_stage,mlse_top,cts_repair,cts,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC))
 
 # ------------------------------------------------------------------ routing
@@ -115,7 +116,7 @@ handoff-top: gds-top timing-final-top image-final-top
 # $(call top_timing,STAGE,PARASITICS[,1 to fail on negative slack])
 top_timing = for mode in func shift; do \
     $(STAGE) mlse_top timing_$(1)_$$mode --after $(if $(filter eco,$(1)),route,$(1)) \
-        --inputs $(TOP)/stage_timing.tcl $(TOP)/tile_ports.tcl $(TOP)/views.tcl $(SETUP) $(TOP_SDC) $(TILE_VIEWS)/mlse_tile_tt.lib \
+        --inputs $(TOP)/stage_timing.tcl $(TOP)/tile_ports.tcl $(TOP)/schedule.tcl $(TOP)/views.tcl $(SETUP) $(TOP_SDC) $(TILE_VIEWS)/mlse_tile_tt.lib \
         $(wildcard $(TILE_VIEWS)/*.latency) \
         --outputs build/mlse_top/timing_$(1)_$$mode.rpt -- env BUILD_DIR=build/mlse_top TIMING_STAGE=$(1) \
         MODE=$$mode PARASITICS=$(2) SLACK_CHECK=$(or $(3),0) $(OPENROAD) $(TOP)/stage_timing.tcl || exit 1; \
