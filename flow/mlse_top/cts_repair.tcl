@@ -5,7 +5,7 @@
 # Repair sees the slow and the fast corner together.
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/mlse_top/setup.tcl
-open_database cts
+open_database scan_order
 
 # The port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
