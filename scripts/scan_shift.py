@@ -3,7 +3,8 @@
 # scan_shift.py: scan shift simulation through every chain
 # ============================================================================
 """Shift a pattern through every scan chain of a level's netlist and check
-each chain's length, inversion and flop order against the chain report."""
+each chain's length, inversion and flop order against the chain report.
+A lock-up latch on a chain holds no position of its own."""
 
 import argparse
 import re
@@ -24,7 +25,7 @@ LEVELS = {
     },
     "mlse_top": {
         "netlist":      "build/mlse_top/final.v",
-        "report":       "build/mlse_top/reports/scan_chains.txt",
+        "report":       "build/mlse_top/reports/scan_chains_cts.txt",
         "tile_netlist": "build/mlse_tile/final.v",
         "tile_report":  "build/mlse_tile/scan_chains.rpt",
         "macros":       ["rtl/sim/fakeregfile_64x64.v", "rtl/sim/fakeregfile_128x64.v"],
@@ -32,6 +33,7 @@ LEVELS = {
 }
 BENCH      = Path("tb/scan_shift_tb.sv")
 SCAN_FLOP  = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_S?L$")
+SCAN_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_S?L$")
 TILE       = "mlse_tile"
 
 # ---------------------------------------------------------------- pattern
@@ -173,6 +175,7 @@ def expand(level, chains, netlist, tile_chains, tile_netlist):
 
     expanded = []
     seen = {}
+    latches = set()
     used_tile_chains = set()
     for chain in chains:
         paths = []
@@ -186,6 +189,13 @@ def expand(level, chains, netlist, tile_chains, tile_netlist):
                 if not SCAN_FLOP.match(cell):
                     raise CheckError(f"chain {chain.scan_in}: {instance} is a {cell}, not a scan flop")
                 paths.append((name,))
+            elif (pin_in, pin_out) == ("D", "Q"):
+                if not SCAN_LATCH.match(cell):
+                    raise CheckError(f"chain {chain.scan_in}: {instance} is a {cell}, not a lock-up latch")
+                if not paths or (name,) in latches:
+                    raise CheckError(f"chain {chain.scan_in}: lock-up latch {instance} follows no flop or is "
+                                     "listed twice")
+                latches.add((name,))
             elif cell == TILE and pin_in in tile_by_pin:
                 tile_chain = tile_by_pin[pin_in]
                 if tile_chain.scan_out != pin_out or (name, pin_in) in used_tile_chains:
@@ -216,6 +226,9 @@ def expand(level, chains, netlist, tile_chains, tile_netlist):
                           if SCAN_FLOP.match(flop_cell) and (name, flop) not in seen]
     if unchained:
         raise CheckError(f"{len(unchained)} scan flops are in no chain, first {unchained[0]}")
+    stray = [name for name, cell in instances.items() if SCAN_LATCH.match(cell) and (name,) not in latches]
+    if stray:
+        raise CheckError(f"{len(stray)} lock-up latches of the netlist are in no chain, first {stray[0]}")
     return expanded
 
 
@@ -422,8 +435,9 @@ def main():
         lines.append(line)
         passed += good
     verdict = "PASS" if passed == len(expanded) else "FAIL"
-    lines.append(f"scan shift {args.level}: {passed} of {len(expanded)} chains pass, {cycles} shift cycles in "
-                 f"{args.simulator}, {time.monotonic() - started:.0f} s: {verdict}")
+    latches = sum(segment[1:] == ("D", "Q") for chain in chains for segment in chain.segments)
+    lines.append(f"scan shift {args.level}: {passed} of {len(expanded)} chains pass, {latches} lock-up latches, "
+                 f"{cycles} shift cycles in {args.simulator}, {time.monotonic() - started:.0f} s: {verdict}")
     (out / "scan_shift.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if verdict == "PASS" else 1
