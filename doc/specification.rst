@@ -555,6 +555,74 @@ chains, each through two tile chains and a share of the top's own core
 flops, and one fabric chain. ``test_mode`` = 1 bypasses the core reset
 synchronizer, so that ``rst_n`` drives the core reset directly.
 
+After the clock tree, the top's chains are ordered again
+(``flow/mlse_top/scan_order.tcl``). Each chain keeps its flops and its tile
+segments, so its length and the order of its tile segments stay as
+stitched, and only the top's own flops change places. They are taken in the
+order of the clock tree: the flops below one tree cell stay together at
+every level, from the leaf buffers and clock gates up to the trunk, and the
+groups at each level follow a path by placement from the chain's input to
+its first tile segment. Two neighbours on one leaf net share their whole
+clock path, and the on-chip variation that a crossing sees grows with the
+tree below the cell that both ends share. A synchronizer's first stage
+never ends a branch or a chain.
+
+A crossing is a link from a top flop to a flop on another clock net or to
+a tile. Its hold slack is timed without buffers at SS and FF on placement
+parasitics, with the constraints of the repair that follows. A crossing
+with less than 15 ps gets a lock-up latch (DLLx1, transparent while its
+clock is low), placed beside the launching flop and clocked from its net.
+The capture pin is then held by the falling edge, half a period after the
+launch. The 15 ps are the repair's hold margin of 10 ps and 5 ps for the
+drift of shift-path hold slack from placement to global-route parasitics.
+In the tree order's build below, 2,513 flop SI and latch D pins had less
+than 25 ps after the repair and the same driver after global route, and
+99.9% of them lost at most 4.4 ps there (the worst 7.7 ps). A latch adds
+no position to its chain.
+The stage writes the chains in their new order to
+``build/mlse_top/reports/scan_chains_cts.txt``, which the scan shift check
+reads, and every crossing to ``scan_crossings.txt`` beside it. The chain
+report of global placement keeps the stitched order.
+
+The table below compares the chains on run 14's clock tree as stitched and
+as ordered by the tree. The stitched figures come from the clean build of
+``5b24d24`` at 8 threads, whose crossings were timed by the stage with its
+ordering and latches left out. The tree order's come from ``make
+global-route-top THREADS=4`` on that build's clock tree. Hold buffers are
+counted by ``scripts/hold_buffers.py`` in its class shift path (SI).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Stitched order
+     - Tree order
+   * - links within one clock net, worst hold
+     - 1,501, 14.1 ps
+     - 2,676, 14.3 ps
+   * - crossings between clock nets
+     - 1,711
+     - 536
+   * - crossings into a tile, worst hold
+     - 16, 25.9 ps
+     - 16, 21.4 ps
+   * - crossings under 15 ps of hold
+     - 1,219
+     - 274
+   * - lock-up latches
+     - none
+     - 274
+   * - scan wire, pin to pin
+     - 8,975 um
+     - 9,295 um
+   * - hold buffers on shift paths, ``cts_repair``
+     - 795
+     - 6
+   * - hold buffers on shift paths, global route
+     - 877
+     - 6
+
 10. Floorplan
 =============
 

@@ -59,7 +59,7 @@ driver = "BUFx4_ASAP7_75t_L"
 hold   = { scan_en = 0, test_mode = 0, "mlse_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after global placement, through the tiles' chains, whose inputs the RTL ties low"
+reason = "scan flops are swapped in after floorplan, stitched after global placement through the tiles' chains, whose inputs the RTL ties low, and ordered again by the clock tree with lock-up latches where a chain crosses between clock branches"
 
 # ---------------------------------------------------------------- power
 # The feed points under the die's bumps are in mlse_top.bumps.toml.
@@ -112,3 +112,8 @@ what   = "unread_input"
 names  = ["ahb_burst", "ahb_prot", "ahb_trans[0]",
           "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave decodes every beat alone and every register is at most 8 bits wide"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches that scan_order puts on the scan chains after the clock tree, each feeding only a scan input"
