@@ -15,14 +15,20 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ chains
-# A chain is kept as {scan_in scan_out segments tail}, where tail is the
-# pin that the last segment drives, traced back from scan_out.
+# A chain is kept as {scan_in scan_out segments head tail}, traced back
+# from scan_out: head is the net that feeds the first segment (behind the
+# scan_in port's buffer) and tail the pin that the last segment drives.
 proc trace_chain {scan_in scan_out} {
     set tail     [[ord::get_db_block] findBTerm $scan_out]
     set sink     $tail
     set net      [$tail getNet]
     set segments {}
+    set visited  [dict create]
     while {$scan_in ni [lmap port [$net getBTerms] {$port getName}]} {
+        if {[dict exists $visited [$net getName]]} {
+            utl::error FLW 334 "scan order: chain $scan_out loops at net [$net getName]"
+        }
+        dict set visited [$net getName] 1
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             utl::error FLW 335 "scan order: $scan_out reaches net [$net getName], which has no driver"
@@ -32,6 +38,8 @@ proc trace_chain {scan_in scan_out} {
         set pin    [[$driver getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "QN"} {
             set segment [list $inst SI QN]
+        } elseif {[string match DLL* $master] && $pin eq "Q"} {
+            set segment [list $inst D Q]
         } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
             set segment [list $inst "scan_in\[$bit\]" $pin]
         } elseif {[string match BUF* $master]} {
@@ -48,7 +56,8 @@ proc trace_chain {scan_in scan_out} {
         set sink [[lindex $segment 0] findITerm [lindex $segment 1]]
         set net  [$sink getNet]
     }
-    return [list $scan_in $scan_out [lreverse $segments] $tail]
+    set segments [lreverse $segments]
+    return [list $scan_in $scan_out $segments [segment_net [lindex $segments 0] in] $tail]
 }
 
 proc segment_net {segment side} {
@@ -56,13 +65,11 @@ proc segment_net {segment side} {
     return [[$inst findITerm [expr {$side eq "in" ? $in : $out}]] getNet]
 }
 
-# The first segment keeps its input net, so that the scan_in port's
-# buffer stays in place.
 proc chain_rewire {chain} {
-    lassign $chain scan_in scan_out segments tail
+    lassign $chain scan_in scan_out segments head tail
     set released [dict create]
-    set net      [segment_net [lindex $segments 0] out]
-    foreach segment [lrange $segments 1 end] {
+    set net      $head
+    foreach segment $segments {
         set sink [[lindex $segment 0] findITerm [lindex $segment 1]]
         if {[$sink getNet] ne $net} {
             dict set released [$sink getNet] 1
@@ -218,14 +225,14 @@ proc tree_order {items depth start end} {
 # A synchronizer's first stage that would end its branch or the chain
 # changes place with the flop before it, so that no latch follows it.
 proc order_chain {chain} {
-    lassign $chain scan_in scan_out segments tail
+    lassign $chain scan_in scan_out segments head tail
     set flops  [lmap segment $segments {expr {[lindex $segment 2] eq "QN" ? [lindex $segment 0] : [continue]}}]
     set others [lrange $segments [llength $flops] end]
     if {[lsearch -index 2 -exact $others QN] >= 0} {
         utl::error FLW 337 "scan order: the flops of chain $scan_in are not all ahead of its tile segments"
     }
 
-    set driver  [[segment_net [lindex $segments 0] in] getFirstOutput]
+    set driver  [$head getFirstOutput]
     set start   [point_of [expr {$driver eq "NULL" ? [[ord::get_db_block] findBTerm $scan_in] : $driver}]]
     set end     [point_of [expr {[llength $others] > 0 ? [[lindex $others 0 0] findITerm [lindex $others 0 1]] : $tail}]]
     set items   [lmap flop $flops {list $flop [ancestry $flop] [point_of $flop]}]
@@ -244,7 +251,7 @@ proc order_chain {chain} {
         utl::error FLW 338 "scan order: chain $scan_in would end on [[lindex $ordered end] getName]"
     }
     set segments [concat [lmap flop $ordered {list $flop SI QN}] $others]
-    return [list $scan_in $scan_out $segments $tail]
+    return [list $scan_in $scan_out $segments $head $tail]
 }
 
 # Pin-to-pin distance along a chain
@@ -297,7 +304,7 @@ proc is_latch {segment} {
 
 # Links {scan_in position kind launch capture pin hold_slack}
 proc chain_links {chain} {
-    lassign $chain scan_in scan_out segments tail
+    lassign $chain scan_in scan_out segments head tail
     set links {}
     foreach previous [lrange $segments 0 end-1] segment [lrange $segments 1 end] \
         position [lrange [lsearch -all $segments *] 1 end] {
@@ -341,7 +348,7 @@ foreach link $links {
 
 set latched {}
 set chains [lmap chain $chains {
-    lassign $chain scan_in scan_out segments tail
+    lassign $chain scan_in scan_out segments head tail
     set result {}
     foreach segment $segments position [lsearch -all $segments *] {
         if {[dict exists $crossings $scan_in,$position]} {
@@ -360,7 +367,7 @@ set chains [lmap chain $chains {
         }
         lappend result $segment
     }
-    list $scan_in $scan_out $result $tail
+    list $scan_in $scan_out $result $head $tail
 }]
 foreach chain $chains {
     chain_rewire $chain
@@ -368,6 +375,17 @@ foreach chain $chains {
 set tight [dict filter $crossings script {key link} {expr {[lindex $link 6] < $latch_below}}]
 utl::info FLW 346 [format "scan order: %d crossings, %d under %.1f ps of hold, %d lock-up latches" \
     [dict size $crossings] [dict size $tight] $latch_below [llength $latched]]
+
+# Every chain is traced again from its scan_out port.
+proc segment_names {segments} {
+    return [lmap segment $segments {list [[lindex $segment 0] getName] {*}[lrange $segment 1 2]}]
+}
+foreach chain $chains {
+    lassign $chain scan_in scan_out segments
+    if {[segment_names [lindex [trace_chain $scan_in $scan_out] 2]] ne [segment_names $segments]} {
+        utl::error FLW 349 "scan order: chain $scan_in does not trace back in its new order"
+    }
+}
 
 # ---------------------------------------------------------------- legalize
 detailed_placement
