@@ -575,10 +575,10 @@ clock is low), placed beside the launching flop and clocked from its net.
 The capture pin is then held by the falling edge, half a period after the
 launch. The 15 ps are the repair's hold margin of 10 ps and 5 ps for the
 drift of shift-path hold slack from placement to global-route parasitics.
-In the tree order's build below, 2,513 flop SI and latch D pins had less
+In the tree order's build below, 2,502 flop SI and latch D pins had less
 than 25 ps after the repair and the same driver after global route, and
-99.9% of them lost at most 4.4 ps there (the worst 7.7 ps). A latch adds
-no position to its chain.
+all but 3 of them lost less than 5 ps there (the worst 8.7 ps). A latch
+adds no position to its chain.
 The stage writes the chains in their new order to
 ``build/mlse_top/reports/scan_chains_cts.txt``, which the scan shift check
 reads, and every crossing to ``scan_crossings.txt`` beside it. The chain
@@ -607,21 +607,28 @@ counted by ``scripts/hold_buffers.py`` in its class shift path (SI).
    * - crossings into a tile, worst hold
      - 16, 25.9 ps
      - 16, 21.4 ps
+   * - links from a ``scan_in`` port, worst hold
+     - 17, -14.3 ps
+     - 17, -65.5 ps
    * - crossings under 15 ps of hold
      - 1,219
-     - 274
+     - 276
    * - lock-up latches
      - none
-     - 274
+     - 276
    * - scan wire, pin to pin
      - 8,975 um
      - 9,295 um
-   * - hold buffers on shift paths, ``cts_repair``
-     - 795
-     - 6
-   * - hold buffers on shift paths, global route
-     - 877
-     - 6
+   * - hold buffers on shift paths, ``cts_repair`` (behind a port)
+     - 795 (3)
+     - 13 (9)
+   * - hold buffers on shift paths, global route (behind a port)
+     - 877 (4)
+     - 13 (9)
+
+A chain's first flop is the one nearest its ``scan_in`` buffer in tree
+order, whatever its clock arrival, so the port links take most of the
+remaining hold buffers on shift paths.
 
 10. Floorplan
 =============
