@@ -30,7 +30,7 @@ TARGETS = {
         "tiles": {f"u_tile{index}": ("R0" if index < 4 else "MX") for index in range(8)},
         "channel_um": 10.0,
         "upright": {"R0", "MX", "MY", "R180"},
-        "plain_flops": ["u_reset_sync.*", "u_fabric.u_hresetn_sync.*"],
+        "plain_flops": ["u_reset_sync.*", "u_fabric.u_hresetn_sync.*", "scan_lockup_*"],
         "scan_chains": 17,
     },
 }
@@ -38,6 +38,7 @@ SLVT_SHARE = 0.32
 PLAIN_FLOP = re.compile(r"^(ASYNC_DFF|DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
+LOCKUP_LATCH = re.compile(r"^DLLx\d")
 
 
 class Findings:
@@ -214,6 +215,8 @@ def trace_chain(block, scan_out, scan_in):
             sink = inst.findITerm("SI")
         elif inst.getMaster().isBlock() and pin.startswith("scan_out"):
             sink = inst.findITerm(pin.replace("scan_out", "scan_in"))
+        elif LOCKUP_LATCH.match(master) and pin == "Q":
+            sink = inst.findITerm("D")
         elif PASS_THROUGH.match(master):
             inversions += master.startswith("INV")
             sink = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal())
