@@ -32,6 +32,10 @@ for mode in func shift; do
         REPORT=build/own/flat_$mode.rpt sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
 done
 
+# Tile models against flat timing, hold by pin
+step model-hold env TILE_OUT=build/signoff/mlse_tile TOP_OUT=build/signoff/mlse_top VIEWS=build/mlse_tile/views \
+    REPORT=build/own/model_hold.rpt sta -no_init -no_splash -threads "$threads" -exit scripts/model_hold.tcl
+
 # Outline, pins, channels, utilization and SLVT share of the final layouts
 step levels-tile openroad -no_init -exit -python scripts/check_floorplan.py mlse_tile \
     build/signoff/mlse_tile/layout/final.odb --floorplan build/mlse_tile/floorplan.odb \
