@@ -8,7 +8,7 @@
 # that share to each input check of the model. The model's clock-to-output
 # arcs hold only the latest arrival, which left the top's hold from a tile
 # output 18 ps better than flat timing's at FF; for a hold corner this file
-# moves them to the earliest.
+# times each output's earliest arrival at every load of its table.
 #
 # The model's check from input pin P, for a data edge RF, against clock
 # edge E of clock C is (for an input delay of 0 relative to C, with no
@@ -18,9 +18,10 @@
 # as in write_timing_model, always the largest over the pin's endpoints.
 
 # Walks a model's lines and calls VISIT with the key {pin related_pin
-# timing_type edge} of each check value and clock-to-output table, the
-# line's head up to the values' text, the text and the line's tail. VISIT
-# returns the line to keep. Returns every line kept.
+# timing_type edge} of each check value, clock-to-output table and output
+# transition table (edge rise_transition or fall_transition), the line's
+# head up to the values' text, the text, the line's tail and the table's
+# load index. VISIT returns the line to keep. Returns every line kept.
 proc walk_model {model visit} {
     set source [open $model r]
     set lines  [split [read $source] \n]
@@ -30,6 +31,7 @@ proc walk_model {model visit} {
     set related ""
     set type ""
     set rf ""
+    set index ""
     foreach line $lines {
         if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
             set pin $name
@@ -39,10 +41,14 @@ proc walk_model {model visit} {
             set type $name
         } elseif {[regexp {^\s*(?:(rise|fall)_constraint|cell_(rise|fall))\(} $line -> check cell]} {
             set rf "$check$cell"
-        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-            set rf ""
+            set index ""
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line -> edge]} {
+            set rf ${edge}_transition
+            set index ""
+        } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+            set index [lmap value [split $values ,] {string trim $value}]
         } elseif {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail] && $rf ne ""} {
-            set line [uplevel 1 [list {*}$visit [list $pin $related $type $rf] $head $values $tail]]
+            set line [uplevel 1 [list {*}$visit [list $pin $related $type $rf] $head $values $tail $index]]
             set rf ""
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set related ""
@@ -55,13 +61,13 @@ proc walk_model {model visit} {
 }
 
 # Every check value and clock-to-output table of a model: a dict of
-# {pin related_pin timing_type edge} to the values' text. A check has one
-# value; an output arc's table has one value for each load.
+# {pin related_pin timing_type edge} to {values index}. A check has one
+# value; an output arc's table has one value for each load of its index.
 proc model_arcs {model} {
     set arcs [dict create]
-    walk_model $model [list apply {{arcs_name key head values tail} {
+    walk_model $model [list apply {{arcs_name key head values tail index} {
         upvar 1 $arcs_name arcs
-        dict set arcs $key $values
+        dict set arcs $key [list $values $index]
         return "$head$values$tail"
     }} arcs]
     return $arcs
@@ -76,7 +82,7 @@ proc model_check_arcs {model} {
 # Writes new values text for the given arcs; every one must be found.
 proc rewrite_model_checks {model values} {
     set written 0
-    set out [walk_model $model [list apply {{new written_name key head old tail} {
+    set out [walk_model $model [list apply {{new written_name key head old tail index} {
         upvar 1 $written_name written
         if {[dict exists $new $key]} {
             incr written
@@ -155,56 +161,87 @@ proc measure_model_check {pin related type rf} {
 # Each check arc of the model gains the share of the loaded SDC's derates:
 # its value measured with them, less its value measured without them.
 #
-# write_timing_model gives each clock-to-output arc the latest arrival
-# with the derates (one value for each load). With outputs "min", each
-# table is moved so that it gives the earliest arrival without derates at
-# the SDC's load; the top then derates it early, as flat timing does. The
-# top's hold at its registers and macros fed by the block then reads as in
-# flat timing, and its setup from the block reads early by the block's
-# spread of clock-to-output plus 10%.
+# With outputs "min", each clock-to-output table and its transition table
+# are timed again at every load of their index: the earliest arrival
+# without derates and the fastest edge at the port. The top then derates
+# the arc early, as flat timing does. write_timing_model's tables are kept
+# for setup only. Each of them holds the arrival at the SDC's load plus the
+# driver's delay from the port's own net to the index load, so it counts
+# the load twice, and the tile's TT and FF tables moved by one shift read
+# 2 to 5 ps late at the top's loads. The extraction is read again after
+# each set_load, because the timer keeps the reduced parasitics of the
+# first load timed and ignores a smaller one after it. SPEF names the file
+# read into the session, and each early table is moved MARGIN earlier.
 #
 # The derates are unset at the end, so this runs last in a session.
 # Returns a list of {arc model new}, the first value of a table.
-proc derate_model_checks {model {outputs max}} {
+proc derate_model_checks {model {outputs max} {spef ""} {margin 0}} {
     set checks [model_check_arcs $model]
     if {![dict size $checks]} {
         utl::error FLW 92 "model checks: $model holds no check arc"
     }
-    set clocked [dict filter [model_arcs $model] script {arc values} {
-        expr {[lindex $arc 2] eq "rising_edge"}
+    set arcs [model_arcs $model]
+    set clocked [dict filter $arcs script {arc table} {
+        expr {[lindex $arc 2] eq "rising_edge" && [lindex $arc 3] in {rise fall}}
     }]
     if {$outputs eq "min" && ![dict size $clocked]} {
         utl::error FLW 99 "model checks: $model holds no clock-to-output arc"
+    }
+    if {$outputs eq "min" && ![file isfile $spef]} {
+        utl::error FLW 89 "model checks: earliest outputs need the session's extraction, not '$spef'"
     }
     foreach clock [all_clocks] {
         set_clock_uncertainty 0 $clock
     }
     set derated [dict create]
-    dict for {arc old} $checks {
+    dict for {arc table} $checks {
         dict set derated $arc [measure_model_check {*}$arc]
-    }
-    set latest [dict create]
-    if {$outputs eq "min"} {
-        dict for {arc old} $clocked {
-            lassign $arc pin related type rf
-            dict set latest $arc [lindex [output_arrival $pin $related $rf] 1]
-        }
     }
     unset_timing_derate
     set values  [dict create]
     set changes {}
-    dict for {arc old} $checks {
+    dict for {arc table} $checks {
+        set old [lindex $table 0]
         set new [expr {$old + [dict get $derated $arc] - [measure_model_check {*}$arc]}]
         dict set values $arc [format %.5f $new]
         lappend changes [list $arc $old $new]
     }
+
+    # Earliest outputs, one load at a time
     if {$outputs eq "min"} {
-        dict for {arc old} $clocked {
-            lassign $arc pin related type rf
-            set shift [expr {[lindex [output_arrival $pin $related $rf] 0] - [dict get $latest $arc]}]
-            set table [lmap value [split $old ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-            dict set values $arc [join $table ,]
-            lappend changes [list $arc [string trim [lindex [split $old ,] 0]] [lindex $table 0]]
+        set loads {}
+        dict for {arc table} $clocked {
+            set index [lindex $table 1]
+            if {![llength $index] || [llength $index] != [llength [split [lindex $table 0] ,]]} {
+                utl::error FLW 88 "model checks: the table of $arc has no load index that matches its values"
+            }
+            lappend loads {*}$index
+        }
+        set early [dict create]
+        foreach load [lsort -real -unique $loads] {
+            set_load $load [all_outputs]
+            read_spef $spef
+            dict for {arc table} $clocked {
+                lassign $arc pin related type rf
+                if {$load in [lindex $table 1]} {
+                    dict set early $arc $load [lindex [output_arrival $pin $related $rf] 0]
+                    dict set early [lreplace $arc 3 3 ${rf}_transition] $load \
+                        [get_property [get_ports $pin] slew_min_$rf]
+                }
+            }
+        }
+        dict for {arc table} $clocked {
+            set rf [lindex $arc 3]
+            set transition [lreplace $arc 3 3 ${rf}_transition]
+            if {![dict exists $arcs $transition]} {
+                utl::error FLW 87 "model checks: $arc has no transition table"
+            }
+            set timed [lmap load [lindex $table 1] {format %.5f [expr {[dict get $early $arc $load] - $margin}]}]
+            dict set values $arc [join $timed ,]
+            set timed [lmap load [lindex [dict get $arcs $transition] 1] {format %.5f [dict get $early $transition $load]}]
+            dict set values $transition [join $timed ,]
+            lappend changes [list $arc [string trim [lindex [split [lindex $table 0] ,] 0]] \
+                [lindex [split [dict get $values $arc] ,] 0]]
         }
     }
     rewrite_model_checks $model $values

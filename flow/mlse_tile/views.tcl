@@ -58,10 +58,11 @@ write_mean_latency clk $views/mlse_tile_$suffix.latency
 
 # Last, since it unsets the derates. Setup binds at SS, where the model
 # keeps each output's latest arrival. Hold binds at FF, and the TT and FF
-# models give each output's earliest arrival; their setup from the tile
-# then reads early by the outputs' spread, against more than 200 ps of
-# setup slack at the top at TT and FF.
-set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}]]
+# models give each output's earliest arrival and fastest edge at every
+# load of its table; their setup from the tile then reads early by the
+# outputs' spread, against more than 200 ps of setup slack at the top at
+# TT and FF.
+set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}] $build_dir/views_$suffix.spef]
 set report [open $build_dir/views_$suffix.checks w]
 puts $report [format "%-20s %-6s %-13s %-5s %10s %10s" pin clock type edge model derated]
 foreach change $changes {
