@@ -744,12 +744,28 @@ views are written with these rules:
   SDC's derates aside while it measures the checks, and
   ``flow/common/model_checks.tcl`` adds their share, about 8 ps of hold on
   a tile input at FF;
-* with each output's earliest arrival at TT and FF, where hold binds:
-  ``write_timing_model`` gives only the latest (with the derates), which
-  read the top's hold from a tile output 18 ps better than flat timing at
-  FF. The SS model keeps the latest arrival, for setup. At TT and FF the
-  top's setup from a tile then reads early by the outputs' spread, against
-  more than 200 ps of setup slack there.
+* at TT and FF, where hold binds, with each output's earliest arrival and
+  fastest edge timed again at every load of its table, without the derates,
+  which the top applies, and then 6 ps (TT) and 5 ps (FF) earlier.
+  ``write_timing_model`` times each output once, at the SDC's 10 fF, and
+  adds the output driver's own delay from the port's net to each load of
+  the table, so its tables count the load twice. Those tables moved by one
+  shift to the earliest arrival, as up to run 14, read the top's hold from
+  a tile output up to 5.1 ps better than flat timing at FF and 7.7 ps at
+  TT. With every load timed, the model still read up to 3.8 ps better at
+  FF and 4.6 ps at TT, because the top's wire behind an output shields part
+  of its load, which a lumped load at the port cannot show, and because the
+  top's tree delivers a faster edge at ``clk`` than the views take (9.1 to
+  10.2 ps at FF). The margins cover these figures with about 1 ps to spare
+  after the top's early derate of 0.95, for the changes that the hold
+  repair makes to the top. The figures were measured by
+  ``scripts/model_hold.tcl`` on the detailed route of a build of commit
+  ``5b24d24`` before its hold repair. ``make signoff`` runs the same script
+  on the final layout, and it fails where the model reads better than flat
+  timing at any tile pin;
+* with ``write_timing_model``'s latest arrival in the SS model, for setup.
+  At TT and FF the top's setup from a tile then reads early by the
+  outputs' spread, against more than 200 ps of setup slack there.
 
 The top's ``clk`` tree is planned from the floorplan and built by
 ``flow/mlse_top/cts.tcl``, which finds every object by query. Its loads are

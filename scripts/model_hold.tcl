@@ -141,6 +141,7 @@ if {[info exists ::env(SIDE)]} {
     # gate with inputs from several launching clock pins they read up to
     # 9 ps above the worst path through the pin.
     set rows {}
+    set starts_of [dict create]
     foreach tile $tiles {
         foreach pin [get_pins $tile/*] {
             set port [string range [get_full_name $pin] [string length $tile/] end]
@@ -159,6 +160,7 @@ if {[info exists ::env(SIDE)]} {
             set through ""
             if {[llength $drivers] == 1} {
                 set starts [get_fanin -to [lindex $drivers 0] -startpoints_only -flat]
+                dict set starts_of [get_full_name $pin] $starts
                 set path [lindex [find_timing_paths -path_delay min -from $starts -through $pin \
                     -group_path_count 1] 0]
                 if {$path ne ""} {
@@ -199,8 +201,8 @@ if {[info exists ::env(SIDE)]} {
     foreach {class way patterns} $classes {
         if {![dict exists $worst_of $class]} continue
         set name [lindex [dict get $worst_of $class] 0]
-        set pin [get_pins $name]
-        report_checks -path_delay min -through $pin -format full_clock_expanded \
+        report_checks -path_delay min -from [dict get $starts_of $name] -through [get_pins $name] \
+            -format full_clock_expanded \
             -fields {slew capacitance input_pin} -digits 2 >> $paths
     }
     exit 0

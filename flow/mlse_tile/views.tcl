@@ -62,7 +62,17 @@ write_mean_latency clk $views/mlse_tile_$suffix.latency
 # load of its table; their setup from the tile then reads early by the
 # outputs' spread, against more than 200 ps of setup slack at the top at
 # TT and FF.
-set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}] $build_dir/views_$suffix.spef]
+#
+# The TT and FF outputs are then moved earlier by the most that the
+# load-timed model still read above flat timing at the top (3.8 ps at FF,
+# 4.6 ps at TT, specification section 10.3) and about 1 ps more for the
+# hold repair's changes to the top, before the top's 0.95 early derate. The
+# rest comes from the top's wire behind each output, which a lumped load at
+# the port overstates, and from the faster edge that the top delivers at
+# clk.
+set early_margin [dict get {ss 0 tt 6 ff 5} $suffix]
+set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}] \
+    $build_dir/views_$suffix.spef $early_margin]
 set report [open $build_dir/views_$suffix.checks w]
 puts $report [format "%-20s %-6s %-13s %-5s %10s %10s" pin clock type edge model derated]
 foreach change $changes {
