@@ -584,8 +584,8 @@ The stage writes the chains in their new order to
 reads, and every crossing to ``scan_crossings.txt`` beside it. The chain
 report of global placement keeps the stitched order.
 
-The table below compares the chains on run 14's clock tree as stitched and
-as ordered by the tree. The stitched figures come from the clean build of
+The table below compares the chains on run 15's clock tree as stitched and
+as ordered by the tree. The stitched figures come from that clean build of
 ``5b24d24`` at 8 threads, whose crossings were timed by the stage with its
 ordering and latches left out. The tree order's come from ``make
 global-route-top THREADS=4`` on that build's clock tree. Hold buffers are
@@ -946,7 +946,7 @@ feed it, and a clock-pin slew under 60 ps at TT.
 
 The flow repairs hold at the slow and the fast corner together. The
 margins are 10 ps at the top's clock tree and global route, 10 ps in the
-routed top's own repair when its hold is under 5 ps, and 6 ps in the tile
+routed top's own repair when its hold is negative, and 6 ps in the tile
 (section 11.5).
 
 11. Sizes and Margins
@@ -1113,21 +1113,24 @@ before that, and each margin is set to cover them:
    * - top, 10 ps at clock tree and global route
      - global-route estimate against extraction
      - +9.3 to -8.9 ps on register-file inputs (run 07)
-   * - top, repair to 10 ps after the detailed route while hold is under
-       5 ps
-     - the tile model's lumped output load, and the reroute of the nets
-       that the repair changed
-     - tile outputs into the top read up to 5.1 ps better in the model
-       than in flat timing at FF (section 10.3, layout of run 12's
-       preview); a full reroute moved a path by 7.4 ps (run 09)
+   * - top, repair to 10 ps after the detailed route while hold is
+       negative
+     - the reroute of the nets that the repair changed; the tile's models
+       need none, since they read hold no better than flat timing
+     - a path repaired to 10 ps read 0.1 ps after the reroute (run 15),
+       and a full reroute moved a path by 7.4 ps (run 09); the models
+       read 1.0 to 3.9 ps worse than flat timing at every tile output at
+       FF (section 10.3, run 15's routed layout)
 
-The top's repair after the detailed route runs up to three rounds, until
-its own extraction reads at least 5 ps of hold, and the stage after it
-fails on any negative slack at SS, TT and FF. Up to run 11 the tile's
-views carried no wire delay, their input checks no derates and their
-outputs only the latest arrival, so the top read hold at the tiles' ports
-up to 26.5 ps better than flat timing, which missed by 1.6 ps at FF (run
-11). Section 10.3 gives the corrected views.
+The top's repair after the detailed route runs up to three rounds, while
+its own extraction reads negative hold, and the stage after it fails on
+any negative slack at SS, TT and FF. Up to run 15 the floor was 5 ps,
+because the tile's models read hold up to 5.1 ps better than flat timing
+at the tile outputs (section 10.3 gives the cause). Up to run 11 the
+tile's views carried no wire delay, their input checks no derates and
+their outputs only the latest arrival, so the top read hold at the tiles'
+ports up to 26.5 ps better than flat timing, which missed by 1.6 ps at FF
+(run 11).
 
 11.6 Power and IR drop
 ----------------------

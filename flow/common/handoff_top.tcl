@@ -36,8 +36,9 @@ write_timing_model -library_name mlse_top_$suffix -cell_name mlse_top $model
 # write_timing_model sets the derates aside while it measures the input
 # checks, and gives each output its latest arrival: the checks are
 # measured again with the derates, and the FF model gives each output its
-# earliest arrival (flow/common/model_checks.tcl).
-set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}]]
+# earliest arrival at every load of its table, timed on the session's own
+# extraction (flow/common/model_checks.tcl).
+set changes [derate_model_checks $model [expr {$suffix eq "ss" ? "max" : "min"}] $::env(HANDOFF_SPEF)]
 utl::info FLW 402 "handoff: [llength $changes] checks and output arcs measured again"
 
 set source [open $model r]

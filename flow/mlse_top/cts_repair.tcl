@@ -13,8 +13,9 @@ read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------ repair
-# A hold margin of 10 ps is kept for the paths across the tiles' edges,
-# because the tile's model stands in for flat timing of both levels.
+# The 10 ps hold margin covers placement and global-route estimates
+# against the routed extraction, which moved register-file inputs by +9.3
+# to -8.9 ps in run 07.
 repair_design
 repair_timing -setup -hold -hold_margin 10 -max_buffer_percent 60 -verbose
 

@@ -30,11 +30,10 @@ write_db $build_dir/eco.odb
 # routed wires. In a new session the router took every net again (412,909
 # violations in run 07). The second route still revisits every region, so
 # the result is extracted and timed again until it holds. A round runs
-# while hold is under 5 ps, and repairs to 10 ps. The floor covers the tile
-# model's one known optimism, the load of a tile output taken as lumped:
-# the top's hold from a tile output read up to 5.1 ps better than flat
-# timing at FF (run 12's layout). The margin adds the rerouted wires, which
-# moved a repaired path by 7.4 ps in run 09.
+# only while hold is negative, since the tile's models read hold no better
+# than flat timing at any pin (scripts/model_hold.tcl). It repairs to 10 ps
+# for the rerouted wires: a path repaired to 10 ps read 0.1 ps after the
+# reroute in run 15.
 proc wire_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -61,7 +60,7 @@ set routed [wire_signatures]
 read_extraction route
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
-set hold_floor  5
+set hold_floor  0
 set hold_margin 10
 for {set round 1} {$round <= 3} {incr round} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
