@@ -899,3 +899,78 @@ or check that covers it.
        section 10.3). Run 14: largest offset -12.1, -9.2 and -7.3 ps at
        SS, TT and FF in ``func``, and -10.2, 6.7 and 9.9 ps in ``shift``.
      - the flow's stage report (tile balance), ``make timing-final-top``
+   * - R49
+     - The top's scan chains were ordered by placement before the clock
+       tree, so that neighbours on a chain hung on different clock
+       branches: 1,711 links between clock nets, 1,219 of them under the
+       repair's 15 ps, and 795 hold buffers on shift paths at the clock
+       tree's repair (969 on the final database of run 14).
+     - moderate
+     - fixed
+     - ``flow/mlse_top/scan_order.tcl`` orders each chain again after the
+       tree by the clock branch that drives each flop, and puts a lock-up
+       latch at each crossing under 15 ps (specification section 9).
+       Run 15's tree: 536 crossings, 274 latches, 6 hold buffers on
+       shift paths at global route.
+     - own check ``scripts/scan_shift.py``; run 16
+   * - R50
+     - Specification section 10.3 held that a register file clocked early
+       would need more hold buffers on every input. The reverse holds: a
+       macro input's hold check moves with the macro's clock, and each
+       input carries 50 ps of library hold. Clocked at the target like the
+       flops that feed them, the register files took 732 hold buffers at
+       the clock tree's repair in run 15, with at least 468.6 ps of setup
+       into the macros and 147.5 ps of hold out of them.
+     - moderate
+     - fixed
+     - The register files are clocked five delay buffers (90 ps at SS)
+       ahead of the target (``flow/mlse_top/schedule.tcl``, derivation in
+       specification section 10.3): no hold buffer on a register-file
+       input in run 16.
+     - the flow's stage report; run 16
+   * - R51
+     - The class of top flops fed by top logic (951 buffers in run 14)
+       held the sample ports' buffers wherever the port buffer split the
+       chain; 972 buffers of run 15's repaired tree belong to the sample
+       ports. Their minimum input delay of 0 counts from the register
+       nearest the mean, clocked early in the derated timing, against the
+       capture register's late clock: -52.3 ps of hold at SS. The
+       register nearest the mean changed with run 14's tree, and its early
+       arrival fell by 12 ps, which added the 142 buffers of run 14. The
+       rest of the class is skew between groups that exchange data.
+     - minor
+     - fixed
+     - ``scripts/hold_buffers.py`` follows a chain through plain buffers.
+       The input stage is clocked two delay buffers (36 ps at SS) ahead
+       of the target, inside the port registers' window (specification
+       section 10.3). Counts by cause are in ``runs/16_hold_recovery.rst``.
+     - run 16
+   * - R52
+     - The tile's TT and FF models read the top's hold from a tile output
+       up to 5.1 ps better than flat timing at FF (7.7 ps at TT), which
+       R44 put down to the output load taken as lumped. The cause was
+       mainly elsewhere: ``write_timing_model`` times each output once, at
+       the SDC's 10 fF, and adds the driver's delay into each load of the
+       table on top, so its tables count the load twice, and the single
+       shift to the earliest arrival kept that error. With every load
+       timed, 3.8 ps at FF remained from the shielding of the top's wire
+       and the faster ``clk`` edge that the top delivers.
+     - moderate
+     - fixed
+     - ``flow/common/model_checks.tcl`` times every TT and FF output table
+       at each load of its index, and moves the tables 6 and 5 ps earlier
+       (specification section 10.3). ``scripts/model_hold.tcl`` holds the
+       models against flat timing through every tile pin and fails on any
+       optimistic pin. The routed repair's floor fell from 5 to 0 ps
+       (section 11.5).
+     - own check ``scripts/model_hold.tcl``
+   * - R53
+     - Release 1.0 was tagged at ``27546b8``, and ``6eca10e`` then changed
+       the top's clock tree (``flow/mlse_top/cts.tcl``) under the same
+       version, so that two different layouts were both called 1.0.
+     - minor
+     - fixed
+     - A released version is never changed. The README names the commit
+       of each release, and every later change belongs to the next
+       version.
+     - README

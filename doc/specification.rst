@@ -835,9 +835,12 @@ views are written with these rules:
   after the top's early derate of 0.95, for the changes that the hold
   repair makes to the top. The figures were measured by
   ``scripts/model_hold.tcl`` on the detailed route of a build of commit
-  ``5b24d24`` before its hold repair. ``make signoff`` runs the same script
-  on the final layout, and it fails where the model reads better than flat
-  timing at any tile pin;
+  ``5b24d24`` before its hold repair. On run 15's final layout, with
+  sign-off's extraction, the views read hold 1.1 to 3.1 ps worse than flat
+  timing at the tile outputs at FF and 1.1 to 3.5 ps at TT, at none of the
+  1,088 tile pins better. ``make signoff`` runs the same script on the
+  final layout, and it fails where the model reads better than flat timing
+  at any tile pin;
 * with ``write_timing_model``'s latest arrival in the SS model, for setup.
   At TT and FF the top's setup from a tile then reads early by the
   outputs' spread, against more than 200 ps of setup slack there.
@@ -1119,8 +1122,9 @@ before that, and each margin is set to cover them:
        need none, since they read hold no better than flat timing
      - a path repaired to 10 ps read 0.1 ps after the reroute (run 15),
        and a full reroute moved a path by 7.4 ps (run 09); the models
-       read 1.0 to 3.9 ps worse than flat timing at every tile output at
-       FF (section 10.3, run 15's routed layout)
+       read 1.1 to 3.1 ps worse than flat timing at the tile outputs at
+       FF, and 2.0 to 12.4 ps worse at the inputs (section 10.3, run 15's
+       final layout)
 
 The top's repair after the detailed route runs up to three rounds, while
 its own extraction reads negative hold, and the stage after it fails on

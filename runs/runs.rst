@@ -140,3 +140,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 17,766 cells; tile and top SIGNOFF PASS; every own check passed; tile offset -12.1 ps
+   * - 15
+     - both
+     - make signoff of ``5b24d24`` on a new machine, clean checkout, 8 threads
+     - +21.9 tile, +111.9 top
+     - 0
+     - +0.8 tile, +10.0 top (FF)
+     - 0
+     - 0
+     - 17,766 cells; tile and top SIGNOFF PASS; figures equal run 14's

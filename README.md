@@ -15,20 +15,20 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.0, with the top's clock tree changed after its first build so
-that each tile is balanced against the top registers that feed it. Run 14
-(commit `6eca10e`, 8 threads) built both levels with `make signoff` from a
-clean checkout with an empty HOME: SIGNOFF PASS at both levels, `record`
-included, and every own check passed. `signoff run --release` gives SIGNOFF
-PASS at both levels on a build of the same commit, and `make handoff` writes
-all 30 views from it (runs/14). Later commits change documents, run records
-and comments; `cts.tcl` with its corrected comments writes a byte-identical
-clock tree. Run 13 had passed in the same way with the flow before the
-change (commit `27546b8`, runs/13). Timing is at SS (0.63 V, 100 C) with 5% OCV and
-extracted parasitics unless a corner is named. Figures marked *est.* rest on
-the tile's abstract and timing views or on the register files'
-typical-only models: timing through the register-file pins, macro power and
-the IR drop that follows from it.
+Release 1.0 is commit `27546b8`. Run 13 built it with `make signoff
+THREADS=8` from a clean checkout with an empty HOME: SIGNOFF PASS at both
+levels, and every own check passed (runs/13). Commit `6eca10e` then
+changed the top's clock tree under the same version, so that each tile is
+balanced against the top registers that feed it (review R48). A released
+version must not change, and that change belongs to version 1.1 (review
+R53). The table below gives the figures of that changed flow: run 14 built
+`6eca10e` clean, and run 15 built `5b24d24` clean on a new machine with
+equal figures (runs/14 and runs/15). `signoff run --release` and `make
+handoff` passed on run 14's build. Timing is at SS (0.63 V, 100 C) with 5%
+OCV and extracted parasitics unless a corner is named. Figures marked
+*est.* rest on the tile's abstract and timing views or on the register
+files' typical-only models: timing through the register-file pins, macro
+power and the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -63,17 +63,36 @@ registers only the upper bits of each window base (`1bfcfff`).
 Release 1.0 contains RTL and testbench, constraints by level and mode, the
 flow that builds both levels to GDS, the sign-off configurations, the
 documents in `doc/`, and `make handoff`, which writes the 30 hand-off views
-of both levels with a manifest (runs/14). Still open:
-- The tile's model reads hold 2.4 to 5.1 ps better than flat timing from
-  the tile's outputs into the top's flops and register files (run 12's
-  preview layout, review R44); the routed repair's floor and margin cover
-  it, and flat timing is the check.
+of both levels with a manifest (runs/14).
+
+Version 1.1 recovers the top's hold buffers, 3,228 in run 14 and run 15,
+at their causes (runs/16, review R49 to R52):
+- The register files and the input stage are clocked five and two delay
+  buffers ahead of the tree's target (`flow/mlse_top/schedule.tcl`,
+  specification section 10.3).
+- The scan chains are ordered again after the clock tree, with lock-up
+  latches where a chain crosses between clock branches
+  (`flow/mlse_top/scan_order.tcl`, specification section 9).
+- The tile's TT and FF views time each output at every load and read hold
+  no better than flat timing at any tile pin (`scripts/model_hold.tcl`,
+  a step of `make signoff`), so the routed repair runs only on negative
+  hold (specification section 11.5).
+
+On run 15's placed top at 8 threads, the clock tree's repair inserts 730
+hold buffers instead of 2,909 (14 on shift paths), with 276 lock-up
+latches and 438 delay buffers instead of 594 (runs/16). Version 1.1 is
+not yet released: the clean `make signoff` of its flow, the renewed
+record, `signoff run --release` and `make handoff` are still to run.
+
+Still open:
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
   each register file's Liberty gives, so the top's power and IR drop count
   98 mW of macro power beyond the requirements' assumption and err high
   (review R40).
-- The second detailed route after the hold repair walks every region:
-  25.7 and 20.9 minutes for two rounds of 153 and 13 cells in run 14.
+- The second detailed route after a hold repair assigns tracks to every
+  wire again and walks every region: 35.8 and 31.6 minutes for two rounds
+  of 153 and 13 cells in run 15. Version 1.1 runs it only on negative
+  hold.
 
 ## Use
 
