@@ -210,3 +210,108 @@ extraction (``MODEL HOLD PASS``, 0 optimistic pins of 1,088, 4 threads).
 The routed repair's floor of 5 ps had covered the first three rows. It is
 now 0 ps, and the repair still works to 10 ps, since run 15's reroute moved
 a repaired path by 9.9 ps (``runs/15_clean_signoff.rst``).
+
+4. Preview 4
+============
+
+Preview 4 built commit ``f76df4b`` with ``make handoff-tile`` and ``make
+handoff-top`` at 8 threads on run 15's tile, whose views it wrote again,
+and then ran ``signoff run signoff/mlse_top.toml -j 8 --record``, flat
+timing of both levels and ``scripts/model_hold.tcl`` on it. Its stage keys
+are those of a clean build of that commit. The route needed no repair::
+
+    [INFO FLW-0370] route: 0 violations after 40 minutes
+    [INFO FLW-0372] route: round 1, hold 0.7 ps, 0 slew and 0 capacitance violations
+
+The top's hold buffers on the final database, by class, against run 15
+(``scripts/hold_buffers.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Run 15
+     - Preview 4
+     - Change
+   * - top flop from input port
+     - 972
+     - 466
+     - -506
+   * - top flop from top logic
+     - 486
+     - 307
+     - -179
+   * - register-file input
+     - 801
+     - 0
+     - -801
+   * - shift path (SI)
+     - 969
+     - 14
+     - -955
+   * - all
+     - 3,228
+     - 787
+     - -2,441
+
+The flow's own figures of the two final databases (``make
+timing-final-top``, cells counted without taps, fill and macros):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 15
+     - Preview 4
+   * - setup at SS, ``func``
+     - +112.0 ps
+     - +112.5 ps
+   * - hold at SS, TT and FF, ``func``
+     - +17.6, +14.5, +10.0 ps
+     - +6.4, +9.8, +0.7 ps
+   * - hold at SS, TT and FF, ``shift``
+     - +37.5, +23.0, +12.6 ps
+     - +37.7, +23.1, +15.1 ps
+   * - balanced flops' skew at SS, TT and FF
+     - 33.8, 26.0, 30.3 ps
+     - 39.4, 26.9, 31.8 ps
+   * - input stage against the balanced mean at SS
+     - not scheduled
+     - -35.9 ps (345 flops)
+   * - largest tile offset at SS, TT and FF, ``func``
+     - -12.1, -9.2, -7.3 ps
+     - -16.3, -12.1, -9.5 ps
+   * - hold buffers, delay buffers, lock-up latches
+     - 3,228, 594, 0
+     - 787, 438, 276
+   * - standard cells and their area
+     - 16,675, 2,521.5 um2
+     - 14,353, 2,392.1 um2
+   * - top logic power without macros (*est.*)
+     - 11.46 mW
+     - 11.03 mW
+
+``signoff run signoff/mlse_top.toml -j 8 --record`` on preview 4 passed
+27 checks, among them ``structure`` (the lock-up latches by their
+``[[allow]]`` entry), ``equiv``, ``slack``, ``clocks``, ``drc`` and ``lvs``.
+``levels`` failed, because no sign-off run of the tile had judged the
+tile's GDS in that build folder, and ``record`` wrote its figures without a
+comparison. Its power figure (136.63 mW) therefore leaves out the tiles'
+93.12 mW, and the renewed ``runs/signoff.csv`` was not committed. Against
+run 15 it gives cell area 2,569.2 to 2,439.8 um2, top power without the
+tiles 137.06 to 136.63 mW (*est.*), setup +111.9 to +112.5 ps and hold
++10.0 to +0.7 ps (*est.*), 19,223 timed endpoints for 18,671 (the latches'
+pins).
+
+Flat timing of both levels on preview 4 passed in both modes (``FLAT TIMING
+PASS``): setup +21.9 ps at SS in ``func`` and +4,573.7 ps in ``shift``, hold
++5.4 ps at SS and +0.7 ps at FF in both. The routed repair, which now runs
+only on negative hold, leaves less hold margin than run 15's (+17.6 and
++5.2 ps).
+
+Logic power is summed from sign-off's ``power/instances.tsv``: delay
+buffers 0.84 to 0.64 mW, hold buffers 0.59 to 0.11 mW, the latches
+0.12 mW, and the rest 10.03 to 10.16 mW. The register files stay at
+98.0 mW in both (review R40).

@@ -149,3 +149,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 17,766 cells; tile and top SIGNOFF PASS; figures equal run 14's
+   * - 16
+     - top
+     - schedule, scan order, tile views, repair floor; preview at 8 threads to final, sign-off of the top
+     - +112.5 top (flow)
+     - 0
+     - +0.7 top (FF, flow); flat +0.7
+     - 0
+     - 0
+     - 787 hold buffers (run 15: 3,228); standard cells without taps and fill 2,392.1 um2 (run 15: 2,521.5); top sign-off 27 passed, levels failed without the tile's own run in that folder

@@ -78,11 +78,17 @@ at their causes (runs/16, review R49 to R52):
   a step of `make signoff`), so the routed repair runs only on negative
   hold (specification section 11.5).
 
-On run 15's placed top at 8 threads, the clock tree's repair inserts 730
-hold buffers instead of 2,909 (14 on shift paths), with 276 lock-up
-latches and 438 delay buffers instead of 594 (runs/16). Version 1.1 is
-not yet released: the clean `make signoff` of its flow, the renewed
-record, `signoff run --release` and `make handoff` are still to run.
+Preview 4 of run 16 built commit `f76df4b` at 8 threads on run 15's tile
+with its new views: 787 hold buffers on the top's final database instead
+of 3,228 (14 on shift paths, none on register-file inputs), 276 lock-up
+latches, 438 delay buffers instead of 594, 2,392.1 um2 of standard cells
+instead of 2,521.5, and no repair after the detailed route (runs/16). The
+top's sign-off on it passed 27 checks, with `levels` failing only because
+no run of the tile's own had judged the tile in that build folder, and
+flat timing of both levels passed (hold +5.4 ps at SS and +0.7 ps at FF).
+Version 1.1 is not yet released: the renewed record, the clean `make
+signoff` of its flow, `signoff run --release` and `make handoff` are still
+to run.
 
 Still open:
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
