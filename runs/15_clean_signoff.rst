@@ -22,6 +22,11 @@ The verdicts::
 
     SIGNOFF PASS mlse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff at 8 threads: 15 passed, 0 failed
+
+Every own check passed: flat timing of both levels in both modes, the
+floorplan checks, IR sum, bit-slice, scan shift of the tile (172 s) and
+of the top (2,089 s), the reset check and the mutant proofs (1,834 s).
 
 The top's figures equal run 14's: setup +111.9 ps and hold +10.0 ps
 (*est.*), cell area 2,569.2 um2, power 230.15 mW (*est.*), wire length
