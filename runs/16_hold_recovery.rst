@@ -311,6 +311,11 @@ PASS``): setup +21.9 ps at SS in ``func`` and +4,573.7 ps in ``shift``, hold
 only on negative hold, leaves less hold margin than run 15's (+17.6 and
 +5.2 ps).
 
+``scripts/model_hold.tcl`` on preview 4 gave ``MODEL HOLD PASS``, 0 optimistic
+pins of 1,088: at FF the model reads hold 3.0 ps (``srv_data``), 1.5 ps
+(``srv_valid``, ``srv_start``, ``srv_best``), 0.9 ps (``scan_out``) and 2.1
+to 13.0 ps (inputs) worse than flat timing.
+
 Logic power is summed from sign-off's ``power/instances.tsv``: delay
 buffers 0.84 to 0.64 mW, hold buffers 0.59 to 0.11 mW, the latches
 0.12 mW, and the rest 10.03 to 10.16 mW. The register files stay at
