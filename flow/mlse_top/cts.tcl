@@ -415,11 +415,16 @@ proc goal {pin} {
 proc shared_delay {counts} {
     global block
     set shared 0
-    set drivers {}
+    # Drivers are taken in the order of their names. Handles name memory
+    # addresses, so an order by handle changes from one session to the
+    # next, and with it the delay buffers' names and what follows.
+    set drivers [dict create]
     dict for {pin count} $counts {
-        lappend drivers [[[$block findITerm $pin] getNet] getFirstOutput]
+        set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+        dict set drivers [pin_name $driver] $driver
     }
-    foreach driver [lsort -unique $drivers] {
+    foreach name [lsort -dictionary [dict keys $drivers]] {
+        set driver [dict get $drivers $name]
         set loads [lmap iterm [[$driver getNet] getITerms] {
             expr {[$iterm getIoType] eq "INPUT" ? [pin_name $iterm] : [continue]}
         }]
