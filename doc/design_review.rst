@@ -974,3 +974,43 @@ or check that covers it.
        of each release, and every later change belongs to the next
        version.
      - README
+   * - R54
+     - The top's clock tree stage put the delay buffers that the groups
+       on one tap share ahead of the taps in the order of the drivers'
+       handles, which name memory addresses. Two builds of one commit at 8
+       threads, the clean build of ``63b9093`` and preview 4 of run 16,
+       had the same cells in the same places after the tree under other
+       names. From there they diverged: the detailed placer mirrored 5,799
+       against 5,798 cells, and the route read hold 0.6 against 0.7 ps. A
+       release would not have repeated from its commit.
+     - moderate
+     - fixed
+     - ``flow/mlse_top/cts.tcl`` takes the drivers in the order of their
+       pin names (``169aa05``). Two sessions of the tree, lock-up and
+       repair stages from one placed database then wrote byte-identical
+       databases.
+     - run 17
+   * - R55
+     - The flow's tile balance report in ``shift`` measured each tile
+       against the ungated top flops near its pins only: OpenSTA passes no
+       clock edge through a clock gate whose SE pin is held at 1, so in
+       ``shift`` it clocked 29 top flops in release 1.0, and 289 pins with
+       the lock-up latches in version 1.1. Up to run 14 the figure met the
+       20 ps target of specification section 10.3 (-10.2, 6.7 and
+       9.9 ps). In version 1.1 it reads 28.8, 25.3 and 23.6 ps, because
+       the sets of ``u_tile4`` and ``u_tile5`` hold an input-stage
+       register, clocked 36 ps early by plan. Run 16 gave the ``func``
+       figures only; preview 4 read 29.5, 25.8 and 24.0 ps. In ``shift``
+       the registers that feed a tile are the last top flops of its two
+       chains. Timed with the tree's arrivals, as sign-off times them
+       through the gates, they put ``u_tile5`` 26.5, 26.6 and 26.7 ps
+       after them at SS, TT and FF, and ``u_tile4`` 21.5 ps at SS: one of
+       the two last flops of each is an input-stage register. The target
+       is missed in ``shift``. Sign-off's hold in ``shift`` passes.
+     - moderate
+     - open
+     - The scan order is to end each chain's top part on a flop of the
+       balanced groups, and the report is to measure the chains' last
+       flops with the tree's arrivals. Version 1.1 is not released until
+       both are built.
+     - run 17

@@ -24,6 +24,14 @@ pairs to the FEC for each accepted cycle. Both levels were built to GDS by
 levels (section 11). The flat timing of both levels passes in ``func`` and
 ``shift``.
 
+These notes give the figures of run 14, which built release 1.0's flow
+with the tile balance of ``6eca10e`` (design review, R53). Version 1.1,
+not yet released, clocks the register files and the input stage ahead of
+the tree's target, orders the top's scan chains by clock branch with
+lock-up latches, and changes the top's hold repair. Its candidate (run 17)
+moves the figures of sections 3, 4, 8 and 9, and these notes follow at its
+release.
+
 1.1 Throughput and block count
 ------------------------------
 

@@ -218,7 +218,10 @@ Preview 4 built commit ``f76df4b`` with ``make handoff-tile`` and ``make
 handoff-top`` at 8 threads on run 15's tile, whose views it wrote again,
 and then ran ``signoff run signoff/mlse_top.toml -j 8 --record``, flat
 timing of both levels and ``scripts/model_hold.tcl`` on it. Its stage keys
-are those of a clean build of that commit. The route needed no repair::
+are those of a clean build of that commit, but its layout is not repeated
+exactly by one: the tree stage named its shared delay buffers in an order
+that changed from session to session (review R54, run 17). The route
+needed no repair::
 
     [INFO FLW-0370] route: 0 violations after 40 minutes
     [INFO FLW-0372] route: round 1, hold 0.7 ps, 0 slew and 0 capacitance violations
@@ -283,6 +286,10 @@ timing-final-top``, cells counted without taps, fill and macros):
    * - largest tile offset at SS, TT and FF, ``func``
      - -12.1, -9.2, -7.3 ps
      - -16.3, -12.1, -9.5 ps
+   * - the same in ``shift``, over the ungated flops that the flow's
+       timer clocks there (review R55)
+     - -10.2, 6.7, 9.9 ps
+     - 29.5, 25.8, 24.0 ps, over the 20 ps target
    * - hold buffers, delay buffers, lock-up latches
      - 3,228, 594, 0
      - 787, 438, 276

@@ -158,3 +158,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 787 hold buffers (run 15: 3,228); standard cells without taps and fill 2,392.1 um2 (run 15: 2,521.5); top sign-off 27 passed, levels failed without the tile's own run in that folder
+   * - 17
+     - both
+     - version 1.1 candidate: make signoff of ``169aa05``, clean checkout, 8 threads
+     - +21.9 tile, +112.2 top
+     - 0
+     - +0.8 tile, +0.4 top (FF)
+     - 0
+     - 0
+     - 789 hold buffers; sign-off cell area 2,440.0 um2; tile and top SIGNOFF PASS; tile offset in ``shift`` 26.7 ps against 20 ps (R55)
