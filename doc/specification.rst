@@ -556,9 +556,9 @@ flops, and one fabric chain. ``test_mode`` = 1 bypasses the core reset
 synchronizer, so that ``rst_n`` drives the core reset directly.
 
 After the clock tree, the top's chains are ordered again
-(``flow/mlse_top/scan_order.tcl``). Each chain keeps its flops and its tile
-segments, so its length and the order of its tile segments stay as
-stitched, and only the top's own flops change places. They are taken in the
+(``flow/mlse_top/scan_order.tcl``). Each chain keeps its length and its
+tile segments in their stitched order, and only the top's own flops change
+places; a flop changes chains only for a balanced chain end, below. They are taken in the
 order of the clock tree: the flops below one tree cell stay together at
 every level, from the leaf buffers and clock gates up to the trunk, and the
 groups at each level follow a path by placement from the chain's input to
@@ -566,6 +566,19 @@ its first tile segment. Two neighbours on one leaf net share their whole
 clock path, and the on-chip variation that a crossing sees grows with the
 tree below the cell that both ends share. A synchronizer's first stage
 never ends a branch or a chain.
+
+In ``shift`` the last top flop of a core chain feeds its first tile
+segment, and the tree clocks each tile with the balanced groups, so the
+top part of a core chain ends on a flop of a balanced group, not of an
+early group of section 10.3. Where the tree order ends on early flops, the
+run of balanced flops before them moves behind them. A core chain with no
+balanced flop at all takes the balanced flop nearest its first tile
+segment from another core chain that keeps one of its own, and gives back
+its own flop nearest to that one, so both keep their lengths and no chain
+mixes clock domains. The stage logs every such exchange. On run 17's
+clock tree one flop changed chains: chain 8, whose 190 top flops all
+belong to the input stage, took ``g_feed[4].u_feed.smp_data[34]`` from
+chain 10 for ``u_input_stage.capture_data_q[162]``.
 
 A crossing is a link from a top flop to a flop on another clock net or to
 a tile. Its hold slack is timed without buffers at SS and FF on placement
@@ -945,7 +958,13 @@ every port register within the ``clocks`` check's window of 56.5 ps from
 the mean, the skew of the balanced groups' flops under 70 ps at SS on the
 flow's own report, each early group within one delay buffer of its goal,
 each tile's mean register arrival within 20 ps of the top registers that
-feed it, and a clock-pin slew under 60 ps at TT.
+feed it, and a clock-pin slew under 60 ps at TT. In ``func`` those are the
+tile's port registers; in ``shift`` they are the last top flops of the
+chains that enter the tile, which section 9 takes from the balanced groups.
+The flow's stage report (``flow/mlse_top/stage_timing.tcl``) times both
+with the tree's arrivals: OpenSTA passes no clock through a clock gate
+whose SE pin is held at 1, so in ``shift`` it takes those arrivals with
+``scan_en`` at 0.
 
 The flow repairs hold at the slow and the fast corner together. The
 margins are 10 ps at the top's clock tree and global route, 10 ps in the

@@ -222,6 +222,103 @@ proc tree_order {items depth start end} {
     return $ordered
 }
 
+# ------------------------------------------------------ balanced chain ends
+# The last top flop of a chain feeds its first tile segment in shift, and
+# the tree clocks each tile at the target with the balanced groups. The
+# early groups (schedule.tcl) are clocked ahead of it, so a chain that feeds
+# a tile ends on a balanced flop (specification section 9).
+source flow/mlse_top/schedule.tcl
+set early_groups [scheduled_groups]
+
+proc is_early {flop} {
+    return [dict exists $::early_groups [clock_group [$flop findITerm CLK]]]
+}
+
+proc chain_flops {chain} {
+    return [lmap segment [lindex $chain 2] {expr {[lindex $segment 2] eq "QN" ? [lindex $segment 0] : [continue]}}]
+}
+
+proc balanced_flops {flops} {
+    return [lmap flop $flops {expr {[is_early $flop] || [string match *stage1* [$flop getName]] ? [continue] : $flop}}]
+}
+
+proc replace_flop {chain old new} {
+    set segments [lindex $chain 2]
+    set position [lsearch -exact -index 0 $segments $old]
+    return [lreplace $chain 2 2 [lreplace $segments $position $position [list $new SI QN]]]
+}
+
+# A chain that feeds a tile and has no balanced flop takes the balanced
+# flop nearest its first tile segment from another chain that feeds a tile
+# (a core chain, so that no chain mixes clock domains) and keeps one of its
+# own, and gives back its own flop nearest to that one. Both chains keep
+# their lengths.
+proc exchange_flops {chains} {
+    set exchanged {}
+    foreach receiver [lsearch -all $chains *] {
+        set flops  [chain_flops [lindex $chains $receiver]]
+        set others [lrange [lindex $chains $receiver 2] [llength $flops] end]
+        if {[llength $others] == 0 || [llength $flops] == 0 || [llength [balanced_flops $flops]] > 0} {
+            continue
+        }
+        set end  [point_of [[lindex $others 0 0] findITerm [lindex $others 0 1]]]
+        set best {}
+        foreach donor [lsearch -all $chains *] {
+            set donor_flops [chain_flops [lindex $chains $donor]]
+            if {$donor == $receiver || [llength [lindex $chains $donor 2]] == [llength $donor_flops]} {
+                continue
+            }
+            set balanced [balanced_flops $donor_flops]
+            if {[llength $balanced] < 2} {
+                continue
+            }
+            foreach flop $balanced {
+                set gap [distance $end [point_of $flop]]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $donor $flop]
+                }
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 375 "scan order: chain [lindex $chains $receiver 0] has no balanced flop, and no other chain can give one"
+        }
+        lassign $best gap donor given
+        set taken {}
+        foreach flop $flops {
+            if {![string match *stage1* [$flop getName]] && ($taken eq ""
+                    || [distance [point_of $given] [point_of $flop]] < [distance [point_of $given] [point_of $taken]])} {
+                set taken $flop
+            }
+        }
+        lset chains $receiver [replace_flop [lindex $chains $receiver] $taken $given]
+        lset chains $donor    [replace_flop [lindex $chains $donor] $given $taken]
+        lappend exchanged "[lindex $chains $receiver 0] [$given getName] <-> [lindex $chains $donor 0] [$taken getName]"
+    }
+    utl::info FLW 376 "scan order: [llength $exchanged] flops exchanged between chains"
+    foreach line $exchanged {
+        utl::info FLW 377 "scan order: exchanged $line"
+    }
+    return $chains
+}
+
+# The tree order's last flops, where they belong to early groups, change
+# places with the balanced flops before them.
+proc balanced_tail {ordered} {
+    set early_start [llength $ordered]
+    while {$early_start > 0 && [is_early [lindex $ordered [expr {$early_start - 1}]]]} {
+        incr early_start -1
+    }
+    if {$early_start == 0 || $early_start == [llength $ordered]} {
+        return $ordered
+    }
+    set balanced_start $early_start
+    while {$balanced_start > 0 && ![is_early [lindex $ordered [expr {$balanced_start - 1}]]]} {
+        incr balanced_start -1
+    }
+    return [concat [lrange $ordered 0 [expr {$balanced_start - 1}]] [lrange $ordered $early_start end] \
+        [lrange $ordered $balanced_start [expr {$early_start - 1}]]]
+}
+
 # A synchronizer's first stage that would end its branch or the chain
 # changes place with the flop before it, so that no latch follows it.
 proc order_chain {chain} {
@@ -237,6 +334,9 @@ proc order_chain {chain} {
     set end     [point_of [expr {[llength $others] > 0 ? [[lindex $others 0 0] findITerm [lindex $others 0 1]] : $tail}]]
     set items   [lmap flop $flops {list $flop [ancestry $flop] [point_of $flop]}]
     set ordered [tree_order $items 0 $start $end]
+    if {[llength $others] > 0} {
+        set ordered [balanced_tail $ordered]
+    }
 
     for {set index 1} {$index < [llength $ordered]} {incr index} {
         set flop [lindex $ordered $index]
@@ -269,7 +369,7 @@ proc chain_wire_length {chain} {
 }
 
 set placed_length [tcl::mathop::+ {*}[lmap chain $chains {chain_wire_length $chain}]]
-set chains        [lmap chain $chains {order_chain $chain}]
+set chains        [lmap chain [exchange_flops $chains] {order_chain $chain}]
 foreach chain $chains {
     chain_rewire $chain
 }

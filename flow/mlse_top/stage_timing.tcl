@@ -60,7 +60,12 @@ foreach corner $corners {
 # min and max clock tree paths (rising edge). The tree (cts.tcl) brings
 # their mean, the clk pin's arrival plus the tile's mean latency, to the
 # mean of the top's port flops, those that launch into or capture from the
-# tile (tile_ports.tcl).
+# tile (tile_ports.tcl). In shift, the top registers that feed a tile are
+# the last top flops of its chains (scan_feeders in tile_ports.tcl), and
+# most of them are gated: OpenSTA passes no clock through a clock gate
+# whose SE pin is held at 1, while the gate passes it on silicon. Their
+# arrivals are therefore taken with scan_en at 0, the tree's own, and the
+# mode's case is set again for the rest of the report.
 proc tile_insertion {lib} {
     set source [open $lib r]
     set text   [read $source]
@@ -78,9 +83,12 @@ proc tile_insertion {lib} {
     return $times
 }
 
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+if {$mode eq "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+set tree_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 set flop_pins [dict create]
-dict for {pin times} $latencies {
+dict for {pin times} $tree_latencies {
     dict set flop_pins [string map {\\ ""} [get_full_name [$pin instance]]] $pin
 }
 
@@ -92,16 +100,21 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set feeders [expr {$mode eq "shift" ? "the last top flops of its scan chains" : "the top's port flops"}]
 puts $out "\ntile balance: tile flops (clk pin + the tile's mean latency and the model's clock tree paths)"
-puts $out "against the top's port flops"
+puts $out "against $feeders, clocked by the tree"
 puts $out [format "%-8s %-8s %9s %9s %9s %9s %6s %9s %9s %9s %7s" corner tile clk_pin tile_mean tile_min tile_max \
     flops top_mean top_min top_max offset]
 set balance_worst [dict create]
 foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
     set clock_pin [get_pins $tile/clk]
-    set port_flops [lmap name [port_flops [[ord::get_db_block] findInst $tile]] {
+    set inst [[ord::get_db_block] findInst $tile]
+    set port_flops [lmap name [expr {$mode eq "shift" ? [scan_feeders $inst] : [port_flops $inst]}] {
         expr {[dict exists $flop_pins $name] ? $name : [continue]}
     }]
+    if {[llength $port_flops] == 0} {
+        utl::error FLW 380 "tile balance: no clocked register feeds $tile in $mode"
+    }
 
     set vertex [lindex [$clock_pin vertices] 0]
     set at_pin [dict get [::clock_arrival::at_vertex $vertex rise] clk]
@@ -112,7 +125,7 @@ foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
         set latency  [expr {[string trim [read $latency_file]] * 1000.0}]
         close $latency_file
         set pin_time [sta::time_sta_ui [dict get $at_pin $corner]]
-        set times    [lmap name $port_flops {sta::time_sta_ui [dict get $latencies [dict get $flop_pins $name] $corner]}]
+        set times    [lmap name $port_flops {sta::time_sta_ui [dict get $tree_latencies [dict get $flop_pins $name] $corner]}]
         set top_mean [mean $times]
         set offset   [expr {$pin_time + $latency - $top_mean}]
         puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %9.1f %6d %9.1f %9.1f %9.1f %7.1f" $corner $tile $pin_time \
@@ -124,7 +137,14 @@ foreach tile [lsort -dictionary [names_of [get_cells u_tile*]]] {
     }
 }
 foreach corner $corners {
-    puts $out [format "%-8s largest offset of a tile's mean flop from its top port flops' mean %.1f ps" $corner [dict get $balance_worst $corner]]
+    puts $out [format "%-8s largest offset of a tile's mean flop from the mean of %s %.1f ps" $corner $feeders \
+        [dict get $balance_worst $corner]]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+} else {
+    set latencies $tree_latencies
 }
 
 # ------------------------------------------------------------- clock tree

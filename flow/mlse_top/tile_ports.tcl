@@ -1,8 +1,9 @@
 # ============================================================================
 # tile_ports.tcl: the top's registers that launch into or capture from a tile
 # ============================================================================
-# Used by the tree's balancing (cts.tcl) and by the tile balance report
-# (stage_timing.tcl), so that both judge a tile against the same registers.
+# port_flops is used by the tree's balancing (cts.tcl) and by the tile
+# balance report (stage_timing.tcl), so that both judge a tile against the
+# same registers; scan_feeders by the report in shift.
 
 # Flops within eight cells of a tile's signal pins, through any logic.
 proc port_flops {tile} {
@@ -47,6 +48,42 @@ proc port_flops {tile} {
             }
         }
         set frontier $next
+    }
+    return [dict keys $found]
+}
+
+# In shift, the top registers that feed a tile are the last top flops of
+# the chains that enter it: the flops that drive its scan_in pins through
+# buffers and lock-up latches. A scan_in pin driven by a tile's scan_out
+# has none.
+proc scan_feeders {tile} {
+    set found [dict create]
+    foreach iterm [$tile getITerms] {
+        if {![regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                utl::error FLW 378 "tile ports: [$tile getName]/[[$iterm getMTerm] getName] is fed from a port"
+            }
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+                break
+            } elseif {[string match SDFH* $master]} {
+                dict set found [string map {\\ ""} [$inst getName]] 1
+                break
+            } elseif {[string match BUF* $master] || [string match HB* $master]} {
+                set net [[$inst findITerm A] getNet]
+            } elseif {[string match DLL* $master]} {
+                set net [[$inst findITerm D] getNet]
+            } else {
+                utl::error FLW 379 "tile ports: [$inst getName] ($master) drives the chain into\
+                    [$tile getName]/[[$iterm getMTerm] getName]"
+            }
+        }
     }
     return [dict keys $found]
 }

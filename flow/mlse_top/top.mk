@@ -73,7 +73,8 @@ place-top: floorplan-top
 cts-top: place-top
 	$(call level_stage,mlse_top,cts,detail_place,$(TOP)/cts.tcl,$(TOP_SETUP) $(TOP_SDC) $(TOP)/tile_ports.tcl \
 	    $(TOP)/schedule.tcl)
-	$(call level_stage,mlse_top,scan_order,cts,$(TOP)/scan_order.tcl,$(TOP_SETUP) $(TOP_SDC) flow/common/scan_stitch.tcl)
+	$(call level_stage,mlse_top,scan_order,cts,$(TOP)/scan_order.tcl,$(TOP_SETUP) $(TOP_SDC) flow/common/scan_stitch.tcl \
+	    $(TOP)/schedule.tcl)
 	$(call level_stage,mlse_top,cts_repair,scan_order,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC))
 
 # ------------------------------------------------------------------ routing
