@@ -21,16 +21,16 @@ mlse_top,bench_cycles,4445
 mlse_top,bench_engine_throughput,0.75
 mlse_top,bench_steady_end_ns,4879.2
 mlse_top,bench_steady_start_ns,397.8
-mlse_top,cell_area_um2,2439.99
+mlse_top,cell_area_um2,2446.17
 mlse_top,core_area_um2,80739.2
 mlse_top,die_area_um2,86844.9
 mlse_top,excepted_endpoints,1318
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.000435
+mlse_top,hold_slack_ns,0.009201
 mlse_top,max_delays_ns,11.1294
 mlse_top,period_ns,1.1294
-mlse_top,power_mw,229.713
-mlse_top,setup_slack_ns,0.112214
+mlse_top,power_mw,229.729
+mlse_top,setup_slack_ns,0.111082
 mlse_top,synth_cells,10919
-mlse_top,timed_endpoints,19223
-mlse_top,wire_length_um,235726
+mlse_top,timed_endpoints,19229
+mlse_top,wire_length_um,236209
