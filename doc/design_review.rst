@@ -912,7 +912,7 @@ or check that covers it.
        latch at each crossing under 15 ps (specification section 9).
        Run 15's tree: 536 crossings, 274 latches, 6 hold buffers on
        shift paths at global route.
-     - own check ``scripts/scan_shift.py``; run 16
+     - own check ``scripts/scan_shift.py``; runs 16 and 18
    * - R50
      - Specification section 10.3 held that a register file clocked early
        would need more hold buffers on every input. The reverse holds: a
@@ -927,7 +927,7 @@ or check that covers it.
        ahead of the target (``flow/mlse_top/schedule.tcl``, derivation in
        specification section 10.3): no hold buffer on a register-file
        input in run 16.
-     - the flow's stage report; run 16
+     - the flow's stage report; runs 16 and 18
    * - R51
      - The class of top flops fed by top logic (951 buffers in run 14)
        held the sample ports' buffers wherever the port buffer split the
@@ -944,7 +944,7 @@ or check that covers it.
        The input stage is clocked two delay buffers (36 ps at SS) ahead
        of the target, inside the port registers' window (specification
        section 10.3). Counts by cause are in ``runs/16_hold_recovery.rst``.
-     - run 16
+     - runs 16 and 18
    * - R52
      - The tile's TT and FF models read the top's hold from a tile output
        up to 5.1 ps better than flat timing at FF (7.7 ps at TT), which
@@ -963,7 +963,7 @@ or check that covers it.
        models against flat timing through every tile pin and fails on any
        optimistic pin. The routed repair's floor fell from 5 to 0 ps
        (section 11.5).
-     - own check ``scripts/model_hold.tcl``
+     - own check ``scripts/model_hold.tcl``; run 18
    * - R53
      - Release 1.0 was tagged at ``27546b8``, and ``6eca10e`` then changed
        the top's clock tree (``flow/mlse_top/cts.tcl``) under the same
@@ -973,7 +973,7 @@ or check that covers it.
      - A released version is never changed. The README names the commit
        of each release, and every later change belongs to the next
        version.
-     - README
+     - README; run 18
    * - R54
      - The top's clock tree stage put the delay buffers that the groups
        on one tap share ahead of the taps in the order of the drivers'
@@ -989,7 +989,7 @@ or check that covers it.
        pin names (``169aa05``). Two sessions of the tree, lock-up and
        repair stages from one placed database then wrote byte-identical
        databases.
-     - run 17
+     - runs 17 and 18
    * - R55
      - The flow's tile balance report in ``shift`` measured each tile
        against the ungated top flops near its pins only: OpenSTA passes no
@@ -1008,9 +1008,30 @@ or check that covers it.
        the two last flops of each is an input-stage register. The target
        is missed in ``shift``. Sign-off's hold in ``shift`` passes.
      - moderate
+     - fixed
+     - ``flow/mlse_top/scan_order.tcl`` ends the top part of each core
+       chain on a balanced flop: a trailing run of early flops moves
+       ahead of the balanced run before it, and chain 8, whose 190 top
+       flops all belong to the input stage, exchanges one flop with
+       chain 10 (specification section 9). The flow's report in
+       ``shift`` measures each tile against the last top flops of its
+       chains, clocked by the tree (section 10.3). Run 18: -19.1, -11.7
+       and 10.5 ps in ``shift`` at SS, TT and FF, with 279 lock-up
+       latches.
+     - run 18
+   * - R56
+     - The top's electrical repair before routing works on estimated
+       parasitics to the library's 320 ps slew limit, with no margin. In
+       run 17 the routed top's worst slew was 312.3 ps. In run 18, whose
+       scan order added three lock-up latches and moved the placement
+       slightly, the first detailed route left 12 pins over the limit by
+       up to 6.8 ps (``place3411/A``, 326.8 ps at SS). That started a
+       repair round: 3 buffers for slew, 79 hold buffers to the 10 ps
+       margin, and a second detailed route of 30.4 minutes. Sign-off
+       passes, and hold at FF rose from +0.4 to +8.9 ps.
+     - minor
      - open
-     - The scan order is to end each chain's top part on a flop of the
-       balanced groups, and the report is to measure the chains' last
-       flops with the tree's arrivals. Version 1.1 is not released until
-       both are built.
-     - run 17
+     - A slew margin in the repair before routing, so that the route
+       does not start a repair round on slew alone, is left to the next
+       version.
+     - run 18

@@ -1136,7 +1136,7 @@ before that, and each margin is set to cover them:
      - global-route estimate against extraction
      - +9.3 to -8.9 ps on register-file inputs (run 07)
    * - top, repair to 10 ps after the detailed route while hold is
-       negative
+       negative or a pin breaks the slew or capacitance limit
      - the reroute of the nets that the repair changed; the tile's models
        need none, since they read hold no better than flat timing
      - a path repaired to 10 ps read 0.1 ps after the reroute (run 15),
@@ -1146,8 +1146,12 @@ before that, and each margin is set to cover them:
        final layout)
 
 The top's repair after the detailed route runs up to three rounds, while
-its own extraction reads negative hold, and the stage after it fails on
-any negative slack at SS, TT and FF. Up to run 15 the floor was 5 ps,
+its own extraction reads negative hold or a slew or capacitance violation,
+and the stage after it fails on any negative slack at SS, TT and FF. A
+round repairs the electrical violations and then hold to the 10 ps
+margin: run 18's route left 12 pins up to 6.8 ps over the 320 ps slew
+limit and no negative hold, and its one round added 3 buffers for slew and
+79 for hold (review R56). Up to run 15 the floor was 5 ps,
 because the tile's models read hold up to 5.1 ps better than flat timing
 at the tile outputs (section 10.3 gives the cause). Up to run 11 the
 tile's views carried no wire delay, their input checks no derates and
@@ -1253,9 +1257,24 @@ Version 1.0 of the block is built from the checkout of this release by
 both levels and its testbench, the constraints by level and mode, the flow
 stages from synthesis to GDS, the sign-off configurations with their
 locked limits and record, and these documents. Run 12 built it from a
-clean checkout first (``runs/12_clean_signoff.rst``). Its tiles' mean
-register arrival lay 21.7 ps after the top registers that feed them at SS,
-against the 20 ps aim of section 10.3, and the tree now balances each tile
-against those registers. Run 14 built the release with that tree from a
-clean checkout and gives its figures (``runs/14_tile_balance.rst``). The
-register files' figures are estimates (section 11.6).
+clean checkout first (``runs/12_clean_signoff.rst``), and run 13 built
+the release commit ``27546b8`` (``runs/13_clean_signoff.rst``). Its tiles'
+mean register arrival lay 21.7 ps after the top registers that feed them
+at SS, against the 20 ps aim of section 10.3. Commit ``6eca10e`` then
+changed the tree to balance each tile against those registers, and run 14
+built it. That change belongs to version 1.1. The register files' figures
+are estimates (section 11.6).
+
+12.3 Release 1.1
+----------------
+
+Version 1.1 is commit ``c42b5d4`` and contains the same parts as version
+1.0. Its RTL, testbench, constraints and tile flow are those of version
+1.0. The top's flow recovers the hold buffers of release 1.0 at their
+causes: the register files and the input stage are clocked ahead of the
+tree's target (section 10.3), the scan chains are ordered again after the
+tree with lock-up latches and end on balanced flops (section 9), and the
+routed repair runs only on negative hold or an electrical violation
+(section 11.5). Run 18 built it from a clean checkout at 8 threads and
+gives its figures (``runs/18_release_1_1.rst``). A released version is
+not changed, and the next change to the flow is a new version.

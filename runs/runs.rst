@@ -167,3 +167,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 789 hold buffers; sign-off cell area 2,440.0 um2; tile and top SIGNOFF PASS; tile offset in ``shift`` 26.7 ps against 20 ps (R55)
+   * - 18
+     - both
+     - release 1.1: make signoff of ``2a3538f``, clean checkout, 8 threads
+     - +21.9 tile, +111.1 top
+     - 0
+     - +0.8 tile, +9.2 top (FF)
+     - 0
+     - 0
+     - 865 hold buffers, 18 on shift paths; sign-off cell area 2,446.2 um2; tile and top SIGNOFF PASS; tile offset in ``shift`` -19.1 ps

@@ -8,107 +8,98 @@ units, the reorder buffer and the AHB-Lite registers. The block takes 12 joint
 samples in at most every second cycle and returns 12 Gray-coded symbol pairs
 for each of them, 6 decisions per cycle at full rate.
 
-![Routed top level](runs/top_routed.png)
+![Routed top level](runs/18_top_routed.png)
 
 The routed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
 to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.1 is in preparation and not yet released. Run 17 built its
-candidate with `make signoff THREADS=8` from a fresh clone with an empty
-`build/` and an empty HOME: commit `169aa05`, moved on to `eb38442` before
-its sign-off steps (the commits between them change no input of a flow
-stage). Sign-off passed at both levels (SIGNOFF PASS), and so did every own
-check on that build; `make signoff` itself was still in its scan shift of
-the top when these figures were written, and that step and the three
-after it were run by hand beside it with the same commands. `signoff run
---release` passed at both levels (runs/17_release_1_1.rst). The table
-gives its figures. One target of the specification is missed: in `shift`
-the last top flop of one chain into `u_tile4` and one into `u_tile5` is an
-input-stage register, clocked 36 ps early by plan, so those tiles' registers
-are clocked up to 26.7 ps after the registers that feed them, against the
-20 ps target (review R55). The scan order is to end each chain's top part
-on a balanced flop, and the flow's report is to measure those flops; version
-1.1 is released from a clean build of that change. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and extracted parasitics unless a corner is
-named. Figures marked *est.* rest on the tile's abstract and timing views
-or on the register files' typical-only models: timing through the
-register-file pins, macro power and the IR drop that follows from it.
+Version 1.1 is released at commit `c42b5d4`. Run 18 built it with `make
+signoff THREADS=8` from a fresh clone of `2a3538f` with an empty `build/`
+and an empty HOME, moved on to `c42b5d4` (a renewed `runs/signoff.csv`
+only) before its sign-off steps. Sign-off passed at both levels (SIGNOFF
+PASS), and so did every own check on that build. `signoff run --release`
+passed at both levels, and `make handoff` wrote the views listed in
+`runs/18_handoff_manifest.txt` (runs/18_release_1_1.rst). The commits
+after `c42b5d4` change only documents, run records and pictures. The table
+gives run 18's figures. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+extracted parasitics unless a corner is named. Figures marked *est.* rest
+on the tile's abstract and timing views or on the register files'
+typical-only models: timing through the register-file pins, macro power
+and the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1129.4 ps | setup +21.9 ps tile, +112.2 ps top (*est.*); flat timing of both levels +21.9 ps in `func`, +4,573.6 ps in `shift` | run 17 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +6.1 ps SS, +0.4 ps FF (*est.*); flat timing of both levels +4.8 ps SS, +0.4 ps FF in both modes | run 17 |
-| Port-register skew at the top | 56.5 ps | 45.8 ps SS, 32.8 ps TT, 25.5 ps FF, no register over; the input stage is clocked 36 ps early by plan (specification 10.3) | run 17 |
-| Top register skew (flow's report, balanced groups) | under 70 ps | 39.6 ps SS, 27.9 ps TT, 32.1 ps FF | run 17 |
-| Tile against the top registers that feed it | within 20 ps | `func`: -16.7 ps SS, -12.4 ps TT, -9.7 ps FF (largest, mean register arrival); `shift`: 26.5 ps SS, 26.6 ps TT, 26.7 ps FF at `u_tile5`, **missed** (review R55) | run 17 |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 35.6 ps | run 17 |
-| Slew | 320 ps | tile met; top 312.3 ps worst | run 17 |
-| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,547.5 ps top; every chain flushed at both levels, the top's through its 276 lock-up latches | run 17 |
+| Core clock | 1129.4 ps | setup +21.9 ps tile, +111.1 ps top (*est.*); flat timing of both levels +21.9 ps in `func`, +4,572.9 ps in `shift` | run 18 |
+| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +12.8 ps SS, +9.2 ps FF (*est.*); flat timing of both levels +12.3 ps SS, +5.2 ps FF in both modes | run 18 |
+| Port-register skew at the top | 56.5 ps | 45.8 ps SS, 32.8 ps TT, 25.5 ps FF, no register over; the input stage is clocked 36 ps early by plan (specification 10.3) | run 18 |
+| Top register skew (flow's report, balanced groups) | under 70 ps | 39.2 ps SS, 26.8 ps TT, 31.2 ps FF | run 18 |
+| Tile against the top registers that feed it | within 20 ps | `func`: -15.6 ps SS, -11.5 ps TT, -8.9 ps FF; `shift`, against the last top flops of its chains: -19.1 ps SS, -11.7 ps TT, 10.5 ps FF (largest, mean register arrival) | run 18 |
+| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 35.1 ps | run 18 |
+| Slew | 320 ps | tile met; top 298.3 ps worst | run 18 |
+| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,546.2 ps top; every chain flushed at both levels, the top's through its 279 lock-up latches | run 18 |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
 | Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
-| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 17 |
-| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 logic cells in all levels | run 17 |
-| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 17 |
-| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 17 |
-| Channels between tiles | at most 10 um | 9.88 um | run 17 |
-| SLVT share | at most 32% per level | tile 6.1%, top 4.0% | run 17 |
-| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 17 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | run 17 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 17 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.27% VDD, 0.36% VSS; top 1.39% VDD, 1.58% VSS; together 1.65% VDD, 1.94% VSS (*est.*) | run 17 |
-| Hold buffers at the top | | 789, 14 of them on shift paths (3,228 and 969 in run 15) | run 17 |
-| DRC, LVS, routing | clean | both levels pass | run 17 |
-| Power in the workload | | tile 11.64 mW, block 229.7 mW (*est.*); top logic 11.03 mW, register files 98.0 mW | run 17 |
+| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 18 |
+| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 logic cells in all levels | run 18 |
+| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 18 |
+| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 18 |
+| Channels between tiles | at most 10 um | 9.88 um | run 18 |
+| SLVT share | at most 32% per level | tile 6.1%, top 4.0% | run 18 |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 18 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | run 18 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 18 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.27% VDD, 0.36% VSS; top 1.39% VDD, 1.58% VSS; together 1.65% VDD, 1.93% VSS (*est.*) | run 18 |
+| Hold buffers at the top | at most 1,600, 100 on shift paths | 865, 18 of them on shift paths (3,228 and 969 in run 15) | run 18 |
+| DRC, LVS, routing | clean | both levels pass | run 18 |
+| Power in the workload | | tile 11.64 mW, block 229.7 mW (*est.*); top logic 11.04 mW, register files 98.0 mW | run 18 |
 
 Version 1.1 recovers the top's hold buffers at their causes (runs/16,
-review R49 to R52), from 3,228 in run 15 to 789 in run 17:
+review R49 to R52), from 3,228 in run 15 to 865 in run 18:
 - The register files and the input stage are clocked five and two delay
   buffers ahead of the tree's target (`flow/mlse_top/schedule.tcl`,
-  specification section 10.3): no hold buffer on a register-file input.
-- The scan chains are ordered again after the clock tree, with 276
-  lock-up latches where a chain crosses between clock branches
-  (`flow/mlse_top/scan_order.tcl`, specification section 9): 14 hold
-  buffers on shift paths instead of 969.
+  specification section 10.3). No register-file input has a hold buffer.
+- The scan chains are ordered again after the clock tree, with 279
+  lock-up latches where a chain crosses between clock branches, and each
+  core chain's top part ends on a flop of a balanced group, so that a
+  tile is fed in `shift` from registers clocked at the tree's target
+  (`flow/mlse_top/scan_order.tcl`, specification section 9, review R55).
+  18 hold buffers sit on shift paths instead of 969.
 - The tile's TT and FF views time each output at every load and read hold
   no better than flat timing at any tile pin (`scripts/model_hold.tcl`,
   a step of `make signoff`), so the routed repair runs only on negative
-  hold (specification section 11.5). Run 17's route needed none.
-- The top's standard cells fell from 2,521.5 to 2,392.3 um2 and their
-  power from 11.46 to 11.03 mW (*est.*, `scripts/cell_classes.py`), and
-  sign-off's cell area from 2,569.2 to 2,440.0 um2 and power from 230.15
-  to 229.71 mW (runs 15 and 17). The top's hold at FF fell from +10.0 to
-  +0.4 ps, since the repair no longer works to a margin once the route is
-  clean.
+  hold or an electrical violation (specification section 11.5).
+- The top's standard cells fell from 2,521.5 to 2,398.5 um2 and their
+  power from 11.46 to 11.04 mW (*est.*, `scripts/cell_classes.py`), and
+  sign-off's cell area from 2,569.2 to 2,446.2 um2 and power from 230.15
+  to 229.73 mW (runs 15 and 18).
 - The clock tree stage places its shared delay buffers in the order of
   their drivers' names, so that a build repeats exactly from its commit
-  (review R54). Run 17's clean build and a preview of the same commit
+  (review R54). Run 18's clean build and preview 6 of the same commit
   wrote byte-identical netlists and DEF of both levels.
 
-Release 1.0 is commit `27546b8`. Run 13 built it with `make signoff
-THREADS=8` from a clean checkout: SIGNOFF PASS at both levels, every own
-check passed (runs/13). Commit `6eca10e` then changed the top's clock tree
-under the same version (review R48); runs 14 and 15 built that change,
-which belongs to version 1.1 (review R53). A released version is not
-changed: the next change is a new version. Release 1.0 builds from its
-commit as before.
+Release 1.0 is commit `27546b8` (run 13). Commit `6eca10e` then changed
+the top's clock tree under the same version (review R53); that change
+belongs to version 1.1. A released version is not changed: the next change
+is a new version. Each release builds from its own commit.
 
 Still open:
-- Version 1.1's release: the scan order and the tile balance report in
-  `shift` (review R55), then a clean `make signoff`, `signoff run
-  --release` and `make handoff` of that commit.
+- Run 18's first detailed route left 12 pins up to 6.8 ps over the
+  320 ps slew limit, so one repair round ran. It added 3 buffers for slew
+  and 79 hold buffers to the 10 ps margin, and rerouted 478 nets in
+  32.1 minutes (review R56). The repair before routing works to the limit
+  with no slew margin.
+- The second detailed route after a repair still walks every region:
+  32.1 minutes in run 18 for 478 changed nets.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
   each register file's Liberty gives, so the top's power and IR drop count
   98 mW of macro power beyond the requirements' assumption and err high
   (review R40).
-- The second detailed route after a hold repair assigns tracks to every
-  wire again and walks every region (35.8 and 31.6 minutes in run 15).
-  Version 1.1 runs it only on negative hold, which run 17 did not have.
 - `scripts/model_hold.tcl` repeats about eight lines of
   `scripts/flat_timing.tcl`'s netlist reading.
-- The 14 remaining hold buffers on shift paths sit behind `scan_in` ports,
-  whose first flop is taken by placement whatever its clock arrival.
+- 14 hold buffers on shift paths sit behind `scan_in` ports, whose first
+  flop is taken by placement whatever its clock arrival.
 
 ## Use
 
