@@ -19,18 +19,24 @@ registers in Carnforth-MLSE Ports and Registers.
 
 The block accepts 12 joint samples from the equalizer in at most every
 second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
-pairs to the FEC for each accepted cycle. Both levels were built to GDS by
-``make signoff`` from a clean checkout in run 14. Sign-off passed at both
-levels (section 11). The flat timing of both levels passes in ``func`` and
-``shift``.
+pairs to the FEC for each accepted cycle.
 
-These notes give the figures of run 14, which built release 1.0's flow
-with the tile balance of ``6eca10e`` (design review, R53). Version 1.1,
-not yet released, clocks the register files and the input stage ahead of
-the tree's target, orders the top's scan chains by clock branch with
-lock-up latches, and changes the top's hold repair. Its candidate (run 17)
-moves the figures of sections 3, 4, 8 and 9, and these notes follow at its
-release.
+These notes describe release 1.1 (commit ``c42b5d4``). Both levels were
+built to GDS by ``make signoff`` from a clean checkout in run 18, and
+sign-off passed at both levels (section 11). The flat timing of both
+levels passes in ``func`` and ``shift``.
+
+Release 1.1 differs from release 1.0 (``27546b8``) in the top's flow and
+in the tile's TT and FF timing models. The register files and the input
+stage are clocked ahead of the tree's target (section 3), the top's scan
+chains are ordered again after the clock tree with lock-up latches where
+they cross between clock branches (section 9), and the routed top's repair
+runs only on negative hold or a slew or capacitance violation (section 11).
+The tile's TT and FF models time each output at every load of their tables
+and move it 6 ps (TT) or 5 ps (FF) earlier, so that they read the top's
+hold from a tile output no better than flat timing (Datasheet, section
+10.3). In run 18 they read it no better at any of the 1,088 tile pins. The
+tile's layout and the ports are unchanged.
 
 1.1 Throughput and block count
 ------------------------------
@@ -41,7 +47,7 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 14::
+the sign-off of run 18::
 
     lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
     engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
@@ -184,33 +190,36 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 14. The port budgets of section 4 count from
+as measured by sign-off in run 18. The port budgets of section 4 count from
 this mean arrival, not from the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 14)
+   * - Figure (run 18)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 375.8 ps
-     - 285.5 ps
-     - 234.7 ps
+     - 372.2 ps
+     - 282.6 ps
+     - 232.3 ps
    * - ``hclk``, mean arrival
-     - 147.0 ps
-     - 109.3 ps
-     - 88.7 ps
+     - 147.2 ps
+     - 109.5 ps
+     - 88.9 ps
    * - ``clk``, widest port register from the mean (limit 56.5 ps)
-     - 10.4 ps
-     - 10.0 ps
-     - 10.1 ps
+     - 45.8 ps
+     - 32.8 ps
+     - 25.5 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 5.8 ps
-     - 4.9 ps
-     - 4.5 ps
+     - 6.1 ps
+     - 5.0 ps
+     - 4.8 ps
+
+The widest ``clk`` port register is ``u_input_stage.capture_q``, which is
+clocked ahead of the mean by plan (below).
 
 The top's ``clk`` tree is built from the floorplan (Datasheet, section
 10.3). A trunk of BUFx16f buffers runs from the pin through the middle
@@ -222,44 +231,62 @@ tile's ``clk`` pin is driven from the first level under the centre, through
 a BUFx16f on the trunk and, for a north tile, a BUFx12f beside the pin.
 Every group of registers (a clock gate with its leaf tree, a macro, a tap's
 ungated flops) then gets as many BUFx2 delay buffers ahead of its clock pin
-as bring it to the arrival of the latest group, timed at SS on placement
-parasitics. A tile counts at its ``clk`` pin plus the mean latency of its
-own registers (section 10), and gets delay buffers ahead of the buffer that
-drives its pin until it is within half a buffer of the mean arrival of the
-top registers that launch into it or capture from it, so that the tile's
-registers are clocked with the top registers that feed them.
+as bring it to the tree's target, the arrival of the latest group, timed at
+SS on placement parasitics. Two kinds of group are clocked early by whole
+delay buffers (Datasheet, section 10.3). The register files are set five
+buffers (90 ps at SS) ahead of the target, because each of their inputs
+carries 50 ps of library hold. The input stage is set two buffers (36 ps at
+SS) ahead, because the sample ports' minimum input delay of 0 counts from
+the mean arrival and leaves its capture registers short of hold at the
+target. It stays inside the port registers' window. A tile counts at its
+``clk`` pin plus the mean latency of its own registers (section 10), and
+gets delay buffers ahead of the buffer that drives its pin until it is
+within half a buffer of the mean arrival of the top registers that launch
+into it or capture from it, so that the tile's registers are clocked with
+the top registers that feed them. The lock-up latches of the scan chains
+(section 9) are clocked from the net of the flop that launches into each of
+them.
 
-The figures of the tree in run 14 are given in the table below. They come
+The figures of the tree in run 18 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 14)
+   * - Figure (run 18)
      - SS
      - TT
      - FF
-   * - register skew at the top (target under 70 ps at SS)
-     - 33.8 ps
-     - 26.0 ps
-     - 30.3 ps
+   * - register skew of the balanced groups at the top (target under
+       70 ps at SS)
+     - 39.2 ps
+     - 26.8 ps
+     - 31.2 ps
+   * - mean arrival of the input stage from that of the balanced groups
+     - -36.3 ps
+     - -23.9 ps
+     - -16.3 ps
    * - largest offset of a tile's mean register from the top registers
        that feed it (target 20 ps), ``func``
-     - -12.1 ps
-     - -9.2 ps
-     - -7.3 ps
+     - -15.6 ps
+     - -11.5 ps
+     - -8.9 ps
    * - the same in ``shift``
-     - -10.2 ps
-     - 6.7 ps
-     - 9.9 ps
+     - -19.1 ps
+     - -11.7 ps
+     - 10.5 ps
    * - clock-pin slew (limit 60 ps at TT)
      -
-     - 32.7 ps
+     - 35.1 ps
      -
 
 A negative offset means that the tile's registers are clocked before the
-top registers that feed them.
+top registers that feed them. In ``func`` those are the tile's port
+registers. In ``shift`` they are the last top flops of the tile's two scan
+chains, which end on balanced groups (section 9), timed with the tree's
+arrivals because the timer passes no clock through a clock gate whose SE
+pin is held at 1.
 
 4. Port Timing
 ==============
@@ -333,14 +360,14 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 14 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +111.9 ps at SS, from
+edge. In run 18 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +111.1 ps at SS, from
 the scan output of ``u_tile7`` to ``scan_out[15]`` in ``func``. The worst
-output hold slack was +42.1 ps at FF (``ahb_rdata[4]``). The ``rst_n``
-recovery check at the synchronizer passed by +1,084.6 ps at SS. Sign-off of
+output hold slack was +40.9 ps at FF (``scan_out[16]``). The ``rst_n``
+recovery check at the synchronizer passed by +1,102.4 ps at SS. Sign-off of
 the top times each tile through its Liberty model. Flat timing of both
-levels, which times the tiles as laid out, passes in run 14 in both modes.
-It gives +21.9 ps of setup at SS in ``func``, and +17.6 ps of hold at SS and
+levels, which times the tiles as laid out, passes in run 18 in both modes.
+It gives +21.9 ps of setup at SS in ``func``, and +12.3 ps of hold at SS and
 +5.2 ps at FF in ``func`` and ``shift``.
 
 5. Resets
@@ -437,7 +464,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 14).
+sections 10.2 and 11.2, run 18).
 
 .. list-table::
    :header-rows: 1
@@ -539,26 +566,26 @@ own share.
      - 0.5%
      - 0.27%
      - 0.36%
-     - run 14
+     - run 18
    * - Top
      - 2.5%
-     - 1.44%
-     - 1.56%
-     - run 14
+     - 1.39%
+     - 1.58%
+     - run 18
    * - Both levels
      - 3%
-     - 1.71%
-     - 1.92%
-     - run 14
+     - 1.65%
+     - 1.93%
+     - run 18
    * - Left to the die
      -
-     - 1.29%
-     - 1.08%
+     - 1.35%
+     - 1.07%
      -
 
-The worst drops at the top are 10.1 mV on VDD at the clock-trunk buffer
-``clktrunk_wwew_macro5430`` (60.7, 133.9 um) and 10.9 mV on VSS at the flop
-``g_trace[1].u_survivor.write_half_q`` (60.9, 123.9 um), both in run 14.
+The worst drops at the top are 9.7 mV on VDD at the leaf-tree load buffer
+``clkload153`` (282.2, 101.0 um) and 11.0 mV on VSS at the clock-trunk
+buffer ``clktrunk_wwew_macro5429`` (69.5, 134.2 um), both in run 18.
 These drops are estimates. They rest on the register files' typical-only
 models and on activity from a simulation without cell delays, which leaves
 out glitch power. Sign-off adds the specification's 1.1 mW per
@@ -566,8 +593,8 @@ out glitch power. Sign-off adds the specification's 1.1 mW per
 that the register files' Liberty gives for each of them in the workload, so
 the twenty macros count 125.6 mW where the specification assumes 27.6 mW,
 and the power and the drops err high. In the testbench workload the block
-draws 230.2 mW on this count, with each tile at the 11.64 mW of its own run
-(run 14, estimate), so forty blocks draw at most about 9.2 W.
+draws 229.7 mW on this count, with each tile at the 11.64 mW of its own run
+(run 18, estimate), so forty blocks draw at most about 9.2 W.
 
 9. Test
 =======
@@ -579,9 +606,16 @@ every clock gate, and ``test_mode`` bypasses the core reset synchronizer, so
 that ``rst_n`` drives the core reset directly. Chains never mix the clock
 domains. Core chain k runs through a share of the top's ``clk`` flops near
 tile k/2 and then through two of that tile's four chains (758 and 757
-flops, run 12). The chains are listed in the table below, from the routed
-top of run 12; they are stitched at placement, which run 14 built from the
-same stages.
+flops, run 12). The chains are stitched at placement and ordered again
+after the clock tree (Datasheet, section 9). The new order takes the top's
+flops of a chain by clock branch, keeping the flops below one tree cell
+together, and ends the top part of each core chain on a flop of a balanced
+group, which is clocked with the tile that it feeds. Each chain
+keeps its length and its tile segments, so the chains listed in the table
+below, from the routed top of run 12, have the same counts in run 18. Where
+a chain crosses between clock branches with too little hold, a lock-up
+latch (DLLx1, transparent while its clock is low) follows the launching
+flop. A latch adds no position to its chain, and run 18 has 279 of them.
 
 .. list-table::
    :header-rows: 1
@@ -699,13 +733,15 @@ same stages.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 14 sign-off timed the shift paths with
-+4,547.2 ps of setup at SS and +10.0 ps of hold at FF, with each tile through
-its model. Flat timing of both levels passes in ``shift`` with +4,571.8 ps
-of setup at SS, and +17.6 ps of hold at SS and +5.2 ps at FF. A logic
-simulation of the final netlist shifted a pattern through all 17 chains with
-both resets high and ``scan_en`` and ``test_mode`` at 1, matching every
-chain's length, inversion and flop order (run 11).
+17.05 us at 100 MHz. In run 18 sign-off timed ``shift`` with +4,546.2 ps of
+setup at SS and +9.2 ps of hold at FF, with each tile through its model.
+Flat timing of both levels passes in ``shift`` with +4,572.9 ps of setup at
+SS, and +12.3 ps of hold at SS and +5.2 ps at FF. Of the top's 865 hold
+buffers on the final database of run 18 (``scripts/hold_buffers.py``), 18
+lie on shift paths, against 969 of 3,228 in run 15 with release 1.0's flow.
+A logic simulation of the final netlist shifted a pattern through all 17
+chains with both resets high and ``scan_en`` and ``test_mode`` at 1,
+matching every chain's length, inversion and flop order (run 11).
 
 The chains exist only in the placed and routed netlists. In the RTL and the
 synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
@@ -795,23 +831,25 @@ moves the outputs of a hold corner's model to their earliest arrival
 (Datasheet, section 10.3). A model used at a corner where hold binds should
 be one of these. The tile's model gives the shortest and longest clock tree
 paths from ``clk``, and the latency files give the mean over its 3,030
-registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in runs 12 to 14; 80.3
-ps at FF up to run 11, whose views carried no wire delay). The top's clock
-tree reads the SS file to bring each tile's registers to the mean arrival
-of the top registers that feed them, and the flow's timing reports read all three to check the balance
-of section 3. The common SDC file of each level takes ``at_mean_arrival``
-from the sign-off installation (``/opt/signoff/sdc.tcl``), so the
-constraints need that procedure wherever they are read.
+registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in runs 12 to
+14 and in run 18, 80.3 ps at FF up to run 11, whose views carried no wire
+delay). The top's clock tree reads the SS file to bring each tile's
+registers to the mean arrival of the top registers that feed them, and the
+flow's timing reports read all three to check the balance of section 3. The
+common SDC file of each level takes ``at_mean_arrival`` from the sign-off
+installation (``/opt/signoff/sdc.tcl``), so the constraints need that
+procedure wherever they are read.
 
-In run 14 ``make signoff`` built the GDS and netlists of both levels and the
+In run 18 ``make signoff`` built the GDS and netlists of both levels and the
 tile's LEF, Liberty and latency files from a clean checkout, and sign-off
-extracted the SPEF of both levels. The run took one invocation in a fresh
-clone, with an empty build folder and an empty HOME. The tile's and the
-top's ``signoff run --release`` were run on a build of the same commit, both
-with SIGNOFF PASS, and ``make handoff`` wrote all 30 views from it (HANDOFF
-PASS). ``make signoff`` does not run ``scripts/handoff.py``, so the
-top's LEF and Liberty and the hand-off folder are written only by
-``make handoff``.
+extracted the SPEF of both levels. The run was started in a fresh clone of
+``2a3538f``, with an empty build folder and an empty HOME, and the clone was
+moved on to ``c42b5d4``, which renews only ``runs/signoff.csv``, before the
+sign-off steps. Sign-off passed at both levels, with
+``SIGNOFF PASS mlse_tile: 27 passed`` and
+``SIGNOFF PASS mlse_top: 29 passed``. ``make signoff`` does not run
+``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off folder
+are written only by ``make handoff``.
 
 The sources of the views stay in the repository and are listed in the table
 below.
@@ -839,10 +877,10 @@ below.
 
 Every row that ``signoff/pending`` held for the top (IR drop, port-register
 skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
-in runs 11 to 14, and the list is empty. In run 14 sign-off passed at both
-levels (SIGNOFF PASS), ``record`` included, and the flat timing of both
-levels passed in ``func`` and ``shift``. The items in the table below are
-still open.
+in runs 11 to 14 and in run 18, and the list is empty. In run 18 sign-off
+passed at both levels (SIGNOFF PASS), ``record`` included, and the flat
+timing of both levels passed in ``func`` and ``shift``. The items in the
+table below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -854,7 +892,7 @@ still open.
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
        both corners and with 50 ps of hold at every corner, so timing
        through their pins, the top's Liberty, the macro power and the IR
-       drop are estimates (sign-off notes them as such in run 14)
+       drop are estimates (sign-off notes them as such in run 18)
    * - Register-file power
      - sign-off adds the specification's 1.1 and 1.8 mW per register file
        to the 4.9 mW of its Liberty, so the top's power and IR drop count
@@ -863,11 +901,14 @@ still open.
    * - Reroute after the hold repair
      - the repair after the detailed route adds its cells in the routing
        session, and the second detailed route visits every routing region
-       again. The repair runs while hold is under 5 ps and repairs to
-       10 ps. In run 14 the first round added 153 cells, changed the wires
-       of 679 of 18,747 nets and took 25.7 minutes to reroute. The second
-       added 13 cells, with 738 of 18,747 nets changed in all, and took
-       20.9 minutes. The third round read 10.0 ps of hold and stopped.
+       again. The repair runs only while the top's own extraction reads
+       negative hold or a slew or capacitance violation, and each round
+       repairs hold to 10 ps (Datasheet, section 11.5). In run 18 the first
+       detailed route ended with 0 violations after 41 minutes, with hold at
+       +0.8 ps and 12 pins up to 6.8 ps over the 320 ps slew limit. One
+       round added 3 buffers for slew and 79 hold buffers, changed the wires
+       of 478 of 16,591 nets and took 32.1 minutes to reroute, after which
+       hold read +8.9 ps with no slew or capacitance violation.
    * - Hand-off folder
      - ``scripts/handoff.py`` is not part of ``make signoff``, so the top's
        LEF and Liberty are written only by ``make handoff`` (section 10)
