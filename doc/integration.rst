@@ -739,9 +739,11 @@ Flat timing of both levels passes in ``shift`` with +4,572.9 ps of setup at
 SS, and +12.3 ps of hold at SS and +5.2 ps at FF. Of the top's 865 hold
 buffers on the final database of run 18 (``scripts/hold_buffers.py``), 18
 lie on shift paths, against 969 of 3,228 in run 15 with release 1.0's flow.
-A logic simulation of the final netlist shifted a pattern through all 17
-chains with both resets high and ``scan_en`` and ``test_mode`` at 1,
-matching every chain's length, inversion and flop order (run 11).
+In run 18 a logic simulation of the final netlist
+(``scripts/scan_shift.py``) shifted a pattern through all 17 chains and
+their 279 lock-up latches with both resets high and ``scan_en`` and
+``test_mode`` at 1, matching every chain's length, inversion and flop
+order.
 
 The chains exist only in the placed and routed netlists. In the RTL and the
 synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
@@ -847,9 +849,11 @@ extracted the SPEF of both levels. The run was started in a fresh clone of
 moved on to ``c42b5d4``, which renews only ``runs/signoff.csv``, before the
 sign-off steps. Sign-off passed at both levels, with
 ``SIGNOFF PASS mlse_tile: 27 passed`` and
-``SIGNOFF PASS mlse_top: 29 passed``. ``make signoff`` does not run
+``SIGNOFF PASS mlse_top: 29 passed``, and ``signoff run --release``
+passed at both levels on the same build. ``make signoff`` does not run
 ``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off folder
-are written only by ``make handoff``.
+are written only by ``make handoff``. In run 18 it wrote 30 views from the
+release runs' extraction (``runs/18_handoff_manifest.txt``).
 
 The sources of the views stay in the repository and are listed in the table
 below.

@@ -87,6 +87,11 @@ The verdicts::
     SIGNOFF PASS mlse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The top's ``record`` check passed on all 20 figures against preview 6's
+record, and every figure of the top's report equals preview 6's but the
+simulator's run time. Sign-off took 689 s for the tile and 2,366 s for the
+top.
+
 4. Figures Before and After
 ===========================
 
@@ -233,3 +238,74 @@ Sign-off's own figures, run 15 to run 18: cell area 2,569.2 to
 2,446.2 um2, power 230.15 to 229.73 mW (the tiles' 93.09 mW included),
 wire length 243,487 to 236,209 um, worst slew 298.3 ps at SS. The register
 files stay at 98.0 mW (review R40).
+
+5. Own Checks and Release Runs
+==============================
+
+``make signoff`` ran its own checks on the build folder in order. The
+scan shift of the top, the reset check and the mutant proofs were also
+run by hand on the same folder while the sign-off steps ran, with the
+commands of ``scripts/signoff.sh`` and output folders of their own
+(``build/own-hand/``), since those steps come last and take about 90
+minutes together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Run by
+     - Result
+   * - flat timing, ``func``
+     - ``make signoff``
+     - FLAT TIMING PASS: setup +21.9 ps at SS, hold +12.3 ps at SS and
+       +5.2 ps at FF, 768 s
+   * - flat timing, ``shift``
+     - ``make signoff``
+     - FLAT TIMING PASS: setup +4,572.9 ps at SS, hold +12.3 ps at SS and
+       +5.2 ps at FF, 560 s
+   * - tile models against flat timing
+     - ``make signoff``
+     - MODEL HOLD PASS, 0 optimistic pins of 1,088 in both modes; at FF
+       the model reads 3.1 ps (``srv_data``), 1.5 ps (``srv_*`` control),
+       0.9 ps (``scan_out``) and 2.1 to 13.2 ps (inputs) worse than flat
+       timing, 1,642 s
+   * - floorplan checks, both levels
+     - ``make signoff``
+     - FLOORPLAN CHECK PASS at both levels: SLVT share 6.1% (tile) and
+       4.0% (top), widest channel 9.882 um, 281 allowed non-scan flops at
+       the top (the two synchronizers and the 279 lock-up latches)
+   * - IR sum
+     - ``make signoff``
+     - IR SUM PASS: 1.654% on VDD and 1.934% on VSS of 3%
+   * - bit-slice
+     - ``make signoff``
+     - BITSLICE PASS: 644 registers, worst 0.810 um
+   * - scan shift, top
+     - by hand
+     - PASS: 17 of 17 chains, 279 lock-up latches, 2,236 shift cycles,
+       2,983 s
+   * - reset check (``scripts/xcheck``)
+     - by hand
+     - PASS, 424 samples, 149 s
+   * - mutant proofs
+     - by hand (``formal/mutant_proof.py``)
+     - PASS: 6 of 6 cases as expected, 2,231 s
+   * - hold buffers
+     - by hand
+     - 865 (section 4)
+
+``signoff run --release`` on the same build, each level into
+``build/signoff-release/``: tile SIGNOFF PASS, 27 checks; top SIGNOFF
+PASS, 29 checks. ``make handoff THREADS=8
+SIGNOFF_OUT=build/signoff-release`` then wrote the hand-off folder in
+161 s (``HANDOFF PASS: 30 views in build/handoff``), with its manifest in
+``runs/18_handoff_manifest.txt``.
+
+6. Open
+=======
+
+* The route's repair round on slew alone (review R56), and the second
+  detailed route that walks every region.
+* Macro power counted high (review R40).
+* 14 hold buffers on shift paths sit behind ``scan_in`` ports.
