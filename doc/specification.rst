@@ -1276,5 +1276,7 @@ tree's target (section 10.3), the scan chains are ordered again after the
 tree with lock-up latches and end on balanced flops (section 9), and the
 routed repair runs only on negative hold or an electrical violation
 (section 11.5). Run 18 built it from a clean checkout at 8 threads and
-gives its figures (``runs/18_release_1_1.rst``). A released version is
-not changed, and the next change to the flow is a new version.
+gives its figures (``runs/18_release_1_1.rst``). Run 19 built it again
+on a new machine, and every sign-off figure was the same
+(``runs/19_clean_release.rst``). A released version is not changed, and
+the next change to the flow is a new version.

@@ -242,10 +242,13 @@ files stay at 98.0 mW (review R40).
 5. Own Checks and Release Runs
 ==============================
 
-``make signoff`` ran its own checks on the build folder in order. The
-scan shift of the top, the reset check and the mutant proofs were also
-run by hand on the same folder while the sign-off steps ran, with the
-commands of ``scripts/signoff.sh`` and output folders of their own
+``make signoff`` ran its own checks on the build folder in order, up to
+the scan shift of the tile. It was stopped in its next step, the scan
+shift of the top, when the machine was shut down, so it gave no summary
+line. The steps that it did not finish (scan shift of the top, reset
+check, mutant proofs, hold-buffer count) had been run by hand on the same
+folder while the sign-off steps ran, with the commands of
+``scripts/signoff.sh`` and output folders of their own
 (``build/own-hand/``), since those steps come last and take about 90
 minutes together:
 
@@ -281,6 +284,9 @@ minutes together:
    * - bit-slice
      - ``make signoff``
      - BITSLICE PASS: 644 registers, worst 0.810 um
+   * - scan shift, tile
+     - ``make signoff``
+     - PASS: 4 of 4 chains, 168 s
    * - scan shift, top
      - by hand
      - PASS: 17 of 17 chains, 279 lock-up latches, 2,236 shift cycles,

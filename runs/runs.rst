@@ -176,3 +176,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 865 hold buffers, 18 on shift paths; sign-off cell area 2,446.2 um2; tile and top SIGNOFF PASS; tile offset in ``shift`` -19.1 ps
+   * - 19
+     - both
+     - release 1.1 again on a new machine: make signoff of ``e3fb269``, clean checkout, 8 threads
+     - +21.9 tile, +111.1 top
+     - 0
+     - +0.8 tile, +9.2 top (FF)
+     - 0
+     - 0
+     - every sign-off figure equal to run 18's; tile and top SIGNOFF PASS; signoff at 8 threads: 16 passed, 0 failed

@@ -18,12 +18,19 @@ to `u_tile7` mirrored in the north row, and the macro spine between them.
 Version 1.1 is released at commit `c42b5d4`. Run 18 built it with `make
 signoff THREADS=8` from a fresh clone of `2a3538f` with an empty `build/`
 and an empty HOME, moved on to `c42b5d4` (a renewed `runs/signoff.csv`
-only) before its sign-off steps. Sign-off passed at both levels (SIGNOFF
-PASS), and so did every own check on that build. `signoff run --release`
-passed at both levels, and `make handoff` wrote the views listed in
-`runs/18_handoff_manifest.txt` (runs/18_release_1_1.rst). The commits
-after `c42b5d4` change only documents, run records and pictures. The table
-gives run 18's figures. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+only) before its sign-off steps: SIGNOFF PASS at both levels. That run was
+stopped in its scan shift step of the top by a machine shutdown, and its
+last four own checks had passed when run by hand on the same build
+(runs/18_release_1_1.rst). Run 19 repeated `make signoff THREADS=8` on a
+new machine, from a fresh clone of `e3fb269` (release 1.1 with documents
+only) with an empty `build/` and an empty HOME, and every step passed:
+SIGNOFF PASS at both levels and every own check (`signoff at 8 threads: 16
+passed, 0 failed`), with every sign-off figure equal to run 18's. `signoff
+run --release` passed at both levels in both runs, and `make handoff`
+wrote the views listed in `runs/19_handoff_manifest.txt`
+(runs/19_clean_release.rst). The commits after `c42b5d4` change only
+documents, run records and pictures. The table gives run 18's figures,
+which run 19 repeated. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 extracted parasitics unless a corner is named. Figures marked *est.* rest
 on the tile's abstract and timing views or on the register files'
 typical-only models: timing through the register-file pins, macro power
