@@ -29,13 +29,13 @@ level_stage = $(STAGE) $(1) $(2) --after $(3) --inputs $(4) $(SETUP) $(5) $(6) \
 
 # ================================================================== mlse_tile
 TILE     := flow/mlse_tile
-TILE_SDC := constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
+TILE_SDC := constraints/mlse_grade.sdc constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
 TILE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/mlse_tile.json)
 
 tile: place-tile bitslice-report-tile timing-tile image-tile
 
 synth-tile:
-	$(STAGE) mlse_tile synth --inputs $(TILE_RTL) $(TILE)/config.mk flow/common/synth.sh \
+	$(STAGE) mlse_tile synth --inputs $(TILE_RTL) $(TILE)/config.mk constraints/mlse_grade.sdc flow/common/synth.sh \
 	    flow/common/synth_summary.py \
 	    --outputs build/mlse_tile/1_synth.v -- flow/common/synth.sh mlse_tile
 	@cat build/mlse_tile/synth_summary.rpt

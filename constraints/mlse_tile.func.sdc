@@ -2,7 +2,9 @@
 # mlse_tile.func.sdc: tile constraints in functional mode
 # ============================================================================
 
-set clk_period    1129.4
+source [file join [file dirname [info script]] mlse_grade.sdc]
+
+set clk_period    $core_period
 set scan_en_value 0
 
 source [file join [file dirname [info script]] mlse_tile.sdc]

@@ -2,7 +2,9 @@
 # mlse_top.func.sdc: top constraints in functional mode
 # ============================================================================
 
-set clk_period  1129.4
+source [file join [file dirname [info script]] mlse_grade.sdc]
+
+set clk_period  $core_period
 set hclk_period 2000
 set test_value  0
 

@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.1294,
-      "target_ns": 1.1294
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
     }
   ],
   "reset": {

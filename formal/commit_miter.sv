@@ -25,8 +25,8 @@ module commit_miter #(
   // ================================================================ clocking
   // Every interval between two rising hclk edges holds CLK_RISES_MIN to
   // CLK_RISES_MAX rising clk edges, at any phase.  The specification's
-  // periods (1129.4 ps and 2000 ps) give 1 to 2, and the mutant is
-  // equivalent only under this assumption.
+  // periods (1066.7 or 1129.4 ps against 2000 ps) give 1 to 2, and the
+  // mutant is equivalent only under this assumption.
   localparam integer COUNT_BITS = $clog2(CLK_RISES_MAX + 2);
 
   reg                   clk_q       = 1'b0;

@@ -50,6 +50,7 @@ VIEWS = [
     ("spef/mlse_top_SS.spef",        "mlse_top",  "SPEF",                        "SS", "-",     "build/signoff/mlse_top/parasitics/SS.spef"),
     ("spef/mlse_top_TT.spef",        "mlse_top",  "SPEF",                        "TT", "-",     "build/signoff/mlse_top/parasitics/TT.spef"),
     ("spef/mlse_top_FF.spef",        "mlse_top",  "SPEF",                        "FF", "-",     "build/signoff/mlse_top/parasitics/FF.spef"),
+    ("sdc/mlse_grade.sdc",           "both",      "SDC, period of the grade",    "-",  "func",  "constraints/mlse_grade.sdc"),
     ("sdc/mlse_tile.sdc",            "mlse_tile", "SDC, sourced by both modes",  "-",  "-",     "constraints/mlse_tile.sdc"),
     ("sdc/mlse_tile.func.sdc",       "mlse_tile", "SDC",                         "-",  "func",  "constraints/mlse_tile.func.sdc"),
     ("sdc/mlse_tile.shift.sdc",      "mlse_tile", "SDC",                         "-",  "shift", "constraints/mlse_tile.shift.sdc"),
@@ -81,11 +82,13 @@ STAGES = {
 # since the SPEF comes from that run.
 SIGNED = {
     "mlse_tile": ["build/mlse_tile/final.odb", "build/mlse_tile/final.gds",
-                  "constraints/mlse_tile.func.sdc", "constraints/mlse_tile.shift.sdc"],
+                  "constraints/mlse_grade.sdc", "constraints/mlse_tile.func.sdc",
+                  "constraints/mlse_tile.shift.sdc"],
     "mlse_top":  ["build/mlse_top/final.odb", "build/mlse_top/final.gds", "build/mlse_tile/final.gds",
                   f"{TILE_VIEWS}/mlse_tile.lef", f"{TILE_VIEWS}/mlse_tile_ss.lib",
                   f"{TILE_VIEWS}/mlse_tile_tt.lib", f"{TILE_VIEWS}/mlse_tile_ff.lib",
-                  "constraints/mlse_top.func.sdc", "constraints/mlse_top.shift.sdc"],
+                  "constraints/mlse_grade.sdc", "constraints/mlse_top.func.sdc",
+                  "constraints/mlse_top.shift.sdc"],
 }
 
 

@@ -33,5 +33,7 @@ export ADDER_MAP_FILE     :=
 export SYNTH_ARGS         = -noabc
 export SYNTH_HIERARCHICAL = 0
 
-# The SDC sets its period through a variable, which ORFS cannot read.
-export ABC_CLOCK_PERIOD_IN_PS = 1129.4
+# ORFS cannot read the SDC's period variable, so it is taken from the
+# grade's file.
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3; exit}' \
+                                   $(PROJECT_ROOT)/constraints/mlse_grade.sdc)

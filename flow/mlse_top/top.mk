@@ -7,7 +7,7 @@
 TOP       := flow/mlse_top
 TOP_SETUP := $(TOP)/setup.tcl $(TOP)/views.tcl
 TOP_RTL   := $(sort $(wildcard rtl/*.sv))
-TOP_SDC   := constraints/mlse_top.sdc constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
+TOP_SDC   := constraints/mlse_grade.sdc constraints/mlse_top.sdc constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
 
 # The routed tile's views are used once its back end has written them.
 # Otherwise they are written here from the tile's placed database, unless
@@ -18,7 +18,7 @@ export TILE_VIEWS ?= $(if $(wildcard $(TILE_ROUTED_VIEWS)/mlse_tile.lef),$(TILE_
 TILE_VIEW_FILES   := $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_ss.lib $(TILE_VIEWS)/mlse_tile_ff.lib \
                      $(TILE_VIEWS)/mlse_tile_ss.latency
 TILE_VIEW_SOURCES := $(TILE_DB) $(TOP)/tile_views.tcl $(TOP)/views.tcl $(SETUP) flow/common/latency.tcl \
-                     constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
+                     constraints/mlse_grade.sdc constraints/mlse_tile.sdc constraints/mlse_tile.func.sdc
 TILE_VIEW_TARGET  := $(if $(filter build/mlse_top/tile,$(TILE_VIEWS)),tile-views-top)
 
 .PHONY: bumps-top top synth-top tile-views-top tile-view-typical-top floorplan-top place-top timing-top image-top \
@@ -29,7 +29,7 @@ top: place-top timing-top image-top
 
 # ---------------------------------------------------------------- synthesis
 synth-top:
-	$(STAGE) mlse_top synth --inputs $(TOP_RTL) $(TOP)/config.mk flow/common/synth.sh flow/common/synth_summary.py \
+	$(STAGE) mlse_top synth --inputs $(TOP_RTL) $(TOP)/config.mk constraints/mlse_grade.sdc flow/common/synth.sh flow/common/synth_summary.py \
 	    --outputs build/mlse_top/1_synth.v -- flow/common/synth.sh mlse_top
 	@cat build/mlse_top/synth_summary.rpt
 
