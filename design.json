@@ -20,6 +20,7 @@
     "rtl/mlse_levels.sv",
     "rtl/mlse_engine_compare.sv",
     "rtl/mlse_engine_minimum.sv",
+    "rtl/mlse_carry_lookahead.sv",
     "rtl/mlse_acs.sv",
     "rtl/mlse_engine.sv",
     "rtl/mlse_tile.sv",

@@ -47,7 +47,22 @@ module mlse_acs
         end
       end
 
-      assign candidate[n][s]       = start_metric + PM_BITS'(chosen[BM_BITS-1:0]);
+      // candidate sum, on a carry tree to keep the loop short
+      logic [PM_BITS-1:0] addend;
+      logic [PM_BITS:0]   candidate_carry;
+
+      assign addend = PM_BITS'(chosen[BM_BITS-1:0]);
+
+      mlse_carry_lookahead #(
+        .WIDTH (PM_BITS)
+      ) u_candidate_carry (
+        .a        (start_metric),
+        .b        (addend),
+        .carry_in (1'b0),
+        .carry    (candidate_carry)
+      );
+
+      assign candidate[n][s]       = start_metric ^ addend ^ candidate_carry[PM_BITS-1:0];
       assign candidate_index[n][s] = chosen[BM_BITS+1:BM_BITS];
 
       // survivor bits of the next step, one-hot

@@ -15,32 +15,48 @@ module mlse_engine_minimum
 
   // ------------------------------------------------------ branch sums
   // error_a carries its own increment in the top bit
-  logic [3:0][BM_BITS:0] sum;
+  logic [3:0][BM_BITS:0]   sum;
+  logic [3:0]              saturated;
+  logic [3:0][BM_BITS-1:0] metric;
 
   for (genvar h = 0; h < 4; h++) begin : g_sum
-    assign sum[h] = error_a[h][BM_BITS-1:0] + error_b[h] + error_a[h][BM_BITS];
+    assign sum[h]       = error_a[h][BM_BITS-1:0] + error_b[h] + error_a[h][BM_BITS];
+    assign saturated[h] = sum[h] >= LIMIT;
+    assign metric[h]    = sum[h][BM_BITS] ? {BM_BITS{1'b1}} : sum[h][BM_BITS-1:0];
   end
 
-  // ------------------------------------------------------ minimum tree
-  // The tree runs on the unsaturated sums. The higher index is taken only
-  // when its saturated metric is strictly less, that is when its sum is
-  // below both the other sum and 127, so ties go to the lower index.
-  logic              low_pick;
-  logic              high_pick;
-  logic              final_pick;
-  logic [BM_BITS:0]  low_min;
-  logic [BM_BITS:0]  high_min;
-  logic [BM_BITS:0]  least;
+  // ------------------------------------------------- pairwise compare
+  // The six comparisons run side by side on the unsaturated sums, so that
+  // only one compare lies behind the adders. Index i wins against a higher
+  // index j when its saturated metric is not greater, which holds when its
+  // sum is not greater or when j's sum has reached 127.
+  logic [3:0][3:0] keeps;
 
-  assign low_pick   = (sum[1] < sum[0]) && (sum[1] < LIMIT);
-  assign high_pick  = (sum[3] < sum[2]) && (sum[3] < LIMIT);
-  assign low_min    = low_pick ? sum[1] : sum[0];
-  assign high_min   = high_pick ? sum[3] : sum[2];
-  assign final_pick = (high_min < low_min) && (high_min < LIMIT);
-  assign least      = final_pick ? high_min : low_min;
+  for (genvar i = 0; i < 4; i++) begin : g_low
+    for (genvar j = 0; j < 4; j++) begin : g_high
+      if (i < j) begin : g_pair
+        assign keeps[i][j] = (sum[i] <= sum[j]) || saturated[j];
+      end else begin : g_none
+        assign keeps[i][j] = 1'b0;
+      end
+    end
+  end
 
-  // ------------------------------------------------------- saturation
-  assign bm_min   = least[BM_BITS] ? {BM_BITS{1'b1}} : least[BM_BITS-1:0];
-  assign bm_index = final_pick ? {1'b1, high_pick} : {1'b0, low_pick};
+  // ---------------------------------------------------------- winner
+  logic [3:0] winner;
+
+  assign winner[0] =  keeps[0][1] &&  keeps[0][2] &&  keeps[0][3];
+  assign winner[1] = !keeps[0][1] &&  keeps[1][2] &&  keeps[1][3];
+  assign winner[2] = !keeps[0][2] && !keeps[1][2] &&  keeps[2][3];
+  assign winner[3] = !keeps[0][3] && !keeps[1][3] && !keeps[2][3];
+
+  always_comb begin
+    bm_min = '0;
+    for (int h = 0; h < 4; h++) begin
+      bm_min = bm_min | (metric[h] & {BM_BITS{winner[h]}});
+    end
+  end
+
+  assign bm_index = {winner[2] | winner[3], winner[1] | winner[3]};
 
 endmodule
