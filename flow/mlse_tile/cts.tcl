@@ -26,6 +26,62 @@ clock_tree_synthesis \
 
 report_cts
 
+# ------------------------------------------------------ branch-metric skew
+# The branch-metric registers are clocked two delay buffers late, about
+# 36 ps at SS. Their paths from the error registers are the tile's longest,
+# and the two groups' clock paths part at the root, so that OCV takes about
+# 38 ps between them. Their own outputs reach the add-compare-select loop
+# well ahead of the survivor pick, so that loop keeps its slack.
+set delay_buffer    BUFx2_ASAP7_75t_L
+set bm_delay_count  2
+
+# The clock gate above a register: its clock pin is followed up through
+# the tree's buffers.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set above [$driver getInst]
+        if {[string match ICG* [[$above getMaster] getName]]} {
+            return $above
+        }
+        set net [[$above findITerm A] getNet]
+    }
+    utl::error FLW 81 "cts: no clock gate above [$inst getName]"
+}
+
+# One gate for each engine's branch-metric registers
+set bm_gates [dict create]
+set engines  [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_engine(\d+)\.bm_min_q\[} [string map {\\ ""} [$inst getName]] -> engine]} {
+        set gate [clock_gate_of $inst]
+        dict set bm_gates [$gate getName] $gate
+        dict set engines $engine 1
+    }
+}
+if {[dict size $engines] == 0 || [dict size $bm_gates] != [dict size $engines]} {
+    utl::error FLW 82 "cts: [dict size $bm_gates] branch-metric clock gates for [dict size $engines] engines"
+}
+
+dict for {name gate} $bm_gates {
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $bm_delay_count} {incr index} {
+        insert_buffer \
+            -buffer_cell $delay_buffer \
+            -net         [[$clock_pin getNet] getName] \
+            -load_pins   [list $name/CLK] \
+            -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkdelay \
+            -net_name    clknet_delay
+    }
+}
+utl::info FLW 83 "cts: [expr {$bm_delay_count * [dict size $bm_gates]}] delay buffers ahead of the branch-metric clock gates"
+
 # ---------------------------------------------------------------- legalize
 detailed_placement
 check_placement -verbose

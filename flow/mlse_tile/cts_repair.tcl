@@ -13,10 +13,12 @@ read_flow_constraints constraints/mlse_tile.func.sdc scan_en
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------ repair
-# A hold margin of 6 ps is kept, because the tile's hold paths read up to
-# that much worse in flat timing of both levels than in the tile alone.
+# A hold margin of 10 ps is kept. Extraction took 5.2 ps of a 6 ps margin
+# at FF, so about 4 ps remain for flat timing of both levels. Setup is
+# repaired to a 20 ps margin, because repair stops at zero and the global
+# route's estimate reads the longest paths up to 53 ps slower than this one.
 repair_design
-repair_timing -setup -hold -hold_margin 6 -verbose
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -verbose
 
 report_worst_slack -max
 report_worst_slack -min

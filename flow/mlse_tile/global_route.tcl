@@ -36,7 +36,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 6 -verbose
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -verbose
 
 global_route -start_incremental
 detailed_placement
