@@ -24,10 +24,12 @@ global_route \
 
 # ------------------------------------------------------------------ repair
 # Repair on global-route parasitics, with the moved cells' nets routed again
-# after each legalization. Slew that extraction adds is repaired after the
-# detailed route.
+# after each legalization. Slew is repaired to 75% of the limit, because
+# extraction read up to 29% above this estimate at pins that it put over
+# 280 ps (230.2 ps estimated, 295.9 ps extracted), so that the detailed route
+# starts no repair round on slew alone.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25
 
 global_route -start_incremental
 detailed_placement
