@@ -19,6 +19,12 @@ sdc  = ["constraints/mlse_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mlse_tile.shift.sdc"]
 
+# ---------------------------------------------------------------- grade
+# The 937.5 MHz grade of constraints/mlse_grade.sdc.
+[[goal]]
+figure = "period_ns"
+max    = 1.0667
+
 # ---------------------------------------------------------- port budgets
 [[timing.port]]
 name      = "*"

@@ -40,6 +40,12 @@ lef  = "$tile_views/mlse_tile.lef"
 gds  = "build/mlse_tile/final.gds"
 lib  = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
 
+# ---------------------------------------------------------------- grade
+# The 937.5 MHz grade of constraints/mlse_grade.sdc.
+[[goal]]
+figure = "period_ns"
+max    = 1.0667
+
 # ---------------------------------------------------------- port budgets
 # The test controller gets half of the period on each side of a chain.
 [[timing.port]]
