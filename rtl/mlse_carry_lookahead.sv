@@ -14,10 +14,11 @@ module mlse_carry_lookahead #(
   localparam int LEVELS = $clog2(WIDTH);
 
   // ------------------------------------------------------ Kogge-Stone tree
-  // Every level is a kept net. Without that, synthesis folds the tree back
-  // into a ripple of full-adder cells, which costs about 45 ps a bit at SS.
+  // The generate terms of every level are kept nets. Without that,
+  // synthesis folds the tree back into a ripple of full-adder cells, which
+  // costs about 45 ps a bit at SS.
   (* keep *) logic [LEVELS:0][WIDTH-1:0] group_generate;
-  (* keep *) logic [LEVELS:0][WIDTH-1:0] group_propagate;
+  logic [LEVELS:0][WIDTH-1:0]            group_propagate;
 
   assign group_generate[0]  = (a & b) | WIDTH'((a[0] | b[0]) & carry_in);
   assign group_propagate[0] = a | b;

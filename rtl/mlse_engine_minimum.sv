@@ -15,14 +15,12 @@ module mlse_engine_minimum
 
   // ------------------------------------------------------ branch sums
   // error_a carries its own increment in the top bit
-  logic [3:0][BM_BITS:0]   sum;
-  logic [3:0]              saturated;
-  logic [3:0][BM_BITS-1:0] metric;
+  logic [3:0][BM_BITS:0] sum;
+  logic [3:0]            saturated;
 
   for (genvar h = 0; h < 4; h++) begin : g_sum
     assign sum[h]       = error_a[h][BM_BITS-1:0] + error_b[h] + error_a[h][BM_BITS];
     assign saturated[h] = sum[h] >= LIMIT;
-    assign metric[h]    = sum[h][BM_BITS] ? {BM_BITS{1'b1}} : sum[h][BM_BITS-1:0];
   end
 
   // ------------------------------------------------- pairwise compare
@@ -50,12 +48,17 @@ module mlse_engine_minimum
   assign winner[2] = !keeps[0][2] && !keeps[1][2] &&  keeps[2][3];
   assign winner[3] = !keeps[0][3] && !keeps[1][3] && !keeps[2][3];
 
+  // The winning sum is saturated once, after the select.
+  logic [BM_BITS:0] least;
+
   always_comb begin
-    bm_min = '0;
+    least = '0;
     for (int h = 0; h < 4; h++) begin
-      bm_min = bm_min | (metric[h] & {BM_BITS{winner[h]}});
+      least = least | (sum[h] & {(BM_BITS+1){winner[h]}});
     end
   end
+
+  assign bm_min = least[BM_BITS] ? {BM_BITS{1'b1}} : least[BM_BITS-1:0];
 
   assign bm_index = {winner[2] | winner[3], winner[1] | winner[3]};
 

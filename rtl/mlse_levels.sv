@@ -47,19 +47,31 @@ module mlse_levels
     logic signed [7:0]  main_tap;
     logic signed [7:0]  post_tap;
     logic signed [7:0]  xtalk_tap;
+    logic signed [9:0]  main_x3;
+    logic signed [9:0]  post_x3;
+    logic signed [10:0] main_term [4];
+    logic signed [10:0] post_term [4];
 
     assign main_tap  = cfg_taps[24*lane +: 8];
     assign post_tap  = cfg_taps[24*lane+8 +: 8];
     assign xtalk_tap = cfg_taps[24*lane+16 +: 8];
 
-    // One sum of weighted taps for each pair, which synthesis builds as a
-    // carry-save tree with a single carry chain.
+    assign main_x3 = (10'(main_tap) <<< 1) + 10'(main_tap);
+    assign post_x3 = (10'(post_tap) <<< 1) + 10'(post_tap);
+
+    assign main_term[0] = -11'(main_x3);
+    assign main_term[1] = -11'(main_tap);
+    assign main_term[2] = 11'(main_tap);
+    assign main_term[3] = 11'(main_x3);
+
+    assign post_term[0] = -11'(post_x3);
+    assign post_term[1] = -11'(post_tap);
+    assign post_term[2] = 11'(post_tap);
+    assign post_term[3] = 11'(post_x3);
+
     for (genvar own = 0; own < 4; own++) begin : g_own
       for (genvar own_prev = 0; own_prev < 4; own_prev++) begin : g_prev
-        localparam logic signed [10:0] MAIN_WEIGHT = 11'(2 * own - 3);
-        localparam logic signed [10:0] POST_WEIGHT = 11'(2 * own_prev - 3);
-
-        assign pair_sum_d[lane][4*own+own_prev] = MAIN_WEIGHT * 11'(main_tap) + POST_WEIGHT * 11'(post_tap) + 11'sd2;
+        assign pair_sum_d[lane][4*own+own_prev] = main_term[own] + post_term[own_prev] + 11'sd2;
       end
     end
 
