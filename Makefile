@@ -41,7 +41,7 @@ synth-tile:
 	@cat build/mlse_tile/synth_summary.rpt
 
 floorplan-tile: synth-tile
-	$(call level_stage,mlse_tile,floorplan,synth,$(TILE)/floorplan.tcl,flow/common/scan_swap.tcl,--env TILE_UTILIZATION)
+	$(call level_stage,mlse_tile,floorplan,synth,$(TILE)/floorplan.tcl,flow/common/scan_swap.tcl)
 
 pdn-tile: floorplan-tile
 	$(call level_stage,mlse_tile,pdn,floorplan,$(TILE)/pdn.tcl)
