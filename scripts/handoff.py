@@ -234,6 +234,17 @@ def stage_origin(origin):
     return f"stage {level} {stage} ({key})", threads
 
 
+def grade_text():
+    """The clk period that constraints/mlse_grade.sdc sets, and its speed grade."""
+    text = Path("constraints/mlse_grade.sdc").read_text()
+    found = re.search(r"^set core_period\s+([\d.]+)\s*$", text, re.MULTILINE)
+    if not found:
+        raise Failed("constraints/mlse_grade.sdc: no 'set core_period' line")
+    period = float(found[1])
+    return (f"clk {period:.1f} ps ({1e6 / period:.1f} MHz) in constraints/mlse_grade.sdc; "
+            "MLSE_CLK_PERIOD=1129.4 times the 885.4 MHz grade on these views")
+
+
 def write_manifest(out, origin_of, verdicts, threads):
     commit, tree = git_state()
     rows = []
@@ -258,6 +269,7 @@ def write_manifest(out, origin_of, verdicts, threads):
         f"Commit:    {commit} (tracked files {tree})",
         f"Threads:   {threads} for the OpenROAD sessions of scripts/handoff.py",
         f"Sign-off:  {verdict_text} (the runs that extracted the SPEF)",
+        f"Grade:     {grade_text()}",
         "Stages:    built files are copied as their flow stages left them, and a stage key names the content of its inputs",
         "SDC:       each mode file reads its level's common file, which sources /opt/signoff/sdc.tcl for at_mean_arrival",
         "",

@@ -64,6 +64,7 @@ proc path_class {start end} {
 # The worst path to each endpoint.
 set worst  [dict create]
 set failed [dict create]
+set total  [dict create]
 set period [get_property [get_clocks clk] period]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_full_name [get_property $path startpoint]]
@@ -75,6 +76,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     }
     if {$slack < 0} {
         dict incr failed $class
+        dict set total $class [expr {([dict exists $total $class] ? [dict get $total $class] : 0.0) + $slack}]
     }
 }
 if {[dict size $worst] == 0} {
@@ -85,11 +87,12 @@ set out [open $::env(REPORT) w]
 puts $out "mlse_tile setup at SS by path class, clk period [format %.1f $period] ps"
 puts $out "database $::env(DATABASE), parasitics $::env(SPEF)"
 puts $out ""
-puts $out [format "%-16s %10s %8s  %s" class slack_ps failing "worst path"]
+puts $out [format "%-16s %10s %8s %10s  %s" class slack_ps failing tns_ps "worst path"]
 foreach {class slack} [lsort -stride 2 -index 1 -real [concat {*}[dict map {class row} $worst {lindex $row 0}]]] {
     lassign [dict get $worst $class] slack start end
     set count [expr {[dict exists $failed $class] ? [dict get $failed $class] : 0}]
-    puts $out [format "%-16s %10.1f %8d  %s -> %s" $class $slack $count $start $end]
+    set sum   [expr {[dict exists $total $class] ? [dict get $total $class] : 0.0}]
+    puts $out [format "%-16s %10.1f %8d %10.1f  %s -> %s" $class $slack $count $sum $start $end]
 }
 close $out
 puts [exec cat $::env(REPORT)]
