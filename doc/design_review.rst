@@ -1030,8 +1030,89 @@ or check that covers it.
        margin, and a second detailed route of 30.4 minutes. Sign-off
        passes, and hold at FF rose from +0.4 to +8.9 ps.
      - minor
-     - open
-     - A slew margin in the repair before routing, so that the route
-       does not start a repair round on slew alone, is left to the next
-       version.
-     - run 18
+     - fixed
+     - The repair before routing works to 75% of the limit
+       (``flow/mlse_top/global_route.tcl``), because extraction read up to
+       29% above the global-route estimate at pins that it put over 280 ps
+       on run 19's layout (``place3527/A``, 230.2 ps estimated, 295.9 ps
+       extracted).
+     - runs 18 and 21
+
+8. Speed Grade Findings
+=======================
+
+The findings below come from the 937.5 MHz grade, whose core period of
+1066.7 ps is 62.7 ps shorter than that of release 1.1 (runs 20 and 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 9 26 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - R57
+     - Release 1.1's routed tile timed at 1066.7 ps
+       (``scripts/path_classes.tcl``) fails the branch-metric class by
+       40.8 ps at 270 endpoints: a ripple of six FAx1 cells (334 ps) feeds
+       a two-level compare tree (473 ps) into ``bm_min_q``. The
+       add-compare-select loop keeps +10.3 ps, with a ripple candidate
+       sum of 384 ps.
+     - serious
+     - fixed
+     - The minimum compares the four sums pairwise side by side and
+       selects the winning sum before one saturation, so one compare
+       follows the adders. The loop's candidate sum uses a Kogge-Stone
+       carry tree with kept generate nets
+       (``rtl/mlse_carry_lookahead.sv``), since synthesis maps a plain one
+       back to a ripple. Both modules are proved equal to release 1.1's by
+       SAT miters. ``TILE_STEPS`` and the schedule are unchanged.
+     - ``scripts/path_classes.tcl``; runs 20 and 21; bench, every run
+   * - R58
+     - The error and branch-metric registers hang below different clock
+       gates whose clock paths part at the tile's root. With 5% OCV on
+       about 205 ps of latency, the launch read 223.8 ps and the capture
+       185.3 ps at global route, although both groups' mean arrivals lay
+       within 2.4 ps. The branch class fell from +54.0 ps placed to
+       +2.9 ps.
+     - moderate
+     - fixed
+     - ``flow/mlse_tile/cts.tcl`` puts two BUFx2 ahead of each
+       branch-metric clock gate, found from the ``bm_min_q`` registers.
+       Their outputs reach the loop ahead of the survivor pick and kept
+       99 ps of setup into it at global route (run 20, trial H).
+     - runs 20 and 21
+   * - R59
+     - The tile's repairs after the clock tree and at global route ran to
+       zero setup slack only, while the global route read the longest
+       paths up to 53 ps slower than placement. Setup at global route was
+       +11.3 ps with the delay buffers of R58.
+     - moderate
+     - fixed
+     - Both repairs work to a 20 ps setup margin: +27.0 ps at global route
+       (run 20, trial H2).
+     - runs 20 and 21
+   * - R60
+     - The tile's hold at FF was +0.8 ps in runs 18 and 19 after a 6 ps
+       repair margin, so the top's extraction and flat timing could read
+       it negative.
+     - moderate
+     - fixed
+     - The tile's repairs keep 10 ps of hold (specification section 11.5).
+     - run 21, ``signoff`` check ``slack``, flat timing
+   * - R61
+     - ``flow/mlse_tile/floorplan.tcl`` sized the core from the cell area at
+       62%, so that RTL which adds cells also grows the outline. The first
+       937.5 MHz RTL (3,940.5 um2 at synthesis) gave an 84.24 um die,
+       7,096 um2 against the 6,610 um2 goal, and on the frozen core a start
+       utilization of 66.5%.
+     - moderate
+     - fixed
+     - The floorplan holds the frozen 293-row core and reports its
+       utilization. The RTL was cut back to 3,705.8 um2, 62.7% of the core
+       after scan insertion (specification section 11.1).
+     - own check ``scripts/check_floorplan.py`` (start utilization 61% to
+       63%); ``signoff`` goal ``die_area_um2``; run 21

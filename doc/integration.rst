@@ -18,8 +18,14 @@ Sequence Detector Datasheet (the Datasheet below), and its ports and
 registers in Carnforth-MLSE Ports and Registers.
 
 The block accepts 12 joint samples from the equalizer in at most every
-second cycle of the 885.4 MHz core clock and returns 12 Gray-coded symbol
-pairs to the FEC for each accepted cycle.
+second cycle of the core clock and returns 12 Gray-coded symbol pairs to
+the FEC for each accepted cycle. The core clock is the lane rate over 60:
+885.4 MHz (1129.4 ps) for 53.125 GBd lanes, and 937.5 MHz (1066.7 ps) for
+56.25 GBd lanes. Version 1.2 closes one layout at 1066.7 ps, which serves
+both grades. ``constraints/mlse_grade.sdc`` holds the period of the views
+handed off, and ``MLSE_CLK_PERIOD=1129.4`` in the environment times the
+885.4 MHz grade with the same files. The hand-off manifest names the grade
+of its views.
 
 These notes describe release 1.1 (commit ``c42b5d4``). Both levels were
 built to GDS by ``make signoff`` from a clean checkout in run 18, and
@@ -155,7 +161,7 @@ is bounded by one ``clk`` period.
      - Uncertainty
      - Domain
    * - ``clk``
-     - 885.4 MHz (1129.4 ps)
+     - 937.5 MHz (1066.7 ps) or 885.4 MHz (1129.4 ps)
      - 100 MHz
      - 34 ps setup, 8 ps hold
      - samples, tiles, memories, decisions (3,037 flops at the top and
@@ -355,8 +361,8 @@ clocked at that moment. The budgets are given in the table below.
 The block's own share of each period follows from the budgets and the
 setup uncertainty::
 
-    samples     1129.4 - 450  - 34 = 645.4 ps   pin to input-stage register
-    decisions   1129.4 - 510  - 34 = 585.4 ps   output-stage register to pin
+    samples     1066.7 - 450  - 34 = 582.7 ps   pin to input-stage register (1129.4 ps: 645.4 ps)
+    decisions   1066.7 - 510  - 34 = 522.7 ps   output-stage register to pin (1129.4 ps: 585.4 ps)
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the

@@ -80,7 +80,12 @@ passes through the block.
 ===================
 
 The block has two clocks, which are asynchronous to each other. Their
-figures are given in the following table.
+figures are given in the following table. The core clock is the lane rate
+over 60, and the block comes in two speed grades of one layout: 937.5 MHz
+for 56.25 GBd lanes, whose period of 1066.7 ps the layout is closed at,
+and 885.4 MHz for 53.125 GBd lanes at 1129.4 ps. The constraints take the
+period from ``constraints/mlse_grade.sdc``, and the environment variable
+``MLSE_CLK_PERIOD`` (ps) sets another one, as for timing the base grade.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +98,7 @@ figures are given in the following table.
      - Hold uncertainty
      - Domain
    * - ``clk``
-     - 1129.4 ps
+     - 1066.7 ps (1129.4 ps in the base grade)
      - 10 ns
      - 34 ps
      - 8 ps
@@ -813,7 +818,12 @@ ICGx1 clock gate for each register group with an enable (9 in the tile and
 of every gate is driven by ``scan_en`` so that shift reaches every flop.
 
 Each tile carries its own tree from its ``clk`` pin, built with BUFx4 to
-BUFx12f buffers and M5 wire estimates. The tile's views record, for each
+BUFx12f buffers and M5 wire estimates. Two BUFx2 delay buffers ahead of the
+branch-metric clock gate clock the ``bm_min_q`` registers about 36 ps after
+the error registers that feed them. Both groups' clock paths part at the
+root, so that OCV takes about 38 ps between them at SS, and the branch
+metrics still reach the add-compare-select loop ahead of the survivor pick
+(review R58). The tile's views record, for each
 corner, the mean latency of its registers from ``clk`` (175.6 ps at SS,
 131.3 ps at TT and 106.2 ps at FF in run 12, ``make views-tile``) beside the timing
 model, whose clock tree paths give the shortest and longest latencies. The
@@ -968,7 +978,7 @@ whose SE pin is held at 1, so in ``shift`` it takes those arrivals with
 
 The flow repairs hold at the slow and the fast corner together. The
 margins are 10 ps at the top's clock tree and global route, 10 ps in the
-routed top's own repair when its hold is negative, and 6 ps in the tile
+routed top's own repair when its hold is negative, and 10 ps in the tile
 (section 11.5).
 
 11. Sizes and Margins
@@ -1007,6 +1017,12 @@ side, which keeps the pins clear of the strap ends at the core edge::
 
 The placed utilization after scan insertion is 3,876.4 / 79.11^2 = 61.9%
 (``runs/02_tile_placement.rst``).
+
+The outline is frozen since, and ``flow/mlse_tile/floorplan.tcl`` holds the
+293-row core whatever the cell area. The RTL of the 937.5 MHz grade
+(section 12.4) came out of synthesis with 29,542 cells, 28,760 logic cells,
+3,030 flops and 3,705.8 um2, and 3,926.7 um2 after scan insertion, so its
+start utilization is 3,926.7 / 79.11^2 = 62.7% (run 21).
 
 11.2 Top outline
 ----------------
@@ -1128,10 +1144,17 @@ before that, and each margin is set to cover them:
    * - Margin
      - Difference that it covers
      - Measured
-   * - tile, 6 ps at clock tree and global route
+   * - tile, 10 ps at clock tree and global route (6 ps up to release
+       1.1)
      - global-route estimate against extraction, and the tile alone
        against flat timing of both levels
-     - +6.0 to +0.8 ps (runs 05 and 08); +0.8 to +0.7 ps (run 09)
+     - +6.0 to +0.8 ps (runs 05 and 08); +0.8 to +0.7 ps (run 09); a 6 ps
+       margin left +0.8 ps at FF in runs 18 and 19
+   * - tile, setup to 20 ps at clock tree and global route
+     - the repair stops at zero slack, and the global route reads the
+       longest paths up to 53 ps slower than placement
+     - +11.3 ps at global route without the margin, +27.0 ps with it
+       (run 20)
    * - top, 10 ps at clock tree and global route
      - global-route estimate against extraction
      - +9.3 to -8.9 ps on register-file inputs (run 07)
@@ -1280,3 +1303,38 @@ gives its figures (``runs/18_release_1_1.rst``). Run 19 built it again
 on a new machine, and every sign-off figure was the same
 (``runs/19_clean_release.rst``). A released version is not changed, and
 the next change to the flow is a new version.
+
+12.4 Release 1.2
+----------------
+
+Version 1.2 adds the 937.5 MHz grade for 56.25 GBd lanes. One layout of
+both levels is closed at 1066.7 ps and serves both grades, because a layout
+closed at the shorter period also meets 1129.4 ps. Its function, ports and
+cycle-level behaviour are those of version 1.1, and the testbench passes
+unchanged. The changes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Change
+   * - constraints
+     - the core period comes from ``constraints/mlse_grade.sdc`` (section 2)
+   * - tile RTL
+     - the branch-metric minimum compares its four sums pairwise side by
+       side, and the add-compare-select candidate sum uses a carry tree
+       (review R57)
+   * - tile flow
+     - two delay buffers ahead of the branch-metric clock gate (section
+       10.3), setup repaired to 20 ps and hold to 10 ps (section 11.5), and
+       the frozen outline (section 11.1)
+   * - top flow
+     - the repair before routing keeps a 25% slew margin (section 11.5)
+   * - sign-off
+     - a goal of at most 1.0667 ns on the ``clk`` period at both levels
+
+The base grade is timed on the same layout by a sign-off run of the timing
+and power checks with ``MLSE_CLK_PERIOD=1129.4``, into an output folder of
+its own. Its ``sdc`` check then fails on the design's target period, which
+is the 937.5 MHz grade's.

@@ -185,3 +185,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - every sign-off figure equal to run 18's; tile and top SIGNOFF PASS; signoff at 8 threads: 16 passed, 0 failed
+   * - 20
+     - tile
+     - release 1.1's routed tile at 1066.7 ps; trials A to S4 to placement, clock tree and global route, trial G routed
+     - -40.8 (release 1.1 at 1066.7 ps); trial G routed +28.6
+     - -3,183.5 (release 1.1, 270 endpoints)
+     - 
+     - 0
+     - 0 (trial G)
+     - synthesis 3,655.4 to 3,940.5 um2 over the trials, 3,705.8 um2 adopted
