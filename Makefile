@@ -198,14 +198,16 @@ record:
 # The 885.4 MHz grade on the built layout: the timing checks but sdc, whose
 # target is the 937.5 MHz grade's period, and power, each level into a
 # folder of its own.
+# The workload runs at the same period, so that power follows the clock.
 BASE_PERIOD := 1129.4
+BASE_BENCH  := -D "workload=test=workload +period_ns=1.1294"
 BASE_CHECKS := corners,parasitics,slack,clocks,electrical,constrained,exceptions,power
 .PHONY: base-grade
 base-grade:
-	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --only $(BASE_CHECKS) \
-	    --out build/signoff-base/mlse_tile
-	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --only $(BASE_CHECKS) \
-	    --out build/signoff-base/mlse_top
+	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) $(BASE_BENCH) \
+	    --only $(BASE_CHECKS) --out build/signoff-base/mlse_tile
+	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) $(BASE_BENCH) \
+	    --only $(BASE_CHECKS) --out build/signoff-base/mlse_top
 
 # ================================================================== cleaning
 clean-build:

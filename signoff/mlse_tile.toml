@@ -5,6 +5,10 @@
 include = "signoff/mlse_tile.limits.toml"
 design  = "designs/mlse_tile.json"
 
+# The workload's run; the base grade names its period (make base-grade).
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/mlse_tile/1_synth.v"
 odb   = "build/mlse_tile/final.odb"
@@ -39,3 +43,7 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "$workload"

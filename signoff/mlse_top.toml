@@ -7,9 +7,11 @@ design  = "design.json"
 patience = 4
 
 # The routed tile's views by default. The early run in CI names the placed
-# tile's with -D tile_views=build/mlse_top/tile.
+# tile's with -D tile_views=build/mlse_top/tile, and the base grade names
+# the workload's period (make base-grade).
 [vars]
 tile_views = "build/mlse_tile/views"
+workload   = "test=workload"
 
 [files]
 synth = "build/mlse_top/1_synth.v"
@@ -70,7 +72,7 @@ reason = "scan flops are swapped in after floorplan, stitched after global place
 # ---------------------------------------------------------------- power
 # The feed points under the die's bumps are in mlse_top.bumps.toml.
 [power]
-workload = "test=workload"
+workload = "$workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 
