@@ -27,10 +27,14 @@ handed off, and ``MLSE_CLK_PERIOD=1129.4`` in the environment times the
 885.4 MHz grade with the same files. The hand-off manifest names the grade
 of its views.
 
-These notes describe release 1.1 (commit ``c42b5d4``). Both levels were
-built to GDS by ``make signoff`` from a clean checkout in run 18, and
-sign-off passed at both levels (section 11). The flat timing of both
-levels passes in ``func`` and ``shift``.
+These notes describe release 1.1 (commit ``c42b5d4``), the 885.4 MHz
+grade. Both levels were built to GDS by ``make signoff`` from a clean
+checkout in run 18, and sign-off passed at both levels (section 11). The
+flat timing of both levels passes in ``func`` and ``shift``. Version 1.2,
+the 937.5 MHz grade, is not yet released. Its working build (run 21)
+passed sign-off at both levels at 1066.7 ps, with its ports and
+outlines unchanged, and the Datasheet's section 12.4 lists what it
+changes.
 
 Release 1.1 differs from release 1.0 (``27546b8``) in the top's flow and
 in the tile's TT and FF timing models. The register files and the input

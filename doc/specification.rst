@@ -929,7 +929,9 @@ Two kinds of group are clocked ahead of the target by whole delay buffers
 (``flow/mlse_top/schedule.tcl``, found by query), as listed in the table
 below. Each advance is taken from the slack on both sides of the group in
 run 15, the build of release 1.0 on its clock-repaired database, where
-every group still stood at the target. A delay buffer moves a clock pin by
+every group still stood at the target. At 1066.7 ps it was derived again
+from run 21's tree before hold repair, with the advances in place, and
+both stay (second table below). A delay buffer moves a clock pin by
 about 18 ps at SS and 11 ps at FF, since the tree's delays at FF are 0.62
 of those at SS (mean register latency 241.9 and 390.4 ps).
 
@@ -963,9 +965,32 @@ of those at SS (mean register latency 241.9 and 390.4 ps).
        feed move with them, so that the transfer between the two keeps
        its hold. Setup into either set was at least 507 ps at SS.
 
+The schedule at 1066.7 ps is checked against run 21's tree before hold
+repair (``scan_order.odb``, placement parasitics) in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - Run 21, 1066.7 ps
+   * - Register files
+     - Setup into the macros is at least +317.1 ps at SS, and hold out of
+       them at least +107.4 ps at FF, so both keep more than the 90 ps
+       of the advance. Their inputs' hold is +21.3 ps at FF, above the
+       10 ps margin, so a smaller advance would bring hold buffers back.
+   * - Input stage
+     - Hold from the sample ports is -27.7 ps at FF and -25.0 ps at SS,
+       and setup from them at least +199.4 ps. A third buffer would move
+       the capture registers 18 ps further from the mean, past the 53.3 ps
+       window (5% of 1066.7 ps) that the port registers' own spread of
+       about 28 ps at SS leaves room for, so the advance stays at two and
+       hold repair covers the rest: 673 buffers behind the sample ports in
+       run 21, against 526 in run 18.
+
 The tree must meet the following targets at SS, TT and FF in both modes:
-every port register within the ``clocks`` check's window of 56.5 ps from
-the mean, the skew of the balanced groups' flops under 70 ps at SS on the
+every port register within the ``clocks`` check's window of 5% of the
+period from the mean (53.3 ps at 1066.7 ps, 56.5 ps at 1129.4 ps), the skew of the balanced groups' flops under 70 ps at SS on the
 flow's own report, each early group within one delay buffer of its goal,
 each tile's mean register arrival within 20 ps of the top registers that
 feed it, and a clock-pin slew under 60 ps at TT. In ``func`` those are the
@@ -1097,15 +1122,16 @@ the edge, and the AHB slave registers its response.
 
 Every tile port except ``clk`` is registered just inside the tile. The
 tile's input and output delays give the top 65% of the ``clk`` period
-(``constraints/mlse_tile.sdc``)::
+(``constraints/mlse_tile.sdc``), which at 1066.7 ps gives::
 
-    top side  = 0.65 x 1129.4 ps     = 734 ps
-    tile side = 1129.4 ps - 734 ps   = 395 ps
+    top side  = 0.65 x 1066.7 ps     = 693 ps     (1129.4 ps: 734 ps)
+    tile side = 1066.7 ps - 693 ps   = 373 ps     (1129.4 ps: 395 ps)
 
-The tile's 395 ps hold one port flop and a buffer. The top's 734 ps cover the
-launching or capturing flop and up to about 200 um of buffered spine wire.
-A longer top route gets a repeater stage, which the feed latency absorbs
-(section 5.5).
+The tile's 373 ps hold one port flop and a buffer: in run 21 the tile's
+worst input path kept +134.7 ps and its worst output path +173.3 ps at SS
+within them. The top's 693 ps cover the launching or capturing flop and up
+to about 200 um of buffered spine wire. A longer top route gets a repeater
+stage, which the feed latency absorbs (section 5.5).
 
 The placed tile has the timing margins given in the table below, at SS with
 placement parasitics and ideal clocks (``runs/02_tile_placement.rst``). They
@@ -1130,6 +1156,13 @@ are not yet routed figures.
 
 Routed and extracted, the tile keeps +21.9 ps of setup at SS, +9.9 ps of
 hold at SS and +0.8 ps at FF (``runs/08_signoff_first_pass.rst``).
+
+At 1066.7 ps, with the RTL and flow of release 1.2, the placed tile has
+these margins at SS with placement parasitics and ideal clocks (run 21,
+detailed placement): the branch-metric minimum +104.3 ps, the
+add-compare-select loop +68.4 ps, the level table +116.2 ps and the level
+sums +46.5 ps. Routed and extracted it keeps +53.8 ps of setup at SS,
++21.9 ps of hold at SS and +7.2 ps at FF (run 21).
 
 Each level's hold margin follows from the measured difference between the
 flow's timing and sign-off's. On the same routed database the flow's
@@ -1338,3 +1371,11 @@ The base grade is timed on the same layout by a sign-off run of the timing
 and power checks with ``MLSE_CLK_PERIOD=1129.4``, into an output folder of
 its own. Its ``sdc`` check then fails on the design's target period, which
 is the 937.5 MHz grade's.
+
+Run 21 built both levels of version 1.2 at 8 threads in a working build
+folder, and both gave SIGNOFF PASS at 1066.7 ps: setup +53.8 ps at the tile
+and +121.1 ps at the top (*est.*), hold +7.2 and +3.4 ps at FF, and 955
+hold buffers at the top. On the same layout at 1129.4 ps the setup margins
+are +116.5 and +152.4 ps (``runs/21_preview_1_2.rst``). The release run of
+version 1.2 from a clean checkout is still to be made.
+

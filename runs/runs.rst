@@ -194,3 +194,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0 (trial G)
      - synthesis 3,655.4 to 3,940.5 um2 over the trials, 3,705.8 um2 adopted
+   * - 21
+     - both
+     - version 1.2 at 937.5 MHz: both levels to GDS at 8 threads in a working build, sign-off with ``--record``, own checks, ``make base-grade``
+     - +53.8 tile, +121.1 top; at 1129.4 ps +116.5 tile, +152.4 top
+     - 0
+     - +7.2 tile, +3.4 top (FF)
+     - 0
+     - 0
+     - tile 4,128.9 um2, top 2,462.0 um2; 955 hold buffers, 15 on shift paths; tile and top SIGNOFF PASS; first detailed route without a repair round

@@ -1,36 +1,36 @@
 name,figure,value
 mlse_tile,bench_block_throughput,6
-mlse_tile,bench_cycles,4445
+mlse_tile,bench_cycles,4446
 mlse_tile,bench_engine_throughput,0.75
-mlse_tile,bench_steady_end_ns,4879.2
-mlse_tile,bench_steady_start_ns,397.8
-mlse_tile,cell_area_um2,4035.36
+mlse_tile,bench_steady_end_ns,4609
+mlse_tile,bench_steady_start_ns,376.3
+mlse_tile,cell_area_um2,4128.92
 mlse_tile,core_area_um2,6258.39
 mlse_tile,die_area_um2,6604.81
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,0.000818
-mlse_tile,period_ns,1.1294
-mlse_tile,power_mw,11.6359
-mlse_tile,setup_slack_ns,0.021864
-mlse_tile,synth_cells,29329
+mlse_tile,hold_slack_ns,0.007218
+mlse_tile,period_ns,1.0667
+mlse_tile,power_mw,12.9739
+mlse_tile,setup_slack_ns,0.053808
+mlse_tile,synth_cells,29542
 mlse_tile,timed_endpoints,12186
-mlse_tile,wire_length_um,142689
+mlse_tile,wire_length_um,151724
 mlse_top,bench_block_throughput,6
-mlse_top,bench_cycles,4445
+mlse_top,bench_cycles,4446
 mlse_top,bench_engine_throughput,0.75
-mlse_top,bench_steady_end_ns,4879.2
-mlse_top,bench_steady_start_ns,397.8
-mlse_top,cell_area_um2,2446.17
+mlse_top,bench_steady_end_ns,4609
+mlse_top,bench_steady_start_ns,376.3
+mlse_top,cell_area_um2,2461.96
 mlse_top,core_area_um2,80739.2
 mlse_top,die_area_um2,86844.9
 mlse_top,excepted_endpoints,1318
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.009201
-mlse_top,max_delays_ns,11.1294
-mlse_top,period_ns,1.1294
-mlse_top,power_mw,229.729
-mlse_top,setup_slack_ns,0.111082
+mlse_top,hold_slack_ns,0.003393
+mlse_top,max_delays_ns,11.0667
+mlse_top,period_ns,1.0667
+mlse_top,power_mw,246.978
+mlse_top,setup_slack_ns,0.121065
 mlse_top,synth_cells,10919
-mlse_top,timed_endpoints,19229
-mlse_top,wire_length_um,236209
+mlse_top,timed_endpoints,19233
+mlse_top,wire_length_um,236656

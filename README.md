@@ -1,112 +1,115 @@
 # Carnforth-MLSE
 
 Carnforth-MLSE is the joint two-lane PAM4 maximum-likelihood sequence detector
-of an 800G eight-wavelength receive DSP, built in ASAP7 at 885.4 MHz. Eight
-tiles of one detector engine each sit in two rows around a spine of 20 SRAM
-macros that holds the corner-turn, the survivor memories, eight traceback
-units, the reorder buffer and the AHB-Lite registers. The block takes 12 joint
-samples in at most every second cycle and returns 12 Gray-coded symbol pairs
-for each of them, 6 decisions per cycle at full rate.
+of an 800G eight-wavelength receive DSP, built in ASAP7. Its core clock is
+the lane rate over 60, and one layout serves two speed grades: 937.5 MHz for
+56.25 GBd lanes and 885.4 MHz for 53.125 GBd lanes. Eight tiles of one
+detector engine each sit in two rows around a spine of 20 SRAM macros that
+holds the corner-turn, the survivor memories, eight traceback units, the
+reorder buffer and the AHB-Lite registers. The block takes 12 joint samples
+in at most every second cycle and returns 12 Gray-coded symbol pairs for
+each of them, 6 decisions per cycle at full rate.
 
-![Routed top level](runs/18_top_routed.png)
+![Routed top level](runs/21_top_routed.png)
 
 The routed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
 to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.1 is released at commit `c42b5d4`. Run 18 built it with `make
-signoff THREADS=8` from a fresh clone of `2a3538f` with an empty `build/`
-and an empty HOME, moved on to `c42b5d4` (a renewed `runs/signoff.csv`
-only) before its sign-off steps: SIGNOFF PASS at both levels. That run was
-stopped in its scan shift step of the top by a machine shutdown, and its
-last four own checks had passed when run by hand on the same build
-(runs/18_release_1_1.rst). Run 19 repeated `make signoff THREADS=8` on a
-new machine, from a fresh clone of `e3fb269` (release 1.1 with documents
-only) with an empty `build/` and an empty HOME, and every step passed:
-SIGNOFF PASS at both levels and every own check (`signoff at 8 threads: 16
-passed, 0 failed`), with every sign-off figure equal to run 18's. `signoff
-run --release` passed at both levels in both runs, and `make handoff`
-wrote the views listed in `runs/19_handoff_manifest.txt`
-(runs/19_clean_release.rst). The commits after `c42b5d4` change only
-documents, run records and pictures. The table gives run 18's figures,
-which run 19 repeated. Timing is at SS (0.63 V, 100 C) with 5% OCV and
-extracted parasitics unless a corner is named. Figures marked *est.* rest
-on the tile's abstract and timing views or on the register files'
-typical-only models: timing through the register-file pins, macro power
-and the IR drop that follows from it.
+Version 1.2, the 937.5 MHz grade, is in progress and not released. Its RTL,
+constraints and flow are at HEAD, which differs from the released version
+1.1 in the tile's RTL and flow, the constraints and the top's repair before
+routing (specification section 12.4). Run 21 built commit `41def35` at 8
+threads in a working build folder, not from a clean checkout, and renewed
+`runs/signoff.csv` from its sign-off runs (runs/21_preview_1_2.rst).
+Both levels gave SIGNOFF PASS at 1066.7 ps, the tile with 27 checks and
+the top with 29, `lock` and `goals` among them, and every own check that
+`make signoff` runs passed on that build. The clean `make signoff` of a release commit, beside the
+locked limits, is still to be run, and so are `signoff run --release` and
+`make handoff` for version 1.2.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock | 1129.4 ps | setup +21.9 ps tile, +111.1 ps top (*est.*); flat timing of both levels +21.9 ps in `func`, +4,572.9 ps in `shift` | run 18 |
-| Hold | 0 ps or more | tile +9.9 ps SS, +0.8 ps FF; top +12.8 ps SS, +9.2 ps FF (*est.*); flat timing of both levels +12.3 ps SS, +5.2 ps FF in both modes | run 18 |
-| Port-register skew at the top | 56.5 ps | 45.8 ps SS, 32.8 ps TT, 25.5 ps FF, no register over; the input stage is clocked 36 ps early by plan (specification 10.3) | run 18 |
-| Top register skew (flow's report, balanced groups) | under 70 ps | 39.2 ps SS, 26.8 ps TT, 31.2 ps FF | run 18 |
-| Tile against the top registers that feed it | within 20 ps | `func`: -15.6 ps SS, -11.5 ps TT, -8.9 ps FF; `shift`, against the last top flops of its chains: -19.1 ps SS, -11.7 ps TT, 10.5 ps FF (largest, mean register arrival) | run 18 |
-| Clock-pin slew at TT | 60 ps | tile 39.2 ps, top 35.1 ps | run 18 |
-| Slew | 320 ps | tile met; top 298.3 ps worst | run 18 |
-| Scan shift (100 MHz) | met | setup +3,296 ps tile, +4,546.2 ps top; every chain flushed at both levels, the top's through its 279 lock-up latches | run 18 |
-| Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine | bench `workload` |
-| Block throughput | | 6 decisions per cycle, 12 per accepted cycle | bench `workload` |
-| Tile size | plan 24,000 cells | 28,856 logic cells, one engine | run 18 |
-| Top's own size | plan 14,000 cells | 10,202 logic cells; 241,050 logic cells in all levels | run 18 |
-| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2), core 79.11 x 79.11 um, 65.0% routed | run 18 |
-| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), aspect ratio 1.53 | run 18 |
-| Channels between tiles | at most 10 um | 9.88 um | run 18 |
-| SLVT share | at most 32% per level | tile 6.1%, top 4.0% | run 18 |
-| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.81 um on the routed tile | run 18 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | run 18 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, the three survivors of the first draw proved equivalent at the ports; tile 29 of 30 and 15 of 20 | run 18 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.27% VDD, 0.36% VSS; top 1.39% VDD, 1.58% VSS; together 1.65% VDD, 1.93% VSS (*est.*) | run 18 |
-| Hold buffers at the top | at most 1,600, 100 on shift paths | 865, 18 of them on shift paths (3,228 and 969 in run 15) | run 18 |
-| DRC, LVS, routing | clean | both levels pass | run 18 |
-| Power in the workload | | tile 11.64 mW, block 229.7 mW (*est.*); top logic 11.04 mW, register files 98.0 mW | run 18 |
+Version 1.1 (commit `c42b5d4`) is the released 885.4 MHz grade, signed off
+from clean builds in runs 18 and 19. Release 1.0 is commit `27546b8`. A
+released version is not changed, and each release builds from its own
+commit.
 
-Version 1.1 recovers the top's hold buffers at their causes (runs/16,
-review R49 to R52), from 3,228 in run 15 to 865 in run 18:
-- The register files and the input stage are clocked five and two delay
-  buffers ahead of the tree's target (`flow/mlse_top/schedule.tcl`,
-  specification section 10.3). No register-file input has a hold buffer.
-- The scan chains are ordered again after the clock tree, with 279
-  lock-up latches where a chain crosses between clock branches, and each
-  core chain's top part ends on a flop of a balanced group, so that a
-  tile is fed in `shift` from registers clocked at the tree's target
-  (`flow/mlse_top/scan_order.tcl`, specification section 9, review R55).
-  18 hold buffers sit on shift paths instead of 969.
-- The tile's TT and FF views time each output at every load and read hold
-  no better than flat timing at any tile pin (`scripts/model_hold.tcl`,
-  a step of `make signoff`), so the routed repair runs only on negative
-  hold or an electrical violation (specification section 11.5).
-- The top's standard cells fell from 2,521.5 to 2,398.5 um2 and their
-  power from 11.46 to 11.04 mW (*est.*, `scripts/cell_classes.py`), and
-  sign-off's cell area from 2,569.2 to 2,446.2 um2 and power from 230.15
-  to 229.73 mW (runs 15 and 18).
-- The clock tree stage places its shared delay buffers in the order of
-  their drivers' names, so that a build repeats exactly from its commit
-  (review R54). Run 18's clean build and preview 6 of the same commit
-  wrote byte-identical netlists and DEF of both levels.
+The table gives run 21's figures at 1066.7 ps (937.5 MHz) and at 1129.4 ps
+(885.4 MHz) on the same layout, beside release 1.1's (run 18). Timing is at
+SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a corner is
+named. Figures marked *est.* rest on the tile's abstract and timing views or
+on the register files' typical-only models: timing through the
+register-file pins, macro power and the IR drop that follows from it.
 
-Release 1.0 is commit `27546b8` (run 13). Commit `6eca10e` then changed
-the top's clock tree under the same version (review R53); that change
-belongs to version 1.1. A released version is not changed: the next change
-is a new version. Each release builds from its own commit.
+| Target | Limit | 937.5 MHz, 1066.7 ps (run 21) | 885.4 MHz, 1129.4 ps (run 21, same layout) | Release 1.1 (run 18) |
+| --- | --- | --- | --- | --- |
+| Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +53.8 ps tile, +121.1 ps top (*est.*); flat timing of both levels +53.8 ps | setup +116.5 ps tile, +152.4 ps top (*est.*) | +21.9 ps tile, +111.1 ps top at 1129.4 ps |
+| Hold | 0 ps or more | tile +21.9 ps SS, +7.2 ps FF; top +22.8 ps SS, +3.4 ps FF (*est.*); flat timing +22.3 ps SS, +3.4 ps FF | the same | tile +0.8 ps FF, top +9.2 ps FF |
+| Port-register skew at the top | 5% of the period | 39.9 ps of 53.3 ps | 39.9 ps of 56.5 ps | 45.8 ps of 56.5 ps |
+| Clock-pin slew at TT | 60 ps | tile 29.6 ps, top 37.0 ps | the same | tile 39.2 ps, top 35.1 ps |
+| Slew | 320 ps | met at both levels; no repair round after the first detailed route | the same | one repair round, 12 pins over 320 ps |
+| Scan shift (100 MHz) | met | setup +3,261 ps tile, +4,586 ps top; every chain flushed, tile 4 of 4, top 17 of 17 through 281 lock-up latches | | every chain flushed |
+| Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine (bench `workload`) | | 0.75 |
+| Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2); 62.7% start utilization, 66.5% routed | | the same die; 61.9% and 65.0% |
+| Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), 9.88 um channels | | the same |
+| SLVT share | at most 32% per level | tile 6.9%, top 4.0% | | tile 6.1%, top 4.0% |
+| Bit-slice registers | within 2 um of plan | 644 registers, worst 0.56 um | | worst 0.81 um |
+| Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, its three survivors proved equivalent at the ports; tile 29 of 30 and 15 of 20 | | top 27 and 16, tile 29 and 15 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.99% on VSS (*est.*) | | together 1.93% on VSS |
+| Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
+| DRC, LVS, routing | clean | both levels pass | | both pass |
+| Power in the workload | | tile 12.97 mW, block 247.0 mW (*est.*); top logic 11.85 mW, register files 103.7 mW | tile 12.24 mW, block 240.6 mW (*est.*); top logic 11.19 mW, register files 98.0 mW | tile 11.64 mW, block 229.7 mW; top logic 11.04 mW, register files 98.0 mW |
+
+What version 1.2 changes, with the report behind each change:
+- Release 1.1's routed tile timed at 1066.7 ps failed its branch-metric
+  paths by 40.8 ps at 270 endpoints, and its add-compare-select loop kept
+  +10.3 ps (`scripts/path_classes.tcl`, runs/20_grade_937.rst). The
+  minimum of the four branch sums now compares them pairwise side by side,
+  and the loop's candidate sum uses a carry tree with kept nets
+  (`rtl/mlse_carry_lookahead.sv`). Both modules are proved equal to
+  release 1.1's by SAT miters, and the testbench passes unchanged (review
+  R57).
+- The error and branch-metric registers hang below clock gates whose paths
+  part at the tile's root, and OCV took 38.5 ps between them. Two delay
+  buffers ahead of the branch-metric gate clock those registers about
+  36 ps later (review R58).
+- The tile's repairs work to 20 ps of setup and 10 ps of hold (reviews R59
+  and R60), and its floorplan holds the frozen outline (review R61): 62.7%
+  start utilization against release 1.1's 61.9%.
+- The top's repair before routing keeps a 25% slew margin (review R56).
+  Run 21's first detailed route left no slew violation, so no repair
+  round ran.
+- The core period comes from one file, `constraints/mlse_grade.sdc`, and
+  `MLSE_CLK_PERIOD` sets another one; `make base-grade` times the
+  885.4 MHz grade on the built layout. Each level's sign-off has a goal of
+  at most 1.0667 ns on the `clk` period.
 
 Still open:
-- Run 18's first detailed route left 12 pins up to 6.8 ps over the
-  320 ps slew limit, so one repair round ran. It added 3 buffers for slew
-  and 79 hold buffers to the 10 ps margin, and rerouted 478 nets in
-  32.1 minutes (review R56). The repair before routing works to the limit
-  with no slew margin.
-- The second detailed route after a repair still walks every region:
-  32.1 minutes in run 18 for 478 changed nets.
-- Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the 4.9 mW that
-  each register file's Liberty gives, so the top's power and IR drop count
-  98 mW of macro power beyond the requirements' assumption and err high
-  (review R40).
+- Version 1.2 is not released: the clean `make signoff THREADS=8` of its
+  release commit beside the locked limits, `signoff run --release` at both
+  levels and `make handoff` from that build are still to be run.
+- A new tile mutant survives: `rtl/mlse_engine_minimum.sv:48`,
+  `!keeps[1][2]` stuck at 1 in the minimum for previous pair (1, 2) and
+  next state 3. It needs a step whose best pair is (1, 3) with (3, 1) the
+  next among the four pairs of state 3; with the nominal taps no sample
+  gives that on the decided path, and the stress case's saturated levels
+  keep the path from being steered there (runs/21_preview_1_2.rst). The
+  tile's bars are met (29 of 30, 15 of 20), and its five control
+  survivors are release 1.1's.
+- 673 of the top's 955 hold buffers sit behind the sample inputs, 147 more
+  than in run 18: the input stage stays two delay buffers early, because a
+  third would move its registers out of the 53.3 ps port-register window.
+- Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
+  files' Liberty power, so the top's power and IR drop err high (review
+  R40).
 - `scripts/model_hold.tcl` repeats about eight lines of
   `scripts/flat_timing.tcl`'s netlist reading.
 - 14 hold buffers on shift paths sit behind `scan_in` ports, whose first
   flop is taken by placement whatever its clock arrival.
+- No repair round ran after the top's first detailed route in run 21, so
+  the second detailed route's time after a repair, 32.1 minutes for 478
+  nets in run 18, was not measured again.
 
 ## Use
 
