@@ -124,6 +124,7 @@ sign-off.
 | `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; it names its thread count (8 by default, `THREADS=`) |
 | `make record` | renews `runs/signoff.csv` from a sign-off run of both built levels, by hand after a change that moves the figures |
 | `make handoff` | every hand-off view of both levels in `build/handoff/` with a manifest, after `make signoff`; `SIGNOFF_OUT=` names the sign-off runs whose extraction it hands off (`build/signoff`) |
+| `make base-grade` | the timing checks and power of both built levels at 1129.4 ps (885.4 MHz), into `build/signoff-base/`; `MLSE_CLK_PERIOD` (ps) sets the period of the constraints |
 | `make mutant-proofs` | the SBY proofs that the top's surviving mutants are equivalent at the ports, and their counterexample cases |
 | `make tile` | the tile from synthesis through detailed placement, reports and picture |
 | `make handoff-tile` | the tile's clock tree, routing, fill, GDS and SS, TT and FF views |
