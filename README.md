@@ -43,8 +43,8 @@ register-file pins, macro power and the IR drop that follows from it.
 
 | Target | Limit | 937.5 MHz, 1066.7 ps (run 21) | 885.4 MHz, 1129.4 ps (run 21, same layout) | Release 1.1 (run 18) |
 | --- | --- | --- | --- | --- |
-| Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +53.8 ps tile, +121.1 ps top (*est.*); flat timing of both levels +53.8 ps | setup +116.5 ps tile, +152.4 ps top (*est.*) | +21.9 ps tile, +111.1 ps top at 1129.4 ps |
-| Hold | 0 ps or more | tile +21.9 ps SS, +7.2 ps FF; top +22.8 ps SS, +3.4 ps FF (*est.*); flat timing +22.3 ps SS, +3.4 ps FF | the same | tile +0.8 ps FF, top +9.2 ps FF |
+| Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +53.8 ps tile, +121.1 ps top (*est.*); flat timing of both levels +53.8 ps | setup +116.5 ps tile, +152.4 ps top (*est.*), `make base-grade` | +21.9 ps tile, +111.1 ps top at 1129.4 ps |
+| Hold | 0 ps or more | tile +21.9 ps SS, +7.2 ps FF; top +22.8 ps SS, +3.4 ps FF (*est.*); flat timing +22.3 ps SS, +3.4 ps FF | tile and top as at 1066.7 ps (flat timing not run) | tile +0.8 ps FF, top +9.2 ps FF |
 | Port-register skew at the top | 5% of the period | 39.9 ps of 53.3 ps | 39.9 ps of 56.5 ps | 45.8 ps of 56.5 ps |
 | Clock-pin slew at TT | 60 ps | tile 29.6 ps, top 37.0 ps | the same | tile 39.2 ps, top 35.1 ps |
 | Slew | 320 ps | met at both levels; no repair round after the first detailed route | the same | one repair round, 12 pins over 320 ps |
