@@ -214,7 +214,10 @@ commands, and each passed:
      - PASS
    * - mutant proofs
      - 6 of 6 cases as expected (``formal/engine.sby`` now reads
-       ``rtl/mlse_carry_lookahead.sv``)
+       ``rtl/mlse_carry_lookahead.sv``). The top's draw numbers its three
+       survivors 9, 14 and 24, which were 8, 13 and 23 before the new
+       module; ``formal/cases/top_mutant_08.toml`` and the others name
+       them by their edits, which are unchanged
    * - hold buffers of the top
      - 955: 673 from input ports, 267 from top logic, 15 on shift paths
 
