@@ -1367,12 +1367,12 @@ unchanged. The changes are listed in the table below.
    * - sign-off
      - a goal of at most 1.0667 ns on the ``clk`` period at both levels
 
-The base grade is timed on the same layout by ``make base-grade``: a
-sign-off run of the timing checks and power at each level with
-``MLSE_CLK_PERIOD=1129.4``, the workload at 1.1294 ns, and an output folder
-of its own. The ``sdc`` check is left out of that run, because its target
-item holds the period to the design's target, which is the 937.5 MHz
-grade's; the SDC files themselves are the ones that the main run checks.
+The base grade is timed on the same layout by ``make base-grade``, a step
+of ``make signoff``: a sign-off run of the timing checks and power at each
+level with ``MLSE_CLK_PERIOD=1129.4``, the workload at 1.1294 ns, and an
+output folder of its own. The ``sdc`` check is left out of that run,
+because its target item holds the period to the design's target, which is
+the 937.5 MHz grade's. The SDC files are the ones that the main run checks.
 
 Run 21 built both levels of version 1.2 at 8 threads in a working build
 folder, and both gave SIGNOFF PASS at 1066.7 ps: setup +53.8 ps at the tile

@@ -23,6 +23,9 @@ step top-handoff make --no-print-directory handoff-top THREADS="$threads"
 step signoff-tile signoff run signoff/mlse_tile.toml -j "$jobs"
 step signoff-top signoff run signoff/mlse_top.toml -j "$jobs"
 
+# The 885.4 MHz grade's timing and power on the same layout
+step base-grade make --no-print-directory base-grade SIGNOFF_JOBS="$jobs"
+
 # Own checks of what sign-off does not measure
 mkdir -p build/own
 

@@ -121,7 +121,7 @@ sign-off.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, schedule proof, function, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; it names its thread count (8 by default, `THREADS=`) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the 885.4 MHz grade's timing and power (`make base-grade`), flat timing and the project's own checks; it names its thread count (8 by default, `THREADS=`) |
 | `make record` | renews `runs/signoff.csv` from a sign-off run of both built levels, by hand after a change that moves the figures |
 | `make handoff` | every hand-off view of both levels in `build/handoff/` with a manifest, after `make signoff`; `SIGNOFF_OUT=` names the sign-off runs whose extraction it hands off (`build/signoff`) |
 | `make base-grade` | the timing checks and power of both built levels at 1129.4 ps (885.4 MHz), into `build/signoff-base/`; `MLSE_CLK_PERIOD` (ps) sets the period of the constraints |
