@@ -1282,6 +1282,16 @@ the table below.
      - the start state of each window after every predecessor and index
        at the last step of the one before, case ``window_start``
 
+A second testbench of the tile configuration, ``tests/mlse_minimum_tb.sv``,
+drives the block through its ports with case ``minimum_crosstalk`` from
+``model/gen_minimum_case.py``. Its taps (40, 12, 16, 36, 10 and 14) have
+crosstalk of about 40% of the main taps and saturate no level. Every eighth
+sample sends the pair (1, 2) and then (1, 3), so that the decided path
+passes a step into state 3 whose least branch sum is decided only by the
+compare of parallel symbols 1 and 2 in ``mlse_engine_minimum``. With
+nominal taps no sample gives that order of the four sums. Sign-off counts
+this testbench in coverage and mutants, but not at a release.
+
 The project's own checks cover what the sign-off command does not measure.
 ``scripts/scan_shift.py`` shifts patterns through every chain of a level's
 final netlist and checks each chain's length, inversion and flop order.

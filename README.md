@@ -55,7 +55,7 @@ register-file pins, macro power and the IR drop that follows from it.
 | SLVT share | at most 32% per level | tile 6.9%, top 4.0% | | tile 6.1%, top 4.0% |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.56 um | | worst 0.81 um |
 | Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, its three survivors proved equivalent at the ports; tile 29 of 30 and 15 of 20 | | top 27 and 16, tile 29 and 15 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, its three survivors proved equivalent at the ports; tile 30 of 30 and 15 of 20 with `tests/mlse_minimum_tb.sv`, 29 of 30 at a release | | top 27 and 16, tile 29 and 15 |
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.99% on VSS (*est.*) | | together 1.93% on VSS |
 | Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
 | DRC, LVS, routing | clean | both levels pass | | both pass |
@@ -89,14 +89,11 @@ Still open:
 - Version 1.2 is not released: the clean `make signoff THREADS=8` of its
   release commit beside the locked limits, `signoff run --release` at both
   levels and `make handoff` from that build are still to be run.
-- A new tile mutant survives: `rtl/mlse_engine_minimum.sv:48`,
-  `!keeps[1][2]` stuck at 1 in the minimum for previous pair (1, 2) and
-  next state 3. It needs a step whose best pair is (1, 3) with (3, 1) the
-  next among the four pairs of state 3; with the nominal taps no sample
-  gives that on the decided path, and the stress case's saturated levels
-  keep the path from being steered there (runs/21_preview_1_2.rst). The
-  tile's bars are met (29 of 30, 15 of 20), and its five control
-  survivors are release 1.1's.
+- At a release, the tile's mutant 4 (`rtl/mlse_engine_minimum.sv:48`,
+  `!keeps[1][2]` stuck at 1) still survives, because sign-off counts only
+  the locked testbench there (29 of 30, 15 of 20). The testbench
+  `tests/mlse_minimum_tb.sv` catches it in the normal sign-off run. The
+  five control survivors are release 1.1's.
 - 673 of the top's 955 hold buffers sit behind the sample inputs, 147 more
   than in run 18: the input stage stays two delay buffers early, because a
   third would move its registers out of the 53.3 ps port-register window.
@@ -143,7 +140,7 @@ changes.
 | `rtl/` | SystemVerilog of both levels, SRAM models in `rtl/sim/` |
 | `tb/` | top-level testbench, scan shift and reset benches of the own checks |
 | `model/` | reference model, schedule proofs, vector generator |
-| `tests/cases/` | generated test vectors, and the bad inputs on which each own check was seen to fail |
+| `tests/` | the second testbench of the tile configuration, generated test vectors, and the bad inputs on which each own check was seen to fail |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the project's own stages |
 | `formal/` | equivalence proofs of the top's surviving mutants |
