@@ -82,14 +82,17 @@ STAGES = {
 # since the SPEF comes from that run.
 SIGNED = {
     "mlse_tile": ["build/mlse_tile/final.odb", "build/mlse_tile/final.gds",
-                  "constraints/mlse_grade.sdc", "constraints/mlse_tile.func.sdc",
-                  "constraints/mlse_tile.shift.sdc"],
+                  "constraints/mlse_tile.func.sdc", "constraints/mlse_tile.shift.sdc"],
     "mlse_top":  ["build/mlse_top/final.odb", "build/mlse_top/final.gds", "build/mlse_tile/final.gds",
                   f"{TILE_VIEWS}/mlse_tile.lef", f"{TILE_VIEWS}/mlse_tile_ss.lib",
                   f"{TILE_VIEWS}/mlse_tile_tt.lib", f"{TILE_VIEWS}/mlse_tile_ff.lib",
-                  "constraints/mlse_grade.sdc", "constraints/mlse_top.func.sdc",
-                  "constraints/mlse_top.shift.sdc"],
+                  "constraints/mlse_top.func.sdc", "constraints/mlse_top.shift.sdc"],
 }
+
+# The mode files source constraints/mlse_grade.sdc, which sign-off therefore
+# does not list among its inputs. Its period is held to the clk period that
+# each sign-off run timed instead.
+PERIOD_TOLERANCE_NS = 0.00005
 
 
 class Failed(Exception):
@@ -120,6 +123,12 @@ def signoff_runs(signoff):
             problems.append(f"{report} is not JSON: {error}")
             continue
         verdicts[level] = run.get("verdict", "unknown")
+        period = run.get("figures", {}).get("period_clk_ns")
+        if not isinstance(period, (int, float)):
+            problems.append(f"{level}: the sign-off run gives no period_clk_ns figure")
+        elif abs(period - grade_period() / 1000.0) > PERIOD_TOLERANCE_NS:
+            problems.append(f"{level}: the sign-off run timed clk at {period} ns, and "
+                            f"constraints/mlse_grade.sdc sets {grade_period() / 1000.0:.4f} ns")
         inputs = run.get("inputs", {})
         for name in names:
             if name not in inputs:
@@ -234,13 +243,18 @@ def stage_origin(origin):
     return f"stage {level} {stage} ({key})", threads
 
 
-def grade_text():
-    """The clk period that constraints/mlse_grade.sdc sets, and its speed grade."""
+def grade_period():
+    """The clk period in ps that constraints/mlse_grade.sdc sets."""
     text = Path("constraints/mlse_grade.sdc").read_text()
     found = re.search(r"^set core_period\s+([\d.]+)\s*$", text, re.MULTILINE)
     if not found:
         raise Failed("constraints/mlse_grade.sdc: no 'set core_period' line")
-    period = float(found[1])
+    return float(found[1])
+
+
+def grade_text():
+    """The clk period of constraints/mlse_grade.sdc and its speed grade."""
+    period = grade_period()
     return (f"clk {period:.1f} ps ({1e6 / period:.1f} MHz) in constraints/mlse_grade.sdc; "
             "MLSE_CLK_PERIOD=1129.4 times the 885.4 MHz grade on these views")
 
