@@ -1116,3 +1116,26 @@ The findings below come from the 937.5 MHz grade, whose core period of
        after scan insertion (specification section 11.1).
      - own check ``scripts/check_floorplan.py`` (start utilization 61% to
        63%); ``signoff`` goal ``die_area_um2``; run 21
+   * - R62
+     - ``scripts/handoff.py`` required ``constraints/mlse_grade.sdc``
+       among the inputs of each level's sign-off run. The mode files
+       source it, so sign-off does not list it, and the release build's
+       ``make handoff`` stopped with ``the sign-off run did not read
+       constraints/mlse_grade.sdc``.
+     - minor
+     - fixed
+     - The script holds the grade file's period to each run's
+       ``period_clk_ns`` figure within 0.05 ps.
+     - case ``tests/cases/handoff_wrong_grade``; run 22
+   * - R63
+     - The tile's mutant 4 (``mlse_engine_minimum.sv:48``,
+       ``'!keeps[1][2]' stuck at 1``) survived the locked testbench. It
+       acts only where the four branch sums hold sum1 <= sum2 < sum0 and
+       sum2 <= sum3, which no sample gives without crosstalk.
+     - minor
+     - fixed
+     - A second testbench of the tile configuration drives crosstalk taps
+       with unsaturated levels and steers the decided path through that
+       step in every window of tile 0 (specification section 12).
+     - ``tests/mlse_minimum_tb.sv``, case ``minimum_crosstalk``; sign-off
+       ``mutants``; run 22

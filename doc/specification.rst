@@ -1311,8 +1311,9 @@ the sign-off line that gave its reason in the commit message: the scheduler
 registers only the upper bits of each window base (``1bfcfff``, review
 R38).
 Coverage from all testbench runs is 100% of lines and branches at both
-levels, and the mutant bars are met (top 27 of 30 and 16 of 20 control,
-tile 29 of 30 and 15 of 20). Any later change to ``rtl/`` needs a reason
+levels, and the mutant bars are met (run 22: top 26 of 30 and 16 of 20
+control, tile 30 of 30 and 15 of 20, or 29 of 30 with the locked
+testbench alone). Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, stated in its commit message.
 
 12.2 Release 1.0
@@ -1384,10 +1385,15 @@ output folder of its own. The ``sdc`` check is left out of that run,
 because its target item holds the period to the design's target, which is
 the 937.5 MHz grade's. The SDC files are the ones that the main run checks.
 
-Run 21 built both levels of version 1.2 at 8 threads in a working build
-folder, and both gave SIGNOFF PASS at 1066.7 ps: setup +53.8 ps at the tile
-and +121.1 ps at the top (*est.*), hold +7.2 and +3.4 ps at FF, and 955
-hold buffers at the top. On the same layout at 1129.4 ps the setup margins
-are +116.5 and +152.4 ps (``runs/21_preview_1_2.rst``). The release run of
-version 1.2 from a clean checkout is still to be made.
+Release 1.2 is commit ``b4912eb``. Run 22 built it from a clean checkout
+with ``make signoff THREADS=8`` beside the locked limits
+(``runs/22_release_1_2.rst``). Both levels gave SIGNOFF PASS at
+1066.7 ps, the tile with 28 checks and the top with 30, and so did
+``signoff run --release``. The setup margins are +53.8 ps at the tile and
++119.9 ps at the top (*est.*), and the hold margins at FF +7.2 and
++3.7 ps, with 955 hold buffers at the top. On the same layout at 1129.4 ps
+the setup margins are +116.5 and +151.2 ps. Every own check of ``make
+signoff`` passed, and ``make handoff`` wrote the 31 views of
+``runs/22_handoff_manifest.txt``. Releases 1.0 (``27546b8``) and 1.1
+(``c42b5d4``) stay the builds of the 885.4 MHz grade at their own commits.
 

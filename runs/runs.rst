@@ -203,3 +203,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile 4,128.9 um2, top 2,462.0 um2; 955 hold buffers, 15 on shift paths; tile and top SIGNOFF PASS; first detailed route without a repair round
+   * - 22
+     - both
+     - release 1.2: make signoff of ``c4e9fe5``, clean checkout beside the locked limits, 8 threads; ``--release`` at both levels and make handoff of ``b4912eb``
+     - +53.8 tile, +119.9 top; at 1129.4 ps +116.5 tile, +151.2 top
+     - 0
+     - +7.2 tile, +3.7 top (FF)
+     - 0
+     - 0
+     - tile 4,128.9 um2, top 2,462.0 um2; 955 hold buffers; tile and top SIGNOFF PASS, also with ``--release``; top route differs from run 21's after one mirrored instance

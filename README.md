@@ -10,53 +10,52 @@ reorder buffer and the AHB-Lite registers. The block takes 12 joint samples
 in at most every second cycle and returns 12 Gray-coded symbol pairs for
 each of them, 6 decisions per cycle at full rate.
 
-![Routed top level](runs/21_top_routed.png)
+![Routed top level](runs/22_top_routed.png)
 
 The routed top level: tiles `u_tile0` to `u_tile3` in the south row, `u_tile4`
 to `u_tile7` mirrored in the north row, and the macro spine between them.
 
 ## Status
 
-Version 1.2, the 937.5 MHz grade, is in progress and not released. Its RTL,
-constraints and flow are at HEAD, which differs from the released version
-1.1 in the tile's RTL and flow, the constraints and the top's repair before
-routing (specification section 12.4). Run 21 built commit `41def35` at 8
-threads in a working build folder, not from a clean checkout, and renewed
-`runs/signoff.csv` from its sign-off runs (runs/21_preview_1_2.rst).
-Both levels gave SIGNOFF PASS at 1066.7 ps, the tile with 27 checks and
-the top with 29, `lock` and `goals` among them, and every own check that
-`make signoff` runs passed on that build. The clean `make signoff` of a release commit, beside the
-locked limits, is still to be run, and so are `signoff run --release` and
-`make handoff` for version 1.2.
+Version 1.2, the 937.5 MHz grade, is released as commit `b4912eb`. Run 22
+built it with `make signoff THREADS=8` from a clean checkout beside the
+locked limits, with an empty `build/` folder and an empty HOME
+(runs/22_release_1_2.rst). Both levels gave SIGNOFF PASS at 1066.7 ps, the
+tile with 28 checks and the top with 30, `lock` and `record` among them,
+and so did `signoff run --release` at both levels. Every own check of
+`make signoff` passed, and `make handoff` wrote the 31 views listed in
+runs/22_handoff_manifest.txt. The layout's inputs are those of commit
+`c4e9fe5`, and the two later commits in that run changed a testbench and
+the hand-off script only.
 
-Version 1.1 (commit `c42b5d4`) is the released 885.4 MHz grade, signed off
-from clean builds in runs 18 and 19. Release 1.0 is commit `27546b8`. A
-released version is not changed, and each release builds from its own
-commit.
+The same layout meets the 885.4 MHz grade (`make base-grade`). Version
+1.1 (commit `c42b5d4`, runs 18 and 19) and version 1.0 (commit `27546b8`)
+remain the released builds of that grade at their own commits. A released
+version is not changed, and each release builds from its own commit.
 
-The table gives run 21's figures at 1066.7 ps (937.5 MHz) and at 1129.4 ps
+The table gives run 22's figures at 1066.7 ps (937.5 MHz) and at 1129.4 ps
 (885.4 MHz) on the same layout, beside release 1.1's (run 18). Timing is at
 SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a corner is
 named. Figures marked *est.* rest on the tile's abstract and timing views or
 on the register files' typical-only models: timing through the
 register-file pins, macro power and the IR drop that follows from it.
 
-| Target | Limit | 937.5 MHz, 1066.7 ps (run 21) | 885.4 MHz, 1129.4 ps (run 21, same layout) | Release 1.1 (run 18) |
+| Target | Limit | 937.5 MHz, 1066.7 ps (run 22) | 885.4 MHz, 1129.4 ps (run 22, same layout) | Release 1.1 (run 18) |
 | --- | --- | --- | --- | --- |
-| Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +53.8 ps tile, +121.1 ps top (*est.*); flat timing of both levels +53.8 ps | setup +116.5 ps tile, +152.4 ps top (*est.*), `make base-grade` | +21.9 ps tile, +111.1 ps top at 1129.4 ps |
-| Hold | 0 ps or more | tile +21.9 ps SS, +7.2 ps FF; top +22.8 ps SS, +3.4 ps FF (*est.*); flat timing +22.3 ps SS, +3.4 ps FF | tile and top as at 1066.7 ps (flat timing not run) | tile +0.8 ps FF, top +9.2 ps FF |
-| Port-register skew at the top | 5% of the period | 39.9 ps of 53.3 ps | 39.9 ps of 56.5 ps | 45.8 ps of 56.5 ps |
-| Clock-pin slew at TT | 60 ps | tile 29.6 ps, top 37.0 ps | the same | tile 39.2 ps, top 35.1 ps |
+| Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +53.8 ps tile, +119.9 ps top (*est.*); flat timing of both levels +53.8 ps | setup +116.5 ps tile, +151.2 ps top (*est.*), `make base-grade` | +21.9 ps tile, +111.1 ps top at 1129.4 ps |
+| Hold | 0 ps or more | tile +21.9 ps SS, +7.2 ps FF; top +24.5 ps SS, +3.7 ps FF (*est.*); flat timing +23.1 ps SS, +3.7 ps FF | tile and top as at 1066.7 ps (flat timing not run) | tile +0.8 ps FF, top +9.2 ps FF |
+| Port-register skew at the top | 5% of the period | 40.1 ps of 53.3 ps | 40.1 ps of 56.5 ps | 45.8 ps of 56.5 ps |
+| Clock-pin slew at TT | 60 ps | tile 29.6 ps, top 39.5 ps | the same | tile 39.2 ps, top 35.1 ps |
 | Slew | 320 ps | met at both levels; no repair round after the first detailed route | the same | one repair round, 12 pins over 320 ps |
-| Scan shift (100 MHz) | met | setup +3,261 ps tile, +4,586 ps top; every chain flushed, tile 4 of 4, top 17 of 17 through 281 lock-up latches | | every chain flushed |
+| Scan shift (100 MHz) | met | setup +3,261 ps tile, +4,587 ps top; every chain flushed, tile 4 of 4, top 17 of 17 through 281 lock-up latches | | every chain flushed |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine (bench `workload`) | | 0.75 |
 | Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2); 62.7% start utilization, 66.5% routed | | the same die; 61.9% and 65.0% |
 | Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), 9.88 um channels | | the same |
 | SLVT share | at most 32% per level | tile 6.9%, top 4.0% | | tile 6.1%, top 4.0% |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.56 um | | worst 0.81 um |
 | Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 16 of 20, its three survivors proved equivalent at the ports; tile 30 of 30 and 15 of 20 with `tests/mlse_minimum_tb.sv`, 29 of 30 at a release | | top 27 and 16, tile 29 and 15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.99% on VSS (*est.*) | | together 1.93% on VSS |
+| Mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20, three of its four survivors proved equivalent at the ports; tile 30 of 30 and 15 of 20 with `tests/mlse_minimum_tb.sv`, 29 of 30 at a release | | top 27 and 16, tile 29 and 15 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.995% on VSS (*est.*) | | together 1.93% on VSS |
 | Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
 | DRC, LVS, routing | clean | both levels pass | | both pass |
 | Power in the workload | | tile 12.97 mW, block 247.0 mW (*est.*); top logic 11.85 mW, register files 103.7 mW | tile 12.24 mW, block 240.6 mW (*est.*); top logic 11.19 mW, register files 98.0 mW | tile 11.64 mW, block 229.7 mW; top logic 11.04 mW, register files 98.0 mW |
@@ -78,25 +77,37 @@ What version 1.2 changes, with the report behind each change:
   and R60), and its floorplan holds the frozen outline (review R61): 62.7%
   start utilization against release 1.1's 61.9%.
 - The top's repair before routing keeps a 25% slew margin (review R56).
-  Run 21's first detailed route left no slew violation, so no repair
-  round ran.
+  The first detailed route of runs 21 and 22 left no slew violation, so
+  no repair round ran.
 - The core period comes from one file, `constraints/mlse_grade.sdc`, and
   `MLSE_CLK_PERIOD` sets another one; `make base-grade` times the
   885.4 MHz grade on the built layout. Each level's sign-off has a goal of
   at most 1.0667 ns on the `clk` period.
 
 Still open:
-- Version 1.2 is not released: the clean `make signoff THREADS=8` of its
-  release commit beside the locked limits, `signoff run --release` at both
-  levels and `make handoff` from that build are still to be run.
+- The top's mutant draw in run 22 has four survivors among 30, one more
+  than run 21's, which puts it at its bar of 26. Sign-off set seven mutants
+  aside and drew others, and its proofs are bounded in time, so the draw
+  moves with the machine's load. Survivors 9, 14 and 25 are proved
+  equivalent at the ports (`make mutant-proofs`). Survivor 26
+  (`rtl/mlse_engine_minimum.sv:57`, bit 0 of `winner[0]` stuck at 1 in
+  tile 0's minimum for pair (0, 3) into state 2) raises one branch metric
+  by one, and no testbench catches it yet.
 - At a release, the tile's mutant 4 (`rtl/mlse_engine_minimum.sv:48`,
   `!keeps[1][2]` stuck at 1) still survives, because sign-off counts only
   the locked testbench there (29 of 30, 15 of 20). The testbench
-  `tests/mlse_minimum_tb.sv` catches it in the normal sign-off run. The
-  five control survivors are release 1.1's.
+  `tests/mlse_minimum_tb.sv` catches it in the normal sign-off run.
+- The tile's five control survivors (91, 92, 93, 105 and 107 in
+  `rtl/mlse_tile.sv`) changed no port of the top in 12 random runs of
+  300 us each against the unchanged top, because the scheduler starts a
+  window in each tile every 128 steps. No proof was run
+  (runs/22_release_1_2.rst).
 - 673 of the top's 955 hold buffers sit behind the sample inputs, 147 more
   than in run 18: the input stage stays two delay buffers early, because a
   third would move its registers out of the 53.3 ps port-register window.
+- The top's route does not repeat exactly: run 22's placer mirrored one
+  instance more than run 21's in the same stage with the same inputs, and
+  its top hold at FF reads +3.7 ps against +3.4 ps.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
   files' Liberty power, so the top's power and IR drop err high (review
   R40).
@@ -104,9 +115,9 @@ Still open:
   `scripts/flat_timing.tcl`'s netlist reading.
 - 14 hold buffers on shift paths sit behind `scan_in` ports, whose first
   flop is taken by placement whatever its clock arrival.
-- No repair round ran after the top's first detailed route in run 21, so
-  the second detailed route's time after a repair, 32.1 minutes for 478
-  nets in run 18, was not measured again.
+- No repair round ran after the top's first detailed route in runs 21 and
+  22, so the second detailed route's time after a repair, 32.1 minutes for
+  478 nets in run 18, was not measured again.
 
 ## Use
 
