@@ -27,26 +27,34 @@ handed off, and ``MLSE_CLK_PERIOD=1129.4`` in the environment times the
 885.4 MHz grade with the same files. The hand-off manifest names the grade
 of its views.
 
-These notes describe release 1.1 (commit ``c42b5d4``), the 885.4 MHz
-grade. Both levels were built to GDS by ``make signoff`` from a clean
-checkout in run 18, and sign-off passed at both levels (section 11). The
-flat timing of both levels passes in ``func`` and ``shift``. Version 1.2,
-the 937.5 MHz grade, is not yet released. Its working build (run 21)
-passed sign-off at both levels at 1066.7 ps, with its ports and
-outlines unchanged, and the Datasheet's section 12.4 lists what it
-changes.
+These notes describe release 1.2 (commit ``b4912eb``), the
+937.5 MHz grade. Both levels were built to GDS by ``make signoff`` from a
+clean checkout in run 22, and sign-off passed at both levels at 1066.7 ps
+(section 11). The same layout passed the timing checks and power at
+1129.4 ps in the base-grade runs of that build. The flat timing of both
+levels passes in ``func`` and ``shift`` at 1066.7 ps, and it was not run at
+1129.4 ps. Release 1.1 (``c42b5d4``) and release 1.0 (``27546b8``) remain
+the builds of the 885.4 MHz grade at their own commits, because a released
+version is not changed.
 
-Release 1.1 differs from release 1.0 (``27546b8``) in the top's flow and
-in the tile's TT and FF timing models. The register files and the input
-stage are clocked ahead of the tree's target (section 3), the top's scan
-chains are ordered again after the clock tree with lock-up latches where
-they cross between clock branches (section 9), and the routed top's repair
-runs only on negative hold or a slew or capacitance violation (section 11).
-The tile's TT and FF models time each output at every load of their tables
-and move it 6 ps (TT) or 5 ps (FF) earlier, so that they read the top's
-hold from a tile output no better than flat timing (Datasheet, section
-10.3). In run 18 they read it no better at any of the 1,088 tile pins. The
-tile's layout and the ports are unchanged.
+Release 1.2 differs from release 1.1 in the tile's RTL and flow, the
+constraints and the top's repair before routing (Datasheet, section 12.4).
+The tile's branch-metric minimum compares its four sums pairwise side by
+side, and the add-compare-select candidate sum uses a carry-lookahead tree.
+Two delay buffers ahead of the branch-metric clock gate clock the
+``bm_min_q`` registers about 36 ps after the error registers that feed
+them. The tile's repairs work to margins of 20 ps of setup and 10 ps of
+hold, where release 1.1 repaired hold to 6 ps. The top's repair before
+routing keeps a 25% slew margin, and in run 22 the first detailed route
+left no negative hold and no slew or capacitance violation, so no repair
+round ran after it (section 11). The core period is set in
+``constraints/mlse_grade.sdc``, and the port budgets of section 4 leave the
+block its share of 1066.7 ps. The function, the ports, the outlines and the
+pin positions are those of release 1.1. The tile's TT and FF models still
+time each output at every load of their tables and move it 6 ps (TT) or 5
+ps (FF) earlier, so that they read the top's hold from a tile output no
+better than flat timing (Datasheet, section 10.3). In run 22 they read it
+no better at any of the 1,088 tile pins.
 
 1.1 Throughput and block count
 ------------------------------
@@ -57,9 +65,11 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 18::
+the sign-off of run 22. Both grades give the lane pair the same symbols per
+clock::
 
-    lane pair  = 53.125 GBd / 885.4 MHz         = 60 joint symbols per clock
+    lane pair  = 56.25 GBd / 937.5 MHz           = 60 joint symbols per clock
+    lane pair  = 53.125 GBd / 885.4 MHz          = 60 joint symbols per clock
     engine     = 96 kept of 128 steps per window = 0.75 decisions per clock
     block      = 8 engines x 0.75                = 6 decisions per clock
     lane pair  = 60 / 6                          = 10 blocks
@@ -140,7 +150,8 @@ below.
        groups, and every input gap again.
    * - Latency
      - group g leaves DEC_DELAY cycles after accepted cycle g + 148 ends,
-       about 301 cycles (340 ns) after its samples at full input rate
+       about 301 cycles after its samples at full input rate (321 ns at
+       937.5 MHz, 340 ns at 885.4 MHz)
    * - End of stream
      - the last 148 groups stay inside the block until further samples are
        accepted, so a stream is flushed by 148 more accepted cycles
@@ -200,33 +211,35 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 18. The port budgets of section 4 count from
-this mean arrival, not from the pin.
+as measured by sign-off in run 22. The port budgets of section 4 count from
+this mean arrival, not from the pin. The layout is the same at both
+periods, so the base-grade sign-off of run 22 reads the same arrivals at
+1129.4 ps, where the port-register limit is 56.5 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 18)
+   * - Figure (run 22)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 372.2 ps
-     - 282.6 ps
-     - 232.3 ps
+     - 392.2 ps
+     - 297.7 ps
+     - 244.4 ps
    * - ``hclk``, mean arrival
-     - 147.2 ps
-     - 109.5 ps
-     - 88.9 ps
-   * - ``clk``, widest port register from the mean (limit 56.5 ps)
-     - 45.8 ps
-     - 32.8 ps
-     - 25.5 ps
+     - 150.5 ps
+     - 111.8 ps
+     - 90.6 ps
+   * - ``clk``, widest port register from the mean (limit 53.3 ps)
+     - 40.1 ps
+     - 28.5 ps
+     - 22.2 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 6.1 ps
-     - 5.0 ps
-     - 4.8 ps
+     - 7.7 ps
+     - 6.6 ps
+     - 6.3 ps
 
 The widest ``clk`` port register is ``u_input_stage.capture_q``, which is
 clocked ahead of the mean by plan (below).
@@ -257,38 +270,38 @@ the top registers that feed them. The lock-up latches of the scan chains
 (section 9) are clocked from the net of the flop that launches into each of
 them.
 
-The figures of the tree in run 18 are given in the table below. They come
+The figures of the tree in run 22 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 18)
+   * - Figure (run 22)
      - SS
      - TT
      - FF
    * - register skew of the balanced groups at the top (target under
        70 ps at SS)
-     - 39.2 ps
-     - 26.8 ps
-     - 31.2 ps
+     - 48.9 ps
+     - 37.5 ps
+     - 35.3 ps
    * - mean arrival of the input stage from that of the balanced groups
-     - -36.3 ps
-     - -23.9 ps
-     - -16.3 ps
+     - -24.2 ps
+     - -15.4 ps
+     - -9.9 ps
    * - largest offset of a tile's mean register from the top registers
        that feed it (target 20 ps), ``func``
-     - -15.6 ps
-     - -11.5 ps
-     - -8.9 ps
+     - -15.4 ps
+     - -11.3 ps
+     - -8.7 ps
    * - the same in ``shift``
-     - -19.1 ps
-     - -11.7 ps
-     - 10.5 ps
+     - 11.1 ps
+     - 14.8 ps
+     - 16.8 ps
    * - clock-pin slew (limit 60 ps at TT)
      -
-     - 35.1 ps
+     - 39.5 ps
      -
 
 A negative offset means that the tile's registers are clocked before the
@@ -297,6 +310,13 @@ registers. In ``shift`` they are the last top flops of the tile's two scan
 chains, which end on balanced groups (section 9), timed with the tree's
 arrivals because the timer passes no clock through a clock gate whose SE
 pin is held at 1.
+
+On the final database of run 22 the input stage is clocked 24.2 ps ahead
+of the balanced groups at SS, against the 36 ps that its two delay buffers
+give at placement and the 36.3 ps of run 18, and the balanced groups spread
+over 48.9 ps against 39.2 ps. The cause has not been analysed. The input
+stage's registers stay inside the port-register window (40.1 ps of
+53.3 ps).
 
 4. Port Timing
 ==============
@@ -370,15 +390,16 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 18 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +111.1 ps at SS, from
-the scan output of ``u_tile7`` to ``scan_out[15]`` in ``func``. The worst
-output hold slack was +40.9 ps at FF (``scan_out[16]``). The ``rst_n``
-recovery check at the synchronizer passed by +1,102.4 ps at SS. Sign-off of
-the top times each tile through its Liberty model. Flat timing of both
-levels, which times the tiles as laid out, passes in run 18 in both modes.
-It gives +21.9 ps of setup at SS in ``func``, and +12.3 ps of hold at SS and
-+5.2 ps at FF in ``func`` and ``shift``.
+edge. In run 22 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +119.9 ps at SS, from
+the scan output of ``u_tile7`` to ``scan_out[15]`` in ``func``, and
++151.2 ps at 1129.4 ps. The worst output hold slack was +41.9 ps at FF
+(``ahb_rdata[5]``). The ``rst_n`` recovery check at the synchronizer passed
+by +1,030.6 ps at SS. Sign-off of the top times each tile through its
+Liberty model. Flat timing of both levels, which times the tiles as laid
+out, passes in run 22 in both modes at 1066.7 ps. It gives +53.8 ps of
+setup at SS in ``func``, and +23.1 ps of hold at SS and +3.7 ps at FF in
+``func`` and ``shift``.
 
 5. Resets
 =========
@@ -396,7 +417,8 @@ flop after the synchronizers is reset synchronously.
      - Assertion and release
      - Ports during the reset
    * - ``rst_n``
-     - 16 ``clk`` cycles low (18.1 ns)
+     - 16 ``clk`` cycles low (17.1 ns at 937.5 MHz, 18.1 ns at
+       885.4 MHz)
      - asserted and released at any time. The core reset asserts at the
        second rising ``clk`` edge after ``rst_n`` falls and releases at the
        fourth after it rises.
@@ -474,7 +496,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 18).
+sections 10.2 and 11.2, run 22).
 
 .. list-table::
    :header-rows: 1
@@ -505,10 +527,10 @@ sections 10.2 and 11.2, run 18).
 -------------
 
 The pin and supply tables below are generated from the routed top of run 11
-by ``scripts/pin_table.py``. The routed tops of runs 12 and 14 have their pins and
-supply straps in the same places. The south pins are not in bit order
-(``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be taken from
-the full table.
+by ``scripts/pin_table.py``. The routed tops of runs 12, 14 and 22 have
+their pins and supply straps in the same places. The south pins are not in
+bit order (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be
+taken from the full table.
 
 .. include:: integration_pins.rst
 
@@ -574,37 +596,70 @@ own share.
      - Source
    * - Tile
      - 0.5%
-     - 0.27%
-     - 0.36%
-     - run 18
+     - 0.29%
+     - 0.28%
+     - run 22
    * - Top
      - 2.5%
-     - 1.39%
-     - 1.58%
-     - run 18
+     - 1.67%
+     - 1.72%
+     - run 22
    * - Both levels
      - 3%
-     - 1.65%
-     - 1.93%
-     - run 18
+     - 1.96%
+     - 1.99%
+     - run 22
    * - Left to the die
      -
-     - 1.35%
-     - 1.07%
+     - 1.04%
+     - 1.01%
      -
 
-The worst drops at the top are 9.7 mV on VDD at the leaf-tree load buffer
-``clkload153`` (282.2, 101.0 um) and 11.0 mV on VSS at the clock-trunk
-buffer ``clktrunk_wwew_macro5429`` (69.5, 134.2 um), both in run 18.
-These drops are estimates. They rest on the register files' typical-only
-models and on activity from a simulation without cell delays, which leaves
-out glitch power. Sign-off adds the specification's 1.1 mW per
-``fakeregfile_64x64`` and 1.8 mW per ``fakeregfile_128x64`` to the 4.9 mW
-that the register files' Liberty gives for each of them in the workload, so
-the twenty macros count 125.6 mW where the specification assumes 27.6 mW,
-and the power and the drops err high. In the testbench workload the block
-draws 229.7 mW on this count, with each tile at the 11.64 mW of its own run
-(run 18, estimate), so forty blocks draw at most about 9.2 W.
+The worst drops at the top are 11.7 mV on VDD at the leaf-tree buffer
+``clkbuf_0_u_reorder.g_pack[1].pack_clk`` (282.5, 101.5 um) and 12.0 mV on
+VSS at the clock-trunk buffer ``clktrunk_wwew5420`` (61.1, 118.5 um), both
+in run 22. These drops are estimates. They rest on the register files'
+typical-only models and on activity at 1066.7 ps from a simulation without
+cell delays, which leaves out glitch power. Sign-off adds the
+specification's 1.1 mW per ``fakeregfile_64x64`` and 1.8 mW per
+``fakeregfile_128x64`` to the 5.2 mW that the register files' Liberty gives
+for each of them in the workload at 1066.7 ps (4.9 mW at 1129.4 ps), so the
+twenty macros count 131.3 mW where the specification assumes 27.6 mW, and
+the power and the drops err high. The power in the testbench workload on
+this count is given in the table below (run 22, *est.*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part (run 22, *est.*)
+     - 1066.7 ps
+     - 1129.4 ps
+     - Source
+   * - top standard cells
+     - 11.855 mW
+     - 11.191 mW
+     - ``scripts/cell_classes.py``
+   * - register files, Liberty
+     - 103.733 mW
+     - 97.999 mW
+     - ``scripts/cell_classes.py``
+   * - register files, added by sign-off
+     - 27.6 mW
+     - 27.6 mW
+     - specification
+   * - each tile
+     - 12.974 mW
+     - 12.243 mW
+     - tile sign-off
+   * - block
+     - 246.98 mW
+     - 240.58 mW
+     - top sign-off
+
+The top's sign-off at 1129.4 ps counts each tile at the 12.97 mW of the
+tile's run at 1066.7 ps, so its block figure errs high by about 5.8 mW.
+Forty blocks draw at most about 9.9 W at 937.5 MHz and 9.6 W at 885.4 MHz.
 
 9. Test
 =======
@@ -622,10 +677,10 @@ flops of a chain by clock branch, keeping the flops below one tree cell
 together, and ends the top part of each core chain on a flop of a balanced
 group, which is clocked with the tile that it feeds. Each chain
 keeps its length and its tile segments, so the chains listed in the table
-below, from the routed top of run 12, have the same counts in run 18. Where
+below, from the routed top of run 12, have the same counts in run 22. Where
 a chain crosses between clock branches with too little hold, a lock-up
 latch (DLLx1, transparent while its clock is low) follows the launching
-flop. A latch adds no position to its chain, and run 18 has 279 of them.
+flop. A latch adds no position to its chain, and run 22 has 281 of them.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +798,15 @@ flop. A latch adds no position to its chain, and run 18 has 279 of them.
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 18 sign-off timed ``shift`` with +4,546.2 ps of
-setup at SS and +9.2 ps of hold at FF, with each tile through its model.
-Flat timing of both levels passes in ``shift`` with +4,572.9 ps of setup at
-SS, and +12.3 ps of hold at SS and +5.2 ps at FF. Of the top's 865 hold
-buffers on the final database of run 18 (``scripts/hold_buffers.py``), 18
+17.05 us at 100 MHz. In run 22 sign-off timed ``shift`` with +4,586.9 ps of
+setup at SS and +3.7 ps of hold at FF, with each tile through its model.
+Flat timing of both levels passes in ``shift`` with +4,611.0 ps of setup at
+SS, and +23.1 ps of hold at SS and +3.7 ps at FF. Of the top's 955 hold
+buffers on the final database of run 22 (``scripts/hold_buffers.py``), 15
 lie on shift paths, against 969 of 3,228 in run 15 with release 1.0's flow.
-In run 18 a logic simulation of the final netlist
+In run 22 a logic simulation of the final netlist
 (``scripts/scan_shift.py``) shifted a pattern through all 17 chains and
-their 279 lock-up latches with both resets high and ``scan_en`` and
+their 281 lock-up latches with both resets high and ``scan_en`` and
 ``test_mode`` at 1, matching every chain's length, inversion and flop
 order.
 
@@ -768,8 +823,11 @@ own. The repository produces no test patterns and no fault coverage.
 ``build/handoff/``, with a manifest that names each file, its level, corner
 and mode, and the commit and thread count that built it. The script stops
 unless the last sign-off run of each level read exactly the databases and
-views that it hands off, because the SPEF comes from that run. The views and
-their folders in ``build/handoff/`` are given in the table below.
+views that it hands off, because the SPEF comes from that run. It also
+stops unless that run timed ``clk`` at the period of
+``constraints/mlse_grade.sdc``, because the ``func`` files source it and
+sign-off does not list it among its inputs. The views and their folders in
+``build/handoff/`` are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +880,8 @@ their folders in ``build/handoff/`` are given in the table below.
    * - SDC
      - ``sdc/``
      - ``func`` and ``shift`` as signed off, with the common file that both
-       read
+       read, and ``mlse_grade.sdc``, the period that the ``func`` files of
+       both levels read
      - ``func`` and ``shift`` as signed off, with the common file that both
        read
      -
@@ -843,27 +902,33 @@ moves the outputs of a hold corner's model to their earliest arrival
 (Datasheet, section 10.3). A model used at a corner where hold binds should
 be one of these. The tile's model gives the shortest and longest clock tree
 paths from ``clk``, and the latency files give the mean over its 3,030
-registers (175.6 ps at SS, 131.3 ps at TT and 106.2 ps at FF in runs 12 to
-14 and in run 18, 80.3 ps at FF up to run 11, whose views carried no wire
-delay). The top's clock tree reads the SS file to bring each tile's
+registers (185.9 ps at SS, 138.7 ps at TT and 112.0 ps at FF in run 22).
+Release 1.1's tile read 175.6, 131.3 and 106.2 ps in runs 12 to 14 and in
+run 18, and 80.3 ps at FF up to run 11, whose views carried no wire
+delay. The top's clock tree reads the SS file to bring each tile's
 registers to the mean arrival of the top registers that feed them, and the
 flow's timing reports read all three to check the balance of section 3. The
 common SDC file of each level takes ``at_mean_arrival`` from the sign-off
 installation (``/opt/signoff/sdc.tcl``), so the constraints need that
 procedure wherever they are read.
 
-In run 18 ``make signoff`` built the GDS and netlists of both levels and the
-tile's LEF, Liberty and latency files from a clean checkout, and sign-off
-extracted the SPEF of both levels. The run was started in a fresh clone of
-``2a3538f``, with an empty build folder and an empty HOME, and the clone was
-moved on to ``c42b5d4``, which renews only ``runs/signoff.csv``, before the
-sign-off steps. Sign-off passed at both levels, with
-``SIGNOFF PASS mlse_tile: 27 passed`` and
-``SIGNOFF PASS mlse_top: 29 passed``, and ``signoff run --release``
-passed at both levels on the same build. ``make signoff`` does not run
-``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off folder
-are written only by ``make handoff``. In run 18 it wrote 30 views from the
-release runs' extraction (``runs/18_handoff_manifest.txt``).
+In run 22 ``make signoff THREADS=8`` built the GDS and netlists of both
+levels and the tile's LEF, Liberty and latency files from a clean checkout
+of ``c4e9fe5`` with an empty build folder, and sign-off extracted the SPEF
+of both levels. Before the sign-off steps the checkout was moved on to
+``8e129f1``, which adds the tile's second testbench, and before ``make
+handoff`` to ``b4912eb``, which adds a check to ``scripts/handoff.py``.
+Neither commit changes an input of a layout stage. Sign-off passed at both
+levels at 1066.7 ps, with ``SIGNOFF PASS mlse_tile: 28 passed`` and
+``SIGNOFF PASS mlse_top: 30 passed``, and ``signoff run --release`` passed
+at both levels on the same build with the same counts. The base grade and
+each of the project's own checks passed in the same run (``signoff at 8
+threads: 17 passed, 0 failed``). ``make signoff`` does not run
+``scripts/handoff.py``, so the top's LEF and Liberty and the hand-off
+folder are written only by ``make handoff``. In run 22 ``make handoff
+THREADS=6 SIGNOFF_OUT=build/signoff-release`` wrote 31 views from the
+release runs' extraction (``runs/22_handoff_manifest.txt``), the 30 views
+of release 1.1 and ``sdc/mlse_grade.sdc``.
 
 The sources of the views stay in the repository and are listed in the table
 below.
@@ -878,7 +943,8 @@ below.
      - ``rtl/*.sv``, ``design.json``, ``designs/mlse_tile.json``
    * - Constraints
      - ``constraints/mlse_top.func.sdc`` and ``mlse_top.shift.sdc``, the
-       tile's three files, each mode file reading its level's common one
+       tile's three files, each mode file reading its level's common one,
+       and ``constraints/mlse_grade.sdc``, which both ``func`` files read
    * - Flow
      - ``flow/``, the ``Makefile`` and ``flow/mlse_top/top.mk``
    * - Sign-off
@@ -891,7 +957,7 @@ below.
 
 Every row that ``signoff/pending`` held for the top (IR drop, port-register
 skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
-in runs 11 to 14 and in run 18, and the list is empty. In run 18 sign-off
+in runs 11 to 14, 18 and 22, and the list is empty. In run 22 sign-off
 passed at both levels (SIGNOFF PASS), ``record`` included, and the flat
 timing of both levels passed in ``func`` and ``shift``. The items in the
 table below are still open.
@@ -906,23 +972,23 @@ table below are still open.
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
        both corners and with 50 ps of hold at every corner, so timing
        through their pins, the top's Liberty, the macro power and the IR
-       drop are estimates (sign-off notes them as such in run 18)
+       drop are estimates (sign-off notes them as such in run 22)
    * - Register-file power
      - sign-off adds the specification's 1.1 and 1.8 mW per register file
-       to the 4.9 mW of its Liberty, so the top's power and IR drop count
-       125.6 mW for the twenty macros where 27.6 mW is assumed, and err high
-       (section 8.2, design review, R40)
+       to the 5.2 mW of its Liberty at 1066.7 ps (run 22), so the top's
+       power and IR drop count 131.3 mW for the twenty macros where 27.6 mW
+       is assumed, and err high (section 8.2, design review, R40)
    * - Reroute after the hold repair
      - the repair after the detailed route adds its cells in the routing
        session, and the second detailed route visits every routing region
        again. The repair runs only while the top's own extraction reads
        negative hold or a slew or capacitance violation, and each round
-       repairs hold to 10 ps (Datasheet, section 11.5). In run 18 the first
-       detailed route ended with 0 violations after 41 minutes, with hold at
-       +0.8 ps and 12 pins up to 6.8 ps over the 320 ps slew limit. One
-       round added 3 buffers for slew and 79 hold buffers, changed the wires
-       of 478 of 16,591 nets and took 32.1 minutes to reroute, after which
-       hold read +8.9 ps with no slew or capacitance violation.
+       repairs hold to 10 ps (Datasheet, section 11.5). In run 22 the first
+       detailed route ended with 0 violations after 31 minutes, with hold at
+       +3.7 ps and no slew or capacitance violation, so no round ran. The
+       last round measured is run 18's on release 1.1, which added 3 buffers
+       for slew and 79 hold buffers, changed the wires of 478 of 16,591 nets
+       and took 32.1 minutes to reroute.
    * - Hand-off folder
      - ``scripts/handoff.py`` is not part of ``make signoff``, so the top's
        LEF and Liberty are written only by ``make handoff`` (section 10)

@@ -138,6 +138,36 @@ its power rest on their typical-only models (*est.*).
 Logic power rises with the clock by 6.0% at the tile and 5.9% at the top's
 standard cells, against 5.9% in frequency.
 
+``scripts/path_classes.tcl`` on run 22's routed tile, with sign-off's SS
+extraction, gives the slack of the classes that release 1.1 failed or
+nearly failed at 1066.7 ps (run 20). Each is run 21's figure, as the
+tile's layout is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 1.1 at 1066.7 ps (run 20)
+     - Run 22, 1066.7 ps
+     - Run 22, 1129.4 ps
+   * - branch-metric minimum
+     - -40.8 ps, 270 endpoints failing
+     - +69.0 ps
+     - +131.7 ps
+   * - add-compare-select loop
+     - +10.3 ps
+     - +53.8 ps
+     - +116.5 ps
+   * - level table
+     - +11.9 ps
+     - +70.4 ps
+     - +133.1 ps
+   * - level sums
+     - +29.7 ps
+     - +65.1 ps
+     - +127.8 ps
+
 3. Release Runs and Hand-off
 ============================
 
@@ -255,3 +285,9 @@ with an even sum while symbol 0's sum is odd, and no testbench reaches it.
   behind the sample inputs (specification section 10.3).
 * The top's route does not repeat exactly between builds of the same
   inputs (section 2).
+* At 1129.4 ps the top's sign-off counts each tile at the 12.97 mW of the
+  tile's run at 1066.7 ps, so the base grade's block power (240.58 mW)
+  errs high by about 5.8 mW.
+* On the final database the input stage is clocked 24.2 ps ahead of the
+  balanced groups at SS (36.3 ps in run 18), and the balanced groups
+  spread over 48.9 ps (39.2 ps). The cause has not been analysed.

@@ -111,6 +111,13 @@ Still open:
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
   files' Liberty power, so the top's power and IR drop err high (review
   R40).
+- At 1129.4 ps the top's sign-off counts each tile at the 12.97 mW of the
+  tile's run at 1066.7 ps, so the base grade's block power of 240.6 mW
+  errs high by about 5.8 mW.
+- On run 22's final database the input stage is clocked 24.2 ps ahead of
+  the balanced groups at SS, against 36.3 ps in run 18, and the balanced
+  groups spread over 48.9 ps against 39.2 ps. The cause has not been
+  analysed. The port registers stay inside their window.
 - `scripts/model_hold.tcl` repeats about eight lines of
   `scripts/flat_timing.tcl`'s netlist reading.
 - 14 hold buffers on shift paths sit behind `scan_in` ports, whose first
