@@ -214,10 +214,11 @@ commands, and each passed:
      - PASS
    * - mutant proofs
      - 6 of 6 cases as expected (``formal/engine.sby`` now reads
-       ``rtl/mlse_carry_lookahead.sv``). The top's draw numbers its three
-       survivors 9, 14 and 24, which were 8, 13 and 23 before the new
-       module; ``formal/cases/top_mutant_08.toml`` and the others name
-       them by their edits, which are unchanged
+       ``rtl/mlse_carry_lookahead.sv``). ``formal/cases/top_mutant_08.toml``
+       and the others name the top's survivors by their edits, which are
+       unchanged. This row first gave the top's survivors as 9, 14 and 24
+       from a mutant run on a trial commit. This run's sign-off read 26 of
+       30 with survivors 9, 14, 25 and 26 (runs/22_release_1_2.rst)
    * - hold buffers of the top
      - 955: 673 from input ports, 267 from top logic, 15 on shift paths
 

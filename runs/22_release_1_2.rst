@@ -262,17 +262,18 @@ window. The best state loaded early by 91 is the value that step 127 loads.
 The level sums of 107 are loaded one step after the start step, while the
 taps are held. No proof was run, so these stay survivors.
 
-The top's draw differs from run 21's. Its 'all' survivors are 9, 14, 25
-and 26, and its control survivors 98, 99 and 102, so it reads 26 of 30 and
-16 of 20, against 27 and 16 in run 21, with the bars at 26 and 14. Sign-off
-set seven mutants aside by rule and drew others, and its proofs stop after
-about a minute, so the draw can move with the machine's load. Survivors 9,
-14 and 25 are the edits of ``formal/cases/top_mutant_08.toml``, ``13`` and
-``23``, proved equivalent at the ports. Survivor 26 is new:
-``mlse_engine_minimum.sv:57``, bit 0 of ``winner[0]`` stuck at 1 in the
-select of the least sum, in tile 0's minimum for previous pair (0, 3) and
-next state 2. It raises that branch metric by one when another symbol wins
-with an even sum while symbol 0's sum is odd, and no testbench reaches it.
+The top's draw has four survivors among 30, numbers 9, 14, 25 and 26,
+and control survivors 98, 99, 102 and 106, so it reads 26 of 30 and 16 of
+20 against bars of 26 and 14. Run 21's sign-off run read the same draw.
+Run 21's record named three survivors, 9, 14 and 24, from a mutant run on
+a trial commit before the final RTL, and it is corrected here. Survivors
+9, 14 and 25 are the edits of ``formal/cases/top_mutant_08.toml``, ``13``
+and ``23``, proved equivalent at the ports. Survivor 26 comes with the new
+minimum of review R57: ``mlse_engine_minimum.sv:57``, bit 0 of
+``winner[0]`` stuck at 1 in the select of the least sum, in tile 0's
+minimum for previous pair (0, 3) and next state 2. It raises that branch
+metric by one when another symbol wins with an even sum while symbol 0's
+sum is odd, and no testbench reaches it.
 
 5. Open
 =======

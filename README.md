@@ -85,14 +85,14 @@ What version 1.2 changes, with the report behind each change:
   at most 1.0667 ns on the `clk` period.
 
 Still open:
-- The top's mutant draw in run 22 has four survivors among 30, one more
-  than run 21's, which puts it at its bar of 26. Sign-off set seven mutants
-  aside and drew others, and its proofs are bounded in time, so the draw
-  moves with the machine's load. Survivors 9, 14 and 25 are proved
-  equivalent at the ports (`make mutant-proofs`). Survivor 26
-  (`rtl/mlse_engine_minimum.sv:57`, bit 0 of `winner[0]` stuck at 1 in
-  tile 0's minimum for pair (0, 3) into state 2) raises one branch metric
-  by one, and no testbench catches it yet.
+- The top's mutant draw at version 1.2 has four survivors among 30, one
+  more than release 1.1's, which puts it at its bar of 26 (runs 21 and 22;
+  run 21's record had named three from a trial commit). Survivors 9, 14
+  and 25 are proved equivalent at the ports (`make mutant-proofs`).
+  Survivor 26 (`rtl/mlse_engine_minimum.sv:57`, bit 0 of `winner[0]`
+  stuck at 1 in tile 0's minimum for pair (0, 3) into state 2) comes with
+  the new minimum, raises one branch metric by one, and no testbench
+  catches it yet.
 - At a release, the tile's mutant 4 (`rtl/mlse_engine_minimum.sv:48`,
   `!keeps[1][2]` stuck at 1) still survives, because sign-off counts only
   the locked testbench there (29 of 30, 15 of 20). The testbench
