@@ -1139,3 +1139,16 @@ The findings below come from the 937.5 MHz grade, whose core period of
        step in every window of tile 0 (specification section 12).
      - ``tests/mlse_minimum_tb.sv``, case ``minimum_crosstalk``; sign-off
        ``mutants``; run 22
+   * - R64
+     - The top's mutant 26 (``mlse_engine_minimum.sv:57``, bit 0 of
+       ``winner[0]`` stuck at 1 in the select of the least sum) survived
+       every testbench. Below saturation the four sums of one minimum unit
+       differ by sums of the main and crosstalk taps, so with even taps
+       the ORed bit changes nothing.
+     - minor
+     - fixed
+     - Case ``minimum_survivor_tie`` uses an odd ``main_a`` and ties two
+       survivors into state 2, so that the low bit of the least sum after
+       the pair (0, 3) decides (specification section 12).
+     - ``tests/mlse_minimum_tb.sv``, case ``minimum_survivor_tie``;
+       sign-off ``mutants`` at both levels; run 23

@@ -1282,15 +1282,29 @@ the table below.
      - the start state of each window after every predecessor and index
        at the last step of the one before, case ``window_start``
 
-A second testbench of the tile configuration, ``tests/mlse_minimum_tb.sv``,
-drives the block through its ports with case ``minimum_crosstalk`` from
-``model/gen_minimum_case.py``. Its taps (40, 12, 16, 36, 10 and 14) have
-crosstalk of about 40% of the main taps and saturate no level. Every eighth
-sample sends the pair (1, 2) and then (1, 3), so that the decided path
-passes a step into state 3 whose least branch sum is decided only by the
-compare of parallel symbols 1 and 2 in ``mlse_engine_minimum``. With
-nominal taps no sample gives that order of the four sums. Sign-off counts
-this testbench in coverage and mutants, but not at a release.
+A second testbench, ``tests/mlse_minimum_tb.sv``, drives the block through
+its ports with the case that ``+case=NAME`` names (``minimum_crosstalk`` by
+default). The sign-off configurations of both levels run it with the two
+cases below and count it in coverage and mutants, but not at a release.
+
+Case ``minimum_crosstalk`` comes from ``model/gen_minimum_case.py``. Its
+taps (40, 12, 16, 36, 10 and 14) have crosstalk of about 40% of the main
+taps and saturate no level. Every eighth sample sends the pair (1, 2) and
+then (1, 3), so that the decided path passes a step into state 3 whose
+least branch sum is decided only by the compare of parallel symbols 1 and 2
+in ``mlse_engine_minimum``. With nominal taps no sample gives that order of
+the four sums.
+
+Case ``minimum_survivor_tie`` comes from ``model/gen_minimum_tie_case.py``
+and uses the same taps with ``main_a`` = 41. Every eighth sample sends the
+pair (0, 3) and then (3, 0), and lane A of the first of the two samples is
+raised by 17. The sent path and the path with (1, 3) in its place then
+reach state 2 with equal path metrics, and state 1 wins the tie as the
+lower state. A least branch sum one too high after (0, 3) hands the tie to
+state 3 and changes a kept decision. Note that the four sums of one
+minimum unit differ by sums of the main and crosstalk taps while no level
+saturates. With even main and crosstalk taps they all have one parity, so
+the low bit of the selected sum does not depend on which sum is selected.
 
 The project's own checks cover what the sign-off command does not measure.
 ``scripts/scan_shift.py`` shifts patterns through every chain of a level's
@@ -1311,9 +1325,10 @@ the sign-off line that gave its reason in the commit message: the scheduler
 registers only the upper bits of each window base (``1bfcfff``, review
 R38).
 Coverage from all testbench runs is 100% of lines and branches at both
-levels, and the mutant bars are met (run 22: top 26 of 30 and 16 of 20
-control, tile 30 of 30 and 15 of 20, or 29 of 30 with the locked
-testbench alone). Any later change to ``rtl/`` needs a reason
+levels, and the mutant bars are met. With the locked testbench alone (run
+22) the top catches 26 of 30 and 16 of 20 control, and the tile 29 of 30
+and 15 of 20. With the second testbench (run 23) the top catches 27 of 30
+and the tile 30 of 30. Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, stated in its commit message.
 
 12.2 Release 1.0

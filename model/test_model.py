@@ -14,6 +14,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_minimum_case
+import gen_minimum_tie_case
 import gen_vectors
 import schedule
 from mlse_model import (Config, acs_step, complete_windows, decode_stream,
@@ -317,6 +318,15 @@ def test_vectors_match_fresh_generation(tmp_path):
 def test_minimum_case_matches_fresh_generation(tmp_path):
     gen_minimum_case.generate(tmp_path)
     committed = gen_minimum_case.FOLDER
+    fresh = sorted(path.name for path in tmp_path.iterdir())
+    assert fresh == sorted(path.name for path in committed.iterdir())
+    match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, fresh, shallow=False)
+    assert not mismatch and not errors
+
+
+def test_minimum_tie_case_matches_fresh_generation(tmp_path):
+    gen_minimum_tie_case.generate(tmp_path)
+    committed = gen_minimum_tie_case.FOLDER
     fresh = sorted(path.name for path in tmp_path.iterdir())
     assert fresh == sorted(path.name for path in committed.iterdir())
     match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, fresh, shallow=False)

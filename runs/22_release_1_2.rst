@@ -273,7 +273,7 @@ minimum of review R57: ``mlse_engine_minimum.sv:57``, bit 0 of
 ``winner[0]`` stuck at 1 in the select of the least sum, in tile 0's
 minimum for previous pair (0, 3) and next state 2. It raises that branch
 metric by one when another symbol wins with an even sum while symbol 0's
-sum is odd, and no testbench reaches it.
+sum is odd, and no testbench of this run reaches it (run 23 adds one).
 
 5. Open
 =======

@@ -212,3 +212,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile 4,128.9 um2, top 2,462.0 um2; 955 hold buffers; tile and top SIGNOFF PASS, also with ``--release``; top route differs from run 21's after one mirrored instance
+   * - 23
+     - both
+     - mutants and coverage with the second testbench's cases ``minimum_crosstalk`` and ``minimum_survivor_tie`` (``signoff run --only``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile mutants 30 of 30, top 27 of 30; 15 and 16 of 20 in control logic

@@ -17,7 +17,9 @@ gds   = "build/mlse_tile/final.gds"
 # ---------------------------------------------------------------- benches
 # Noise-free samples with crosstalk taps, whose decided path turns on the
 # compare of parallel symbols 1 and 2 in the branch-metric minimum into
-# state 3 (tests/cases/minimum_crosstalk).
+# state 3 (tests/cases/minimum_crosstalk, the default case). Case
+# minimum_survivor_tie ties two survivors into state 2, so the low bit of
+# the least branch sum after the pair (0, 3) decides.
 [[extra_bench]]
 top      = "mlse_minimum_tb"
 files    = [
@@ -40,7 +42,7 @@ files    = [
     "rtl/sim/fakeregfile_128x64.v",
     "tests/mlse_minimum_tb.sv",
 ]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+case=minimum_survivor_tie +seed=2"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]

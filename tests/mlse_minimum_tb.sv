@@ -1,5 +1,5 @@
 // ============================================================================
-// mlse_minimum_tb.sv: crosstalk case through the parallel branch-metric minimum
+// mlse_minimum_tb.sv: model cases through the parallel branch-metric minimum
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -12,7 +12,7 @@ module mlse_minimum_tb;
   // Constants
   // ==========================================================================
 
-  localparam string CASE_FOLDER     = "tests/cases/minimum_crosstalk/";
+  localparam string DEFAULT_CASE    = "minimum_crosstalk";
   localparam int    MAX_INPUTS      = 512;
   localparam int    MAX_GROUPS      = 512;
   localparam int    MAX_ERRORS      = 10;
@@ -142,19 +142,26 @@ module mlse_minimum_tb;
   logic [48:0]  expected_words [0:MAX_GROUPS-1];
   logic [56:0]  config_words   [0:0];
 
-  int input_count = 0;
-  int group_count = 0;
+  string case_folder;
+  int    input_count = 0;
+  int    group_count = 0;
 
   task automatic load_case();
+    string name;
+
+    if (!$value$plusargs("case=%s", name))
+      name = DEFAULT_CASE;
+    case_folder = {"tests/cases/", name, "/"};
+
     for (int i = 0; i < MAX_INPUTS; i++)
       sample_words[i] = {1'b1, 168'd0};
     for (int i = 0; i < MAX_GROUPS; i++)
       expected_words[i] = {1'b1, 48'd0};
     config_words[0] = {1'b1, 56'd0};
 
-    $readmemh({CASE_FOLDER, "samples.hex"}, sample_words);
-    $readmemh({CASE_FOLDER, "expected_0.hex"}, expected_words);
-    $readmemh({CASE_FOLDER, "config.hex"}, config_words);
+    $readmemh({case_folder, "samples.hex"}, sample_words);
+    $readmemh({case_folder, "expected_0.hex"}, expected_words);
+    $readmemh({case_folder, "config.hex"}, config_words);
 
     while (input_count < MAX_INPUTS && !sample_words[input_count][168])
       input_count++;
@@ -162,7 +169,7 @@ module mlse_minimum_tb;
       group_count++;
 
     $display("case %s: %0d input groups, %0d output groups, configuration %014h",
-             CASE_FOLDER, input_count, group_count, config_words[0][55:0]);
+             case_folder, input_count, group_count, config_words[0][55:0]);
     if (input_count == 0 || group_count == 0 || config_words[0][56]) begin
       fail("the case is missing or incomplete");
       finish_bench();
@@ -327,7 +334,7 @@ module mlse_minimum_tb;
   initial begin
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    $display("minimum crosstalk case, seed %0d, clk period %0.4f ns", seed, clk_period);
+    $display("minimum bench, seed %0d, clk period %0.4f ns", seed, clk_period);
 
     load_case();
     power_up();

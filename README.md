@@ -54,7 +54,7 @@ register-file pins, macro power and the IR drop that follows from it.
 | SLVT share | at most 32% per level | tile 6.9%, top 4.0% | | tile 6.1%, top 4.0% |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.56 um | | worst 0.81 um |
 | Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20, three of its four survivors proved equivalent at the ports; tile 30 of 30 and 15 of 20 with `tests/mlse_minimum_tb.sv`, 29 of 30 at a release | | top 27 and 16, tile 29 and 15 |
+| Mutants caught | 26 of 30, 14 of 20 control | at a release (run 22): top 26 of 30 and 16 of 20, three of its four survivors proved equivalent at the ports; tile 29 of 30 and 15 of 20. With `tests/mlse_minimum_tb.sv` (run 23): top 27 of 30, tile 30 of 30 | | top 27 and 16, tile 29 and 15 |
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.995% on VSS (*est.*) | | together 1.93% on VSS |
 | Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
 | DRC, LVS, routing | clean | both levels pass | | both pass |
@@ -85,18 +85,15 @@ What version 1.2 changes, with the report behind each change:
   at most 1.0667 ns on the `clk` period.
 
 Still open:
-- The top's mutant draw at version 1.2 has four survivors among 30, one
-  more than release 1.1's, which puts it at its bar of 26 (runs 21 and 22;
-  run 21's record had named three from a trial commit). Survivors 9, 14
-  and 25 are proved equivalent at the ports (`make mutant-proofs`).
-  Survivor 26 (`rtl/mlse_engine_minimum.sv:57`, bit 0 of `winner[0]`
-  stuck at 1 in tile 0's minimum for pair (0, 3) into state 2) comes with
-  the new minimum, raises one branch metric by one, and no testbench
-  catches it yet.
-- At a release, the tile's mutant 4 (`rtl/mlse_engine_minimum.sv:48`,
-  `!keeps[1][2]` stuck at 1) still survives, because sign-off counts only
-  the locked testbench there (29 of 30, 15 of 20). The testbench
-  `tests/mlse_minimum_tb.sv` catches it in the normal sign-off run.
+- At a release, sign-off counts only the locked testbench, so two
+  mutants of the new minimum survive there: the tile's mutant 4
+  (`rtl/mlse_engine_minimum.sv:48`, 29 of 30) and the top's mutant 26
+  (line 57, 26 of 30, which is the top's bar). The second testbench
+  `tests/mlse_minimum_tb.sv` catches both in the normal sign-off run
+  (runs/23_minimum_tests.rst). The top's other survivors, 9, 14 and 25,
+  are proved equivalent at the ports (`make mutant-proofs`). Run 21's
+  record had named three top survivors from a trial commit, which run 22's
+  record corrects.
 - The tile's five control survivors (91, 92, 93, 105 and 107 in
   `rtl/mlse_tile.sv`) changed no port of the top in 12 random runs of
   300 us each against the unchanged top, because the scheduler starts a
@@ -158,7 +155,7 @@ changes.
 | `rtl/` | SystemVerilog of both levels, SRAM models in `rtl/sim/` |
 | `tb/` | top-level testbench, scan shift and reset benches of the own checks |
 | `model/` | reference model, schedule proofs, vector generator |
-| `tests/` | the second testbench of the tile configuration, generated test vectors, and the bad inputs on which each own check was seen to fail |
+| `tests/` | the second testbench of both levels, generated test vectors, and the bad inputs on which each own check was seen to fail |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the project's own stages |
 | `formal/` | equivalence proofs of the top's surviving mutants |
