@@ -26,7 +26,9 @@ and so did `signoff run --release` at both levels. Every own check of
 `make signoff` passed, and `make handoff` wrote the 31 views listed in
 runs/22_handoff_manifest.txt. The layout's inputs are those of commit
 `c4e9fe5`, and the two later commits in that run changed a testbench and
-the hand-off script only.
+the hand-off script only. The commits after `b4912eb` add testbench cases
+(run 23) and documents. They change no input of a flow stage and no check
+that binds at a release.
 
 The same layout meets the 885.4 MHz grade (`make base-grade`). Version
 1.1 (commit `c42b5d4`, runs 18 and 19) and version 1.0 (commit `27546b8`)
