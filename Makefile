@@ -5,16 +5,21 @@
 THREADS  ?= 8
 SIGNOFF_JOBS ?= $(THREADS)
 STAGE    := python3 flow/common/stage.py
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
-GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
-CHECK    := openroad -no_init -exit -python scripts/check_floorplan.py
+# OpenROAD keeps some objects in tables hashed by address, and its mirroring
+# pass visits nets in that order. With the addresses laid out afresh in each
+# process, equal inputs gave one instance more or less mirrored, so every
+# session runs without address randomization.
+FIXED_ADDRESSES := setarch --addr-no-randomize
+OPENROAD := $(FIXED_ADDRESSES) openroad -no_init -exit -threads $(THREADS)
+GUI      := QT_QPA_PLATFORM=offscreen $(FIXED_ADDRESSES) openroad -no_init -no_splash -gui -exit
+CHECK    := $(FIXED_ADDRESSES) openroad -no_init -exit -python scripts/check_floorplan.py
 SETUP    := flow/common/setup.tcl
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
 .PHONY: all tile synth-tile floorplan-tile pdn-tile pins-tile bitslice-tile global-place-tile \
-        repair-tile place-tile bitslice-report-tile timing-tile image-tile ci-tile early-tile \
+        spares-tile repair-tile place-tile bitslice-report-tile timing-tile image-tile ci-tile early-tile \
         cts-tile global-route-tile route-tile fill-tile final-tile gds-tile views-tile timing-cts-tile \
         timing-route-tile timing-final-tile bitslice-final-tile image-final-tile handoff-tile \
         clean-build rebuild
@@ -52,8 +57,11 @@ pins-tile: pdn-tile
 bitslice-tile: pins-tile
 	$(call level_stage,mlse_tile,bitslice,pins,$(TILE)/bitslice.tcl)
 
-global-place-tile: bitslice-tile
-	$(call level_stage,mlse_tile,global_place,bitslice,$(TILE)/global_place.tcl,flow/common/scan_stitch.tcl $(TILE_SDC))
+spares-tile: bitslice-tile
+	$(call level_stage,mlse_tile,spares,bitslice,$(TILE)/spares.tcl,flow/common/spares.tcl)
+
+global-place-tile: spares-tile
+	$(call level_stage,mlse_tile,global_place,spares,$(TILE)/global_place.tcl,flow/common/scan_stitch.tcl $(TILE_SDC))
 
 repair-tile: global-place-tile
 	$(call level_stage,mlse_tile,repair,global_place,$(TILE)/repair.tcl,$(TILE_SDC))
@@ -154,7 +162,7 @@ handoff-tile: gds-tile views-tile timing-cts-tile timing-final-tile bitslice-fin
 # supplies, the floorplan and the scan targets on that database.
 ci-tile: global-place-tile
 	env BUILD_DIR=build/mlse_tile python3 flow/common/ci_check.py mlse_tile global_place --threads $(THREADS)
-	$(CHECK) mlse_tile build/mlse_tile/global_place.odb --floorplan build/mlse_tile/floorplan.odb
+	$(CHECK) mlse_tile build/mlse_tile/global_place.odb --floorplan build/mlse_tile/spares.odb
 
 early-tile: global-place-tile
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/global_place.odb

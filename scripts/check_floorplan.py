@@ -22,6 +22,7 @@ TARGETS = {
         "engine_buses": {"smp_data": 56, "srv_data": 16, "srv_best": 2},
         "plain_flops": [],
         "scan_chains": 4,
+        "spares": {"groups": 12, "bound_um": 47.0},
     },
     "mlse_top": {
         "aspect": (1.4, 1.6),
@@ -32,6 +33,7 @@ TARGETS = {
         "upright": {"R0", "MX", "MY", "R180"},
         "plain_flops": ["u_reset_sync.*", "u_fabric.u_hresetn_sync.*", "scan_lockup_*"],
         "scan_chains": 17,
+        "spares": {"groups": 25, "bound_um": 47.0},
     },
 }
 SLVT_SHARE = 0.32
@@ -39,6 +41,10 @@ PLAIN_FLOP = re.compile(r"^(ASYNC_DFF|DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
 LOCKUP_LATCH = re.compile(r"^DLLx\d")
+SPARE = re.compile(r"^spare_(\w+?)_(flop|inv|nand|nor|xor|aoi|oai|select|tie)(?:_\d+)?$")
+SPARE_MIX = {"flop": ("SDFHx1_ASAP7_75t_L", 1), "inv": ("INVx1_ASAP7_75t_L", 2), "nand": ("NAND2x1_ASAP7_75t_L", 2),
+             "nor": ("NOR2x1_ASAP7_75t_L", 2), "xor": ("XOR2x1_ASAP7_75t_L", 1), "aoi": ("AOI21x1_ASAP7_75t_L", 1),
+             "oai": ("OAI21x1_ASAP7_75t_L", 1), "select": ("AO22x1_ASAP7_75t_L", 1), "tie": ("TIELOx1_ASAP7_75t_L", 1)}
 
 
 class Findings:
@@ -104,7 +110,7 @@ def check_outline(block, target, findings, floorplan):
             findings.judge(False, "start utilization", "no floorplan database given")
         else:
             start = cell_utilization(floorplan)
-            findings.judge(low <= start <= high, "start utilization", f"{start:.1%} of the core after scan insertion (from {low:.0%} to {high:.0%})")
+            findings.judge(low <= start <= high, "start utilization", f"{start:.3%} of the core after scan insertion and spares (from {low:.0%} to {high:.0%})")
     detail = f"{cell_utilization(block):.1%} of the core at this stage"
     if any(inst.getMaster().isBlock() for inst in block.getInsts()):
         detail += f", {cell_utilization(block, outside_macros=True):.1%} of the core outside macros and tiles"
@@ -230,7 +236,8 @@ def trace_chain(block, scan_out, scan_in):
 
 def check_scan(block, target, findings):
     chains = target["scan_chains"]
-    scan_flops = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if SCAN_FLOP.match(inst.getMaster().getName()) and not SPARE.match(plain_name(inst))}
     covered, faults, lengths = [], [], []
     for index in range(chains):
         flops, inversions, fault = trace_chain(block, f"scan_out[{index}]", f"scan_in[{index}]")
@@ -248,6 +255,123 @@ def check_scan(block, target, findings):
     stray = [name for name in plain if not any(fnmatch(name, pattern) for pattern in target["plain_flops"])]
     allowed = ", ".join(target["plain_flops"]) or "none"
     findings.judge(not stray, "non-scan flops", f"{len(plain)} allowed ({allowed}); " + (", ".join(stray[:8]) or "no others"))
+
+
+# --------------------------------------------------------------------- spares
+def spare_cells(block):
+    spares = {}
+    for inst in block.getInsts():
+        match = SPARE.match(plain_name(inst))
+        if match:
+            spares[plain_name(inst)] = (inst, match.group(1), match.group(2))
+    return spares
+
+
+# The distance from each row site, taken every micron along a row, to the
+# centre of the nearest spare of a kind, in Manhattan measure.
+def farthest_site(block, points):
+    farthest, where = 0.0, None
+    for row in block.getRows():
+        box = row.getBBox()
+        y = microns(block, (box.yMin() + box.yMax()) / 2)
+        low, high = microns(block, box.xMin()), microns(block, box.xMax())
+        count = max(1, int(high - low))
+        near = sorted(points, key=lambda point: abs(point[1] - y))
+        for step in range(count + 1):
+            x = low + (high - low) * step / count
+            best = min(abs(x - px) + abs(y - py) for px, py in near)
+            if best > farthest:
+                farthest, where = best, (x, y)
+    return farthest, where
+
+
+def check_spares(block, target, findings, table, report):
+    wanted = target["spares"]
+    spares = spare_cells(block)
+    groups = sorted({group for _inst, group, _kind in spares.values()})
+    by_kind = {kind: [] for kind in SPARE_MIX}
+    for inst, _group, kind in spares.values():
+        by_kind[kind].append(inst)
+    counts = ", ".join(f"{len(by_kind[kind])} {kind}" for kind in SPARE_MIX)
+    short = [kind for kind, (_master, each) in SPARE_MIX.items() if len(by_kind[kind]) != each * wanted["groups"]]
+    findings.judge(len(groups) == wanted["groups"] and not short, "spare count",
+                   f"{len(groups)} groups of {wanted['groups']}: {counts}" + (f"; wrong count of {', '.join(short)}" if short else ""))
+
+    # Kind, fixed site, ties and open outputs; the flops are held once the
+    # tree is built.
+    tree_built = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+    faults = []
+    for name, (inst, group, kind) in sorted(spares.items()):
+        master = inst.getMaster().getName()
+        if master != SPARE_MIX[kind][0]:
+            faults.append(f"{name} is {master}")
+        if not inst.isFixed():
+            faults.append(f"{name} is {inst.getPlacementStatus()}")
+        if not inst.isDoNotTouch() and (kind != "flop" or tree_built):
+            faults.append(f"{name} is not held")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin, net = iterm.getMTerm().getName(), iterm.getNet()
+            if iterm.isOutputSignal():
+                loads = [other for other in (net.getITerms() if net else []) if other != iterm]
+                if kind == "tie" and not loads:
+                    faults.append(f"{name}/{pin} ties nothing")
+                if kind != "tie" and (loads or (net and net.getBTerms())):
+                    faults.append(f"{name}/{pin} drives {net.getName()}")
+            elif kind == "flop" and pin == "CLK":
+                driver = driver_of(net) if net else None
+                if net is None or (driver is None and not net.getBTerms()):
+                    faults.append(f"{name}/CLK is not clocked")
+            else:
+                driver = driver_of(net) if net else None
+                tie = driver.getInst() if driver else None
+                if tie is None or not (tie.getMaster().getType() == "CORE_TIELOW" and SPARE.match(plain_name(tie))):
+                    faults.append(f"{name}/{pin} is not on a spare tie cell")
+    if table is not None:
+        rows = [line.split("\t") for line in Path(table).read_text().splitlines()[1:]]
+        for fields in rows:
+            entry = spares.get(fields[0])
+            if entry is None:
+                faults.append(f"{fields[0]} of {table} is gone")
+                continue
+            x, y = entry[0].getLocation()
+            if abs(microns(block, x) - float(fields[3])) > 0.0005 or abs(microns(block, y) - float(fields[4])) > 0.0005:
+                faults.append(f"{fields[0]} moved from {fields[3]}, {fields[4]}")
+        if len(rows) != len(spares):
+            faults.append(f"{len(spares)} spare cells against {len(rows)} in {table}")
+    findings.judge(bool(spares) and not faults, "spare cells",
+                   f"{len(spares)} fixed, tied and unloaded" + (", flops held" if tree_built else "")
+                   + ("; " + "; ".join(faults[:6]) if faults else ""))
+
+    # Largest distance from a row site to each kind
+    lines = ["instance\tcell\tx_um\ty_um"]
+    for name, (inst, _group, _kind) in sorted(spares.items()):
+        x, y = inst.getLocation()
+        lines.append(f"{name}\t{inst.getMaster().getName()}\t{microns(block, x):.3f}\t{microns(block, y):.3f}")
+    lines.append("")
+    lines.append("kind\tcells\tfarthest_site_um\tat_x_um\tat_y_um")
+    worst = []
+    for kind in SPARE_MIX:
+        if kind == "tie":
+            continue
+        points = []
+        for inst in by_kind[kind]:
+            box = inst.getBBox()
+            points.append((microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2)))
+        if not points:
+            worst.append((float("inf"), kind))
+            lines.append(f"{kind}\t0\t-\t-\t-")
+            continue
+        farthest, (x, y) = farthest_site(block, points)
+        worst.append((farthest, kind))
+        lines.append(f"{kind}\t{len(points)}\t{farthest:.1f}\t{x:.1f}\t{y:.1f}")
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join(lines) + "\n")
+    farthest, kind = max(worst)
+    findings.judge(farthest <= wanted["bound_um"], "spare reach",
+                   f"every row site within {farthest:.1f} um of a spare of each kind, {kind} the farthest "
+                   f"(at most {wanted['bound_um']:.0f} um); table in {report}")
 
 
 # Fill, decap (CORE_SPACER) and tap cells (CORE_WELLTAP) carry no logic and
@@ -270,6 +394,8 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--floorplan", help="the level's database after floorplan, for the starting utilization")
     parser.add_argument("--report", help="default: build/LEVEL/check_floorplan.rpt")
+    parser.add_argument("--spares", help="the spares stage's table (spares.tsv), whose sites the spares must keep")
+    parser.add_argument("--spares-report", help="default: spares.rpt beside the report")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -282,11 +408,12 @@ def main():
     check_pins(block, target, limits, findings)
     check_macros(block, target, findings)
     check_scan(block, target, findings)
+    report = Path(args.report or f"build/{args.level}/check_floorplan.rpt")
+    check_spares(block, target, findings, args.spares, Path(args.spares_report or report.with_name(f"spares_{args.level}.rpt")))
     check_vt(block, findings)
 
     verdict = "FLOORPLAN CHECK FAIL" if findings.failed else "FLOORPLAN CHECK PASS"
     text = "\n".join([f"{args.level}: {args.database}", *findings.lines, verdict]) + "\n"
-    report = Path(args.report or f"build/{args.level}/check_floorplan.rpt")
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text(text)
     print(text, end="")

@@ -41,7 +41,7 @@ step model-hold env TILE_OUT=build/signoff/mlse_tile TOP_OUT=build/signoff/mlse_
 
 # Outline, pins, channels, utilization and SLVT share of the final layouts
 step levels-tile openroad -no_init -exit -python scripts/check_floorplan.py mlse_tile \
-    build/signoff/mlse_tile/layout/final.odb --floorplan build/mlse_tile/floorplan.odb \
+    build/signoff/mlse_tile/layout/final.odb --floorplan build/mlse_tile/spares.odb \
     --report build/own/check_tile_final.rpt
 step levels-top openroad -no_init -exit -python scripts/check_floorplan.py mlse_top \
     build/signoff/mlse_top/layout/final.odb --report build/own/check_top_final.rpt

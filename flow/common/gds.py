@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+BGNLIB, BGNSTR, ENDLIB = 0x01, 0x05, 0x04
+
 # Macro views of each level besides the platform's cells. The register-file
 # macros have no layout in the kit and are the only cells allowed to stay
 # empty.
@@ -82,7 +84,31 @@ def main():
     if status != 0 or not stream.is_file():
         stream.unlink(missing_ok=True)
         sys.exit(f"gds: KLayout stopped with status {status}")
-    print(f"gds: {stream} written, {stream.stat().st_size} bytes")
+    stamps = clear_dates(stream)
+    print(f"gds: {stream} written, {stream.stat().st_size} bytes, {stamps} dates cleared")
+
+
+# KLayout dates the library and every cell with the time of writing. The
+# dates are set to zero, so that a rebuild of the same layout streams the
+# same bytes.
+def clear_dates(stream):
+    data = bytearray(stream.read_bytes())
+    position, cleared = 0, 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        record = data[position + 2]
+        if length < 4 or position + length > len(data):
+            sys.exit(f"gds: {stream} has a bad record at byte {position}")
+        if record in (BGNLIB, BGNSTR):
+            data[position + 4:position + length] = bytes(length - 4)
+            cleared += 1
+        position += length
+        if record == ENDLIB:
+            break
+    else:
+        sys.exit(f"gds: {stream} has no end of library")
+    stream.write_bytes(data)
+    return cleared
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

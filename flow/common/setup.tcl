@@ -52,6 +52,16 @@ proc design_ready {} {
     set_wire_rc -clock -layer M5
 }
 
+# The tree builder stops on a flop that is not to be touched (ODB-0370), so
+# the spare flops are held only once the tree is built.
+proc hold_spare_flops {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 proc open_database {stage} {
     global build_dir
     read_db $build_dir/$stage.odb

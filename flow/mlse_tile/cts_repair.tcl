@@ -6,6 +6,7 @@
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/common/setup.tcl
 open_database cts
+hold_spare_flops
 
 # The port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common/setup.tcl
-open_database bitslice
+open_database spares
 
 read_flow_constraints constraints/mlse_tile.func.sdc scan_en
 

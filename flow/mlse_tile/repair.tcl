@@ -9,8 +9,9 @@ read_flow_constraints constraints/mlse_tile.func.sdc scan_en
 
 # Release the bit-slice registers, so that repair may size them and detailed
 # placement legalize them. Their report afterwards holds them to the sites.
+# The spare cells stay fixed.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

@@ -4,7 +4,7 @@
 
 source flow/mlse_top/setup.tcl
 
-open_database pdn
+open_database spares
 read_flow_constraints constraints/mlse_top.func.sdc {scan_en test_mode}
 
 # ---------------------------------------------------------------- placement

@@ -56,6 +56,7 @@ floorplan-top: synth-top $(TILE_VIEW_TARGET)
 	    $(TILE_VIEW_FILES) flow/common/scan_swap.tcl)
 	$(call level_stage,mlse_top,pins,floorplan,$(TOP)/pins.tcl,$(TOP_SETUP))
 	$(call level_stage,mlse_top,pdn,pins,$(TOP)/pdn.tcl,$(TOP_SETUP))
+	$(call level_stage,mlse_top,spares,pdn,$(TOP)/spares.tcl,$(TOP_SETUP) flow/common/spares.tcl)
 
 # The IR-drop feed points of sign-off, written under the die's bumps on the
 # power grid.
@@ -64,7 +65,7 @@ bumps-top: floorplan-top
 
 # ---------------------------------------------------------------- placement
 place-top: floorplan-top
-	$(call level_stage,mlse_top,global_place,pdn,$(TOP)/global_place.tcl,$(TOP_SETUP) $(TOP_SDC) \
+	$(call level_stage,mlse_top,global_place,spares,$(TOP)/global_place.tcl,$(TOP_SETUP) $(TOP_SDC) \
 	    flow/common/scan_stitch.tcl)
 	$(call level_stage,mlse_top,repair,global_place,$(TOP)/repair.tcl,$(TOP_SETUP) $(TOP_SDC))
 	$(call level_stage,mlse_top,detail_place,repair,$(TOP)/detail_place.tcl,$(TOP_SETUP))
