@@ -95,6 +95,9 @@ SIGNED = {
 PERIOD_TOLERANCE_NS = 0.00005
 
 
+LAYOUTS = ["build/mlse_tile/final.gds", "build/mlse_tile/final.def", "build/mlse_top/final.gds", "build/mlse_top/final.def"]
+
+
 class Failed(Exception):
     pass
 
@@ -290,6 +293,14 @@ def write_manifest(out, origin_of, verdicts, threads):
     ]
     for row in [header, *rows]:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1])
+
+    # A rebuild of the frozen commit, an ECO's included, is compared with
+    # these.
+    lines += ["", "SHA-256 of each level's GDS and final DEF as built:", ""]
+    for layout in LAYOUTS:
+        if not Path(layout).is_file():
+            raise Failed(f"{layout} is missing, so the manifest cannot give its checksum")
+        lines.append(f"{digest(layout)}  {layout}")
     (out / "manifest.txt").write_text("\n".join(line.rstrip() for line in lines) + "\n")
 
 
