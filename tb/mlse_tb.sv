@@ -1759,13 +1759,8 @@ module mlse_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":       test_workload();
       "gaps":           test_gaps();
       "core_reset":     test_core_reset();
@@ -1778,10 +1773,45 @@ module mlse_tb;
       "stress":         test_stress();
       "segment_commit": test_segment_commit();
       "window_start":   test_window_start();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
-    wait_bus_idle();
+  // A later test of a list starts from the stream settings of time 0, and
+  // its own power-up resets the block.
+  task automatic restore_stream();
+    stream_on      = 1'b0;
+    stream_limit   = 1 << 30;
+    gap_percent    = 0;
+    gap_length_max = 1;
+    gap_left       = 0;
+    extra_percent  = 0;
+    junk_in_gaps   = 1'b1;
+    output_count   = 0;
+  endtask
+
+  initial begin
+    int start;
+
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
+
+    // +test=NAME, or several names joined by commas to run in order
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",")
+        continue;
+      if (start > 0) begin
+        restore_stream();
+        $display("test %s from %0.3f ns", test_name.substr(start, i - 1), $realtime);
+      end
+      run_test(test_name.substr(start, i - 1));
+      wait_bus_idle();
+      start = i + 1;
+    end
+
     wait_hclk(4);
     $display("%0d groups checked, %0d outputs past the vectors, %0d clk cycles, %0d hclk cycles",
              checked_groups, unchecked_groups, cycle_count, hclk_count);
