@@ -73,7 +73,7 @@
       "+test=segment +seed=9",
       "+test=stress +seed=10",
       "+test=segment_commit +seed=11",
-      "+test=window_start +seed=12"
+      "+test=window_start,minimum_crosstalk,minimum_survivor_tie +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,11 +141,15 @@ def write_vectors(folder, name, header, config, samples, decisions, windows):
     inputs = [pack_samples(samples[q * GROUP_SAMPLES:(q + 1) * GROUP_SAMPLES]) for q in range(groups)]
     write_hex(folder / "samples.hex", inputs, 42,
               f"Case {name}: smp_data[167:0] of accepted input cycle q on line q.", header)
-    write_hex(folder / "config.hex", [config.word()], 14,
-              f"Case {name}: {{segment[7:0], taps[47:0]}} of configuration 0.", header)
-    write_hex(folder / "expected_0.hex", pack_groups(decisions), 12,
-              f"Case {name}: dec_data[47:0] of output group g on line g, every window with configuration 0.",
-              header)
+
+    # The testbench reads two configurations from every case, so the one
+    # configuration is written twice.
+    write_hex(folder / "config.hex", [config.word(), config.word()], 14,
+              f"Case {name}: {{segment[7:0], taps[47:0]}} of configurations 0 and 1.", header)
+    for index in range(2):
+        write_hex(folder / f"expected_{index}.hex", pack_groups(decisions), 12,
+                  f"Case {name}: dec_data[47:0] of output group g on line g, "
+                  f"every window with configuration {index}.", header)
     return windows * GROUPS_PER_WINDOW
 
 
@@ -171,6 +175,7 @@ def write_case_info(path, title, script, seed, config, count, output_groups, des
         "",
         f"configuration 0      taps mA pA xA mB pB xB = {' '.join(str(t) for t in config.taps)}, "
         f"SEGMENT = {config.segment}, word {config.word():014x}",
+        "configuration 1      the same",
         "The decisions equal the sent symbols in every kept step after sample 0,",
         "which follows an unsent pair and the zero head of window 0.",
     ]

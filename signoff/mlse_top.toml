@@ -18,33 +18,6 @@ synth = "build/mlse_top/1_synth.v"
 odb   = "build/mlse_top/final.odb"
 gds   = "build/mlse_top/final.gds"
 
-# ---------------------------------------------------------------- benches
-# The second testbench, once with each of its cases (tests/cases/
-# minimum_crosstalk and minimum_survivor_tie).
-[[extra_bench]]
-top      = "mlse_minimum_tb"
-files    = [
-    "rtl/mlse_sync2.sv",
-    "rtl/mlse_reset_sync.sv",
-    "rtl/mlse_fabric.sv",
-    "rtl/mlse_commit_core.sv",
-    "rtl/mlse_regfile_64x64.sv",
-    "rtl/mlse_regfile_128x64.sv",
-    "rtl/mlse_input_stage.sv",
-    "rtl/mlse_scheduler.sv",
-    "rtl/mlse_corner_turn.sv",
-    "rtl/mlse_tile_feed.sv",
-    "rtl/mlse_survivor_memory.sv",
-    "rtl/mlse_traceback.sv",
-    "rtl/mlse_reorder.sv",
-    "rtl/mlse_output_stage.sv",
-    "rtl/mlse_top.sv",
-    "rtl/sim/fakeregfile_64x64.v",
-    "rtl/sim/fakeregfile_128x64.v",
-    "tests/mlse_minimum_tb.sv",
-]
-plusargs = ["+case=minimum_crosstalk +seed=1", "+case=minimum_survivor_tie +seed=2"]
-
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

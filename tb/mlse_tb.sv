@@ -1755,25 +1755,47 @@ module mlse_tb;
     wait_clk(DEC_DELAY + 4);
   endtask
 
+  // Noise-free crosstalk cases through the parallel branch-metric minimum, at
+  // full rate with one configuration
+  task automatic test_minimum(string name);
+    int region;
+    int first;
+
+    load_case(name);
+    power_up();
+    commit(0, 0, region);
+    stream_limit = group_count + D_OUT;
+    stream_on    = 1'b1;
+    finish_commit(region, first);
+    if (first != 0)
+      fail($sformatf("FIRST_WINDOW is %0d for a commit before the first samples, expected 0", first));
+
+    wait_group(group_count - 1);
+    stream_on = 1'b0;
+    wait_clk(DEC_DELAY + 4);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":       test_workload();
-      "gaps":           test_gaps();
-      "core_reset":     test_core_reset();
-      "fabric_reset":   test_fabric_reset();
-      "resets":         test_resets();
-      "commit":         test_commit();
-      "core_commit":    test_core_commit();
-      "ahb":            test_ahb();
-      "segment":        test_segment();
-      "stress":         test_stress();
-      "segment_commit": test_segment_commit();
-      "window_start":   test_window_start();
-      default:          fail($sformatf("unknown test %s", name));
+      "workload":             test_workload();
+      "gaps":                 test_gaps();
+      "core_reset":           test_core_reset();
+      "fabric_reset":         test_fabric_reset();
+      "resets":               test_resets();
+      "commit":               test_commit();
+      "core_commit":          test_core_commit();
+      "ahb":                  test_ahb();
+      "segment":              test_segment();
+      "stress":               test_stress();
+      "segment_commit":       test_segment_commit();
+      "window_start":         test_window_start();
+      "minimum_crosstalk":    test_minimum("minimum_crosstalk");
+      "minimum_survivor_tie": test_minimum("minimum_survivor_tie");
+      default:                fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
