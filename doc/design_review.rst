@@ -1134,11 +1134,11 @@ The findings below come from the 937.5 MHz grade, whose core period of
        sum2 <= sum3, which no sample gives without crosstalk.
      - minor
      - fixed
-     - A second testbench of the tile configuration drives crosstalk taps
-       with unsaturated levels and steers the decided path through that
-       step in every window of tile 0 (specification section 12).
-     - ``tests/mlse_minimum_tb.sv``, case ``minimum_crosstalk``; sign-off
-       ``mutants``; run 22
+     - Case ``minimum_crosstalk`` drives crosstalk taps with unsaturated
+       levels and steers the decided path through that step in every window
+       of tile 0 (specification section 12).
+     - ``tb/mlse_tb.sv``, test ``minimum_crosstalk``; sign-off ``mutants``
+       at both levels; run 24
    * - R64
      - The top's mutant 26 (``mlse_engine_minimum.sv:57``, bit 0 of
        ``winner[0]`` stuck at 1 in the select of the least sum) survived
@@ -1150,5 +1150,5 @@ The findings below come from the 937.5 MHz grade, whose core period of
      - Case ``minimum_survivor_tie`` uses an odd ``main_a`` and ties two
        survivors into state 2, so that the low bit of the least sum after
        the pair (0, 3) decides (specification section 12).
-     - ``tests/mlse_minimum_tb.sv``, case ``minimum_survivor_tie``;
-       sign-off ``mutants`` at both levels; run 23
+     - ``tb/mlse_tb.sv``, test ``minimum_survivor_tie``; sign-off
+       ``mutants`` at both levels; run 24

@@ -1242,14 +1242,18 @@ A bit-exact Python model (``model/``) of the detector and the schedule comes
 before the RTL and generates the testbench vectors in ``tests/cases/``. The
 top testbench is self-checking against them, has at most twelve runs, and
 takes under 40 seconds in all. Its sustained workload prints ``FIGURE
-engine_throughput`` and ``FIGURE block_throughput``. The runs are listed in
-the table below.
+engine_throughput`` and ``FIGURE block_throughput``. A run selects its test
+with ``+test=NAME``, or several tests joined by commas, which then run in
+order in one simulation and each begin with a power-up of both resets. The
+tests are listed in the table below. The last run of both levels is
+``+test=window_start,minimum_crosstalk,minimum_survivor_tie +seed=12``,
+because sign-off allows no thirteenth run.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Run
+   * - Test
      - What it drives and checks
    * - ``workload``
      - sustained traffic at full rate, case ``nominal``, and the throughput
@@ -1281,11 +1285,20 @@ the table below.
    * - ``window_start``
      - the start state of each window after every predecessor and index
        at the last step of the one before, case ``window_start``
+   * - ``minimum_crosstalk``
+     - a step into state 3 decided only by the compare of parallel symbols
+       1 and 2 in the branch-metric minimum, case ``minimum_crosstalk``
+   * - ``minimum_survivor_tie``
+     - a survivor tie into state 2 decided by the low bit of the least
+       branch sum, case ``minimum_survivor_tie``
 
-A second testbench, ``tests/mlse_minimum_tb.sv``, drives the block through
-its ports with the case that ``+case=NAME`` names (``minimum_crosstalk`` by
-default). The sign-off configurations of both levels run it with the two
-cases below and count it in coverage and mutants, but not at a release.
+Both minimum tests commit the case's one configuration before the first
+samples and send every sample at full rate with no gap. Every decided
+group is checked against the model's file, together with ``dec_valid``,
+the commit status and ``FIRST_WINDOW`` = 0. The two case folders hold
+their configuration twice (``config.hex``, ``expected_0.hex`` and
+``expected_1.hex``), because the testbench reads two configurations from
+every case.
 
 Case ``minimum_crosstalk`` comes from ``model/gen_minimum_case.py``. Its
 taps (40, 12, 16, 36, 10 and 14) have crosstalk of about 40% of the main
@@ -1324,12 +1337,34 @@ The RTL is frozen as of commit ``2cc619b``. One change has followed, with
 the sign-off line that gave its reason in the commit message: the scheduler
 registers only the upper bits of each window base (``1bfcfff``, review
 R38).
-Coverage from all testbench runs is 100% of lines and branches at both
-levels, and the mutant bars are met. With the locked testbench alone (run
-22) the top catches 26 of 30 and 16 of 20 control, and the tile 29 of 30
-and 15 of 20. With the second testbench (run 23) the top catches 27 of 30
-and the tile 30 of 30. Any later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, stated in its commit message.
+Run 24 is ``signoff run --only bench,coverage,mutants`` of each level on
+the testbench with both minimum tests. Its twelve runs took 1.37 s of
+simulation at the tile and 1.19 s at the top, and covered 100% of lines
+and branches at both levels. Release 1.2's testbench (run 22) lacks the two
+minimum tests, which a second testbench ran outside a release in run 23.
+The mutant figures are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Testbench
+     - Tile, all and control
+     - Top, all and control
+   * - release 1.2 (run 22)
+     - 29 of 30, 15 of 20
+     - 26 of 30, 16 of 20
+   * - with both minimum tests (run 24)
+     - 30 of 30, 15 of 20
+     - 27 of 30, 16 of 20
+
+The top's survivors in run 24 are mutants 9, 14 and 25, as in run 23. A
+release counts only the testbench of the design files, which now holds both
+minimum tests. Its figures were not measured in run 24, because ``signoff
+run --release`` runs every check and refuses ``--only``.
+
+Any later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, stated in its commit message.
 
 12.2 Release 1.0
 ----------------

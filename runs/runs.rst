@@ -221,3 +221,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 
      - 
      - tile mutants 30 of 30, top 27 of 30; 15 and 16 of 20 in control logic
+   * - 24
+     - both
+     - bench, coverage and mutants with both minimum cases in ``tb/mlse_tb.sv`` and no extra bench (``signoff run --only``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile mutants 30 of 30, top 27 of 30; 15 and 16 of 20 in control logic; 1.37 s and 1.19 s of simulation

@@ -27,8 +27,9 @@ and so did `signoff run --release` at both levels. Every own check of
 runs/22_handoff_manifest.txt. The layout's inputs are those of commit
 `c4e9fe5`, and the two later commits in that run changed a testbench and
 the hand-off script only. The commits after `b4912eb` add testbench cases
-(run 23) and documents. They change no input of a flow stage and no check
-that binds at a release.
+(runs 23 and 24) and documents, and change no input of a flow stage. Run 24
+moved the minimum cases into the main testbench, which a release runs, and
+no release run has been made on it.
 
 The same layout meets the 885.4 MHz grade (`make base-grade`). Version
 1.1 (commit `c42b5d4`, runs 18 and 19) and version 1.0 (commit `27546b8`)
@@ -56,7 +57,7 @@ register-file pins, macro power and the IR drop that follows from it.
 | SLVT share | at most 32% per level | tile 6.9%, top 4.0% | | tile 6.1%, top 4.0% |
 | Bit-slice registers | within 2 um of plan | 644 registers, worst 0.56 um | | worst 0.81 um |
 | Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | at a release (run 22): top 26 of 30 and 16 of 20, three of its four survivors proved equivalent at the ports; tile 29 of 30 and 15 of 20. With `tests/mlse_minimum_tb.sv` (run 23): top 27 of 30, tile 30 of 30 | | top 27 and 16, tile 29 and 15 |
+| Mutants caught | 26 of 30, 14 of 20 control | at a release (run 22): top 26 of 30 and 16 of 20, three of its four survivors proved equivalent at the ports; tile 29 of 30 and 15 of 20. With both minimum tests in `tb/mlse_tb.sv` (run 24, `--only`): top 27 of 30 and 16 of 20, tile 30 of 30 and 15 of 20 | | top 27 and 16, tile 29 and 15 |
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.995% on VSS (*est.*) | | together 1.93% on VSS |
 | Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
 | DRC, LVS, routing | clean | both levels pass | | both pass |
@@ -87,15 +88,16 @@ What version 1.2 changes, with the report behind each change:
   at most 1.0667 ns on the `clk` period.
 
 Still open:
-- At a release, sign-off counts only the locked testbench, so two
-  mutants of the new minimum survive there: the tile's mutant 4
+- Release 1.2's testbench lacks the two minimum tests, so two mutants of
+  the new minimum survive its release run: the tile's mutant 4
   (`rtl/mlse_engine_minimum.sv:48`, 29 of 30) and the top's mutant 26
-  (line 57, 26 of 30, which is the top's bar). The second testbench
-  `tests/mlse_minimum_tb.sv` catches both in the normal sign-off run
-  (runs/23_minimum_tests.rst). The top's other survivors, 9, 14 and 25,
-  are proved equivalent at the ports (`make mutant-proofs`). Run 21's
-  record had named three top survivors from a trial commit, which run 22's
-  record corrects.
+  (line 57, 26 of 30, which is the top's bar). The main testbench now
+  carries both tests and catches both (runs/24_testbench_fold.rst), but
+  no release run has counted it, because `signoff run --release` refuses
+  `--only` and needs the built layout. The top's other survivors, 9, 14
+  and 25, are proved equivalent at the ports (`make mutant-proofs`). Run
+  21's record had named three top survivors from a trial commit, which run
+  22's record corrects.
 - The tile's five control survivors (91, 92, 93, 105 and 107 in
   `rtl/mlse_tile.sv`) changed no port of the top in 12 random runs of
   300 us each against the unchanged top, because the scheduler starts a
@@ -157,7 +159,7 @@ changes.
 | `rtl/` | SystemVerilog of both levels, SRAM models in `rtl/sim/` |
 | `tb/` | top-level testbench, scan shift and reset benches of the own checks |
 | `model/` | reference model, schedule proofs, vector generator |
-| `tests/` | the second testbench of both levels, generated test vectors, and the bad inputs on which each own check was seen to fail |
+| `tests/` | generated test vectors, and the bad inputs on which each own check was seen to fail |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the project's own stages |
 | `formal/` | equivalence proofs of the top's surviving mutants |
