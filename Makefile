@@ -198,24 +198,29 @@ signoff:
 
 # The figures of runs/signoff.csv, which the record check compares with.
 # Run by hand after a change that moves them, on built levels, and commit
-# the file.
+# the file. The top's run takes the tile's run beside it.
 record:
 	signoff run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-record/mlse_tile
-	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-record/mlse_top
+	signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-record/mlse_top \
+	    -D tile_report=build/signoff-record/mlse_tile/report.json
 
 # The 885.4 MHz grade on the built layout: the timing checks but sdc, whose
 # target is the 937.5 MHz grade's period, and power, each level into a
 # folder of its own.
-# The workload runs at the same period, so that power follows the clock.
+# The workload runs at the same period, so that power follows the clock, and
+# the top counts each tile with the power of the tile's run at that period.
+# The tile's run takes lvs as well, because the top accepts a tile run only
+# where that run has read the tile's GDS.
 BASE_PERIOD := 1129.4
+BASE_OUT    := build/signoff-base
 BASE_BENCH  := -D "workload=test=workload +period_ns=1.1294"
 BASE_CHECKS := corners,parasitics,slack,clocks,electrical,constrained,exceptions,power
 .PHONY: base-grade
 base-grade:
 	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) $(BASE_BENCH) \
-	    --only $(BASE_CHECKS) --out build/signoff-base/mlse_tile
+	    --only $(BASE_CHECKS),lvs --out $(BASE_OUT)/mlse_tile
 	MLSE_CLK_PERIOD=$(BASE_PERIOD) signoff run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) $(BASE_BENCH) \
-	    --only $(BASE_CHECKS) --out build/signoff-base/mlse_top
+	    -D tile_report=$(BASE_OUT)/mlse_tile/report.json --only $(BASE_CHECKS) --out $(BASE_OUT)/mlse_top
 
 # ================================================================== cleaning
 clean-build:

@@ -6,12 +6,16 @@ include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design  = "design.json"
 patience = 4
 
-# The routed tile's views by default. The early run in CI names the placed
-# tile's with -D tile_views=build/mlse_top/tile, and the base grade names
-# the workload's period (make base-grade).
+# The routed tile's views and the tile's sign-off run by default. The early
+# run in CI names the placed tile's views with
+# -D tile_views=build/mlse_top/tile. A top run into another folder names
+# the tile's run beside it with -D tile_report, so that each tile counts
+# with that run's power: the base grade's at 1129.4 ps with the workload's
+# period (make base-grade), and the record's (make record).
 [vars]
-tile_views = "build/mlse_tile/views"
-workload   = "test=workload"
+tile_views  = "build/mlse_tile/views"
+tile_report = "build/signoff/mlse_tile/report.json"
+workload    = "test=workload"
 
 [files]
 synth = "build/mlse_top/1_synth.v"
@@ -37,10 +41,11 @@ name  = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.v"]
 
 [[macro]]
-name = "mlse_tile"
-lef  = "$tile_views/mlse_tile.lef"
-gds  = "build/mlse_tile/final.gds"
-lib  = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
+name   = "mlse_tile"
+lef    = "$tile_views/mlse_tile.lef"
+gds    = "build/mlse_tile/final.gds"
+lib    = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
+report = "$tile_report"
 
 # ---------------------------------------------------------------- grade
 # The 937.5 MHz grade of constraints/mlse_grade.sdc.
