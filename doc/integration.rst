@@ -654,12 +654,15 @@ this count is given in the table below (run 22, *est.*).
      - tile sign-off
    * - block
      - 246.98 mW
-     - 240.58 mW
+     - 234.73 mW
      - top sign-off
 
-The top's sign-off at 1129.4 ps counts each tile at the 12.97 mW of the
-tile's run at 1066.7 ps, so its block figure errs high by about 5.8 mW.
-Forty blocks draw at most about 9.9 W at 937.5 MHz and 9.6 W at 885.4 MHz.
+The block figure at 1129.4 ps comes from ``make base-grade`` of commit
+``3c4287b`` on run 22's build, which counts each tile at the 12.24 mW of
+the tile's run at 1129.4 ps. Run 22's own base-grade run counted each tile
+at the 12.97 mW of 1066.7 ps and read 240.58 mW. The timing figures of the
+two runs are the same. Forty blocks draw at most about 9.9 W at 937.5 MHz
+and 9.4 W at 885.4 MHz.
 
 9. Test
 =======

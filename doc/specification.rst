@@ -1434,6 +1434,10 @@ level with ``MLSE_CLK_PERIOD=1129.4``, the workload at 1.1294 ns, and an
 output folder of its own. The ``sdc`` check is left out of that run,
 because its target item holds the period to the design's target, which is
 the 937.5 MHz grade's. The SDC files are the ones that the main run checks.
+The top's run counts each tile at the power of the tile's run at
+1129.4 ps, which it names with ``-D tile_report``. Sign-off takes a tile
+run as the tile's own only if that run has read the tile's GDS, so the
+tile's run also contains ``lvs``.
 
 Release 1.2 is commit ``b4912eb``. Run 22 built it from a clean checkout
 with ``make signoff THREADS=8`` beside the locked limits

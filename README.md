@@ -61,7 +61,7 @@ register-file pins, macro power and the IR drop that follows from it.
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.29%, top 1.72%, together 1.995% on VSS (*est.*) | | together 1.93% on VSS |
 | Hold buffers at the top | at most 1,000, 100 on shift paths | 955, 15 of them on shift paths | | 865, 18 on shift paths |
 | DRC, LVS, routing | clean | both levels pass | | both pass |
-| Power in the workload | | tile 12.97 mW, block 247.0 mW (*est.*); top logic 11.85 mW, register files 103.7 mW | tile 12.24 mW, block 240.6 mW (*est.*); top logic 11.19 mW, register files 98.0 mW | tile 11.64 mW, block 229.7 mW; top logic 11.04 mW, register files 98.0 mW |
+| Power in the workload | | tile 12.97 mW, block 247.0 mW (*est.*); top logic 11.85 mW, register files 103.7 mW | tile 12.24 mW, block 234.7 mW (*est.*, `make base-grade` of `3c4287b` on run 22's build); top logic 11.19 mW, register files 98.0 mW | tile 11.64 mW, block 229.7 mW; top logic 11.04 mW, register files 98.0 mW |
 
 What version 1.2 changes, with the report behind each change:
 - Release 1.1's routed tile timed at 1066.7 ps failed its branch-metric
@@ -112,9 +112,6 @@ Still open:
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
   files' Liberty power, so the top's power and IR drop err high (review
   R40).
-- At 1129.4 ps the top's sign-off counts each tile at the 12.97 mW of the
-  tile's run at 1066.7 ps, so the base grade's block power of 240.6 mW
-  errs high by about 5.8 mW.
 - On run 22's final database the input stage is clocked 24.2 ps ahead of
   the balanced groups at SS, against 36.3 ps in run 18, and the balanced
   groups spread over 48.9 ps against 39.2 ps. The cause has not been
@@ -140,7 +137,7 @@ sign-off.
 | `make signoff` | both levels to GDS, the sign-off command on each, the 885.4 MHz grade's timing and power (`make base-grade`), flat timing and the project's own checks; it names its thread count (8 by default, `THREADS=`) |
 | `make record` | renews `runs/signoff.csv` from a sign-off run of both built levels, by hand after a change that moves the figures |
 | `make handoff` | every hand-off view of both levels in `build/handoff/` with a manifest, after `make signoff`; `SIGNOFF_OUT=` names the sign-off runs whose extraction it hands off (`build/signoff`) |
-| `make base-grade` | the timing checks and power of both built levels at 1129.4 ps (885.4 MHz), into `build/signoff-base/`; `MLSE_CLK_PERIOD` (ps) sets the period of the constraints |
+| `make base-grade` | the timing checks and power of both built levels at 1129.4 ps (885.4 MHz), into `build/signoff-base/`, with each tile counted at the power of the tile's run there; `MLSE_CLK_PERIOD` (ps) sets the period of the constraints |
 | `make mutant-proofs` | the SBY proofs that the top's surviving mutants are equivalent at the ports, and their counterexample cases |
 | `make tile` | the tile from synthesis through detailed placement, reports and picture |
 | `make handoff-tile` | the tile's clock tree, routing, fill, GDS and SS, TT and FF views |
