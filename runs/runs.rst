@@ -230,3 +230,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 
      - 
      - tile mutants 30 of 30, top 27 of 30; 15 and 16 of 20 in control logic; 1.37 s and 1.19 s of simulation
+   * - 25
+     - top
+     - clock groups of the final databases of runs 19 and 22 (releases 1.1 and 1.2), read without rebuilding a stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - input stage 24.2 ps ahead of the balanced mean at SS (36.3 in run 19) and balanced spread 48.9 ps (39.2): the tile's mean latency raised the tree's target by 10.5 ps, each input-stage gate took one delay buffer more, 512 delay buffers against 438; no fix

@@ -104,18 +104,24 @@ Still open:
   window in each tile every 128 steps. No proof was run
   (runs/22_release_1_2.rst).
 - 673 of the top's 955 hold buffers sit behind the sample inputs, 147 more
-  than in run 18: the input stage stays two delay buffers early, because a
-  third would move its registers out of the 53.3 ps port-register window.
+  than in run 18. The input stage stays two delay buffers early, because a
+  third would move its registers out of the 53.3 ps port-register window,
+  and its lead on the balanced groups fell from 36.3 ps (run 18) to
+  24.2 ps at SS (run 22). The tile's mean latency, which the delayed
+  branch-metric registers raised by 10.3 ps, sets the tree's target, so
+  each input-stage gate took one whole delay buffer more. No count of
+  whole buffers does better inside the window (runs/25_clock_groups.rst).
 - The top's route does not repeat exactly: run 22's placer mirrored one
   instance more than run 21's in the same stage with the same inputs, and
   its top hold at FF reads +3.7 ps against +3.4 ps.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
   files' Liberty power, so the top's power and IR drop err high (review
   R40).
-- On run 22's final database the input stage is clocked 24.2 ps ahead of
-  the balanced groups at SS, against 36.3 ps in run 18, and the balanced
-  groups spread over 48.9 ps against 39.2 ps. The cause has not been
-  analysed. The port registers stay inside their window.
+- The balanced groups spread over 48.9 ps at SS on run 22's final
+  database, against 39.2 ps in run 18 and the flow's 70 ps. Extraction
+  reads the corner-turn's clock gates up to 17.5 ps later than the
+  placement estimate on which the tree is balanced
+  (runs/25_clock_groups.rst).
 - `scripts/model_hold.tcl` repeats about eight lines of
   `scripts/flat_timing.tcl`'s netlist reading.
 - 14 hold buffers on shift paths sit behind `scan_in` ports, whose first
