@@ -5,10 +5,9 @@
 THREADS  ?= 8
 SIGNOFF_JOBS ?= $(THREADS)
 STAGE    := python3 flow/common/stage.py
-# OpenROAD keeps some objects in tables hashed by address, and its mirroring
-# pass visits nets in that order. With the addresses laid out afresh in each
-# process, equal inputs gave one instance more or less mirrored, so every
-# session runs without address randomization.
+# OpenROAD keeps some objects in tables hashed by their addresses. Every
+# session runs without address randomization, so that a step which visits
+# such a table before any other thread has allocated repeats its order.
 FIXED_ADDRESSES := setarch --addr-no-randomize
 OPENROAD := $(FIXED_ADDRESSES) openroad -no_init -exit -threads $(THREADS)
 GUI      := QT_QPA_PLATFORM=offscreen $(FIXED_ADDRESSES) openroad -no_init -no_splash -gui -exit

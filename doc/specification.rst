@@ -1047,7 +1047,10 @@ The outline is frozen since, and ``flow/mlse_tile/floorplan.tcl`` holds the
 293-row core whatever the cell area. The RTL of the 937.5 MHz grade
 (section 12.4) came out of synthesis with 29,542 cells, 28,760 logic cells,
 3,030 flops and 3,705.8 um2, and 3,926.7 um2 after scan insertion, so its
-start utilization is 3,926.7 / 79.11^2 = 62.7% (run 21).
+start utilization is 3,926.7 / 79.11^2 = 62.7% (run 21). The start
+utilization must stay within 61% to 63%, which the floorplan check holds
+(``scripts/check_floorplan.py``). From version 1.3 it counts the spare
+cells as well (section 11.7).
 
 11.2 Top outline
 ----------------
@@ -1234,6 +1237,134 @@ top drops 1.38% on VDD and 1.62% on VSS, and both levels together 1.65% and
 1.98% (run 11). These are estimates: sign-off adds the limits' macro power
 to the 4.9 mW that each register file's Liberty gives at the workload's
 activity, so it counts 125.6 mW for the twenty macros.
+
+11.7 Spare Cells
+----------------
+
+Both levels carry groups of spare cells for a late fix of the logic in
+metal only. The groups are placed and fixed by the ``spares`` stage,
+after the tile's bit-slice registers and the top's power grid and before
+global placement, so that the placer works around them
+(``flow/common/spares.tcl``). Each group is one run of abutted cells in a
+row, 5.13 um long, with the mix in the table below. The cells are the
+flow's own sizes, because the flow keeps the ``*xp*`` cells out, and the
+kit has no two-to-one mux, so an AO22 with a spare inverter on its select
+serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Kind
+     - Cell
+     - Per group
+     - Pins
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - D, SI, SE tied low, CLK on the tree
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - A tied low
+   * - NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - inputs tied low
+   * - NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - inputs tied low
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - inputs tied low
+   * - AOI
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - inputs tied low
+   * - OAI
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - inputs tied low
+   * - select
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - inputs tied low
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives the group's inputs
+
+Every input of a group is on the net ``spare_NAME_low`` of the group's tie
+cell, and every output is open. The instances are named
+``spare_NAME_KIND`` or ``spare_NAME_KIND_INDEX``, fixed in place and marked
+not to be touched, so that no later step sizes, moves or removes them. The
+flops get that mark after the clock tree, because the tree builder stops on
+a sink that is not to be touched.
+
+The spare flops are clocked from the tree like the design's registers, at
+the top from ``clk`` except the two groups of the middle channel, which
+take ``hclk`` beside the AHB-Lite registers. A metal-only fix cannot add a
+branch to the clock tree without changing the tree, so a flop that is not
+on it would be of no use. The tree builder balances them as sinks. SI and
+SE are tied low, so a spare flop holds 0, and the spare flops are on no
+scan chain. A fix that uses one leaves it out of test unless the fix also
+threads it into a chain. The scan flop has no reset pin, and the design's
+registers have synchronous resets in logic, so a fix gives a spare flop
+its reset through a spare gate on D.
+
+The table below gives the groups of each level. In the tile they sit on
+the north strip beside the scheduler interface and the output control,
+beside the window control and the add-compare-select columns, and down both
+datapath sides. At the top they sit along the spine's lower band by the
+input stage, the trace control and the scheduler, above each gap between
+register files by the feeds, at the spine's ends by the input stage and
+the reorder control and output stage, in the middle channel by the AHB-Lite
+registers and the commit core, and at the far ends of every channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Level
+     - Groups
+     - Cells
+     - Sites (``flow/mlse_tile/spares.tcl``, ``flow/mlse_top/spares.tcl``)
+   * - tile
+     - 12
+     - 132 and 12 ties
+     - ``n0`` to ``n2`` north strip, ``c0``, ``c1`` centre, ``w0`` to
+       ``w2`` and ``e0`` to ``e2`` datapath sides, ``s0`` south
+   * - top
+     - 25
+     - 275 and 25 ties
+     - ``l0`` to ``l7`` lower spine and ends, ``u0`` to ``u9`` upper
+       spine, ``a0``, ``a1`` middle channel (``hclk``), ``s0``, ``s1``,
+       ``n0`` to ``n2`` channel ends
+
+The count follows from room in the tile. The start utilization must stay
+inside 61% to 63% (section 11.1), and 3,926.6 um2 of cells after scan
+insertion leave 16.2 um2 below 63% of the 6,258.4 um2 core. A group's
+logic cells take 1.341 um2, so 12 groups fit and the start utilization is
+3,942.7 / 6,258.4 = 62.999%. That is 132 cells, 0.45% of the tile's
+29,541. The top has room to spare, and its 275 cells are 2.5% of its
+10,917, set by the reach below rather than by room.
+
+The reach of the spares is bounded by the detour that a fix can afford. A
+fix of control logic joins a spare gate to logic that stands up to a
+distance d away, which adds about 2d of wire on the path. At SS an x1 gate
+pays 2.23 ps for each micron of d: a chain of ``INVx1``, ``NAND2x1`` and
+``INVx1`` with 0.173 fF/um of wire on both inner nets takes 36.0 ps with
+none, 103.2 ps at 30 um and 145.2 ps at 50 um (OpenSTA on the LVT SS
+library). The detour may take a tenth of the period at SS, 106.7 ps at
+1066.7 ps, so d must stay within 106.7 / 2.23 = 47.8 um, and the bound is
+47 um from every row site to the nearest spare of each kind, at both
+levels. The control logic outside the add-compare-select loop has at least
+147.7 ps of setup slack at SS in the tile (``step_q``) and 155.5 ps at the
+top (the input stage's clock-gate enable) in run 22, so a fix at the bound
+still leaves 41 ps. The add-compare-select select (53.8 ps in run 22) has
+the two centre groups of the tile within about 10 um of its registers.
 
 12. Verification
 ================
@@ -1451,3 +1582,29 @@ signoff`` passed, and ``make handoff`` wrote the 31 views of
 ``runs/22_handoff_manifest.txt``. Releases 1.0 (``27546b8``) and 1.1
 (``c42b5d4``) stay the builds of the 885.4 MHz grade at their own commits.
 
+12.5 Repeatable Build
+---------------------
+
+A metal-only fix is a script run on a database that ``make`` rebuilds from
+the frozen commit, so the rebuild must be the released layout. Every flow
+stage is therefore repeatable: the same commit built at the same thread
+count in an empty build folder gives the same databases, a byte-equal GDS
+of each level and an equal final DEF. The thread count is part of that,
+because detailed routing differs between counts.
+
+Two causes of difference were found and removed. The mirroring pass of the
+detailed placer (``optimize_mirroring``) visits the nets in the order of a
+table hashed by their addresses, and nets of equal wire length keep that
+order when sorted. The addresses differ from run to run, so equal inputs
+gave one instance more or less mirrored, in the top's ``cts_repair`` stage
+of runs 21 and 22 and in the tile's of run 26 (review R65). Running every
+OpenROAD session without address randomization
+(``setarch --addr-no-randomize``) was not enough, because the repair
+before it allocates from several threads. The pass is left out of the
+flow, since it shortened the wire by less than 1%. KLayout dates the GDS
+library and every cell with the time of writing, and
+``flow/common/gds.py`` sets those dates to zero (review R66).
+
+The hand-off manifest gives the SHA-256 of each level's GDS and final DEF
+(``scripts/handoff.py``), so that a rebuild, or the database that an ECO
+starts from, can be compared with the release.

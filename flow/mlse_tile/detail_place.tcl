@@ -5,8 +5,10 @@
 source flow/common/setup.tcl
 open_database repair
 
+# optimize_mirroring is left out. It visits nets in the order of a table
+# hashed by their addresses, which differ from run to run once other
+# threads have allocated, so equal inputs mirrored one instance more or less.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
