@@ -161,7 +161,7 @@ handoff-tile: gds-tile views-tile timing-cts-tile timing-final-tile bitslice-fin
 # supplies, the floorplan and the scan targets on that database.
 ci-tile: global-place-tile
 	env BUILD_DIR=build/mlse_tile python3 flow/common/ci_check.py mlse_tile global_place --threads $(THREADS)
-	$(CHECK) mlse_tile build/mlse_tile/global_place.odb --floorplan build/mlse_tile/spares.odb
+	$(CHECK) mlse_tile build/mlse_tile/global_place.odb --floorplan build/mlse_tile/spares.odb --spares build/mlse_tile/spares.tsv
 
 early-tile: global-place-tile
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/global_place.odb

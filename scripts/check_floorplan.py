@@ -301,6 +301,18 @@ def check_spares(block, target, findings, table, report):
     # tree is built.
     tree_built = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
     faults = []
+    if table is not None:
+        rows = [line.split("\t") for line in Path(table).read_text().splitlines()[1:]]
+        for fields in rows:
+            entry = spares.get(fields[0])
+            if entry is None:
+                faults.append(f"{fields[0]} of {table} is gone")
+                continue
+            x, y = entry[0].getLocation()
+            if abs(microns(block, x) - float(fields[3])) > 0.0005 or abs(microns(block, y) - float(fields[4])) > 0.0005:
+                faults.append(f"{fields[0]} moved from {fields[3]}, {fields[4]}")
+        if len(rows) != len(spares):
+            faults.append(f"{len(spares)} spare cells against {len(rows)} in {table}")
     for name, (inst, group, kind) in sorted(spares.items()):
         master = inst.getMaster().getName()
         if master != SPARE_MIX[kind][0]:
@@ -328,21 +340,9 @@ def check_spares(block, target, findings, table, report):
                 tie = driver.getInst() if driver else None
                 if tie is None or not (tie.getMaster().getType() == "CORE_TIELOW" and SPARE.match(plain_name(tie))):
                     faults.append(f"{name}/{pin} is not on a spare tie cell")
-    if table is not None:
-        rows = [line.split("\t") for line in Path(table).read_text().splitlines()[1:]]
-        for fields in rows:
-            entry = spares.get(fields[0])
-            if entry is None:
-                faults.append(f"{fields[0]} of {table} is gone")
-                continue
-            x, y = entry[0].getLocation()
-            if abs(microns(block, x) - float(fields[3])) > 0.0005 or abs(microns(block, y) - float(fields[4])) > 0.0005:
-                faults.append(f"{fields[0]} moved from {fields[3]}, {fields[4]}")
-        if len(rows) != len(spares):
-            faults.append(f"{len(spares)} spare cells against {len(rows)} in {table}")
+    state = "fixed, tied and unloaded" + (", flops held" if tree_built else "")
     findings.judge(bool(spares) and not faults, "spare cells",
-                   f"{len(spares)} fixed, tied and unloaded" + (", flops held" if tree_built else "")
-                   + ("; " + "; ".join(faults[:6]) if faults else ""))
+                   f"{len(spares)} cells, " + (f"{len(faults)} faults: " + "; ".join(faults[:6]) if faults else state))
 
     # Largest distance from a row site to each kind
     lines = ["instance\tcell\tx_um\ty_um"]

@@ -42,9 +42,9 @@ step model-hold env TILE_OUT=build/signoff/mlse_tile TOP_OUT=build/signoff/mlse_
 # Outline, pins, channels, utilization and SLVT share of the final layouts
 step levels-tile openroad -no_init -exit -python scripts/check_floorplan.py mlse_tile \
     build/signoff/mlse_tile/layout/final.odb --floorplan build/mlse_tile/spares.odb \
-    --report build/own/check_tile_final.rpt
+    --spares build/mlse_tile/spares.tsv --report build/own/check_tile_final.rpt
 step levels-top openroad -no_init -exit -python scripts/check_floorplan.py mlse_top \
-    build/signoff/mlse_top/layout/final.odb --report build/own/check_top_final.rpt
+    build/signoff/mlse_top/layout/final.odb --spares build/mlse_top/spares.tsv --report build/own/check_top_final.rpt
 
 # IR drop of both levels per rail, bit-slice sites, scan chains and reset
 step ir-sum python3 scripts/ir_sum.py --tile build/signoff/mlse_tile --top build/signoff/mlse_top

@@ -155,7 +155,7 @@ congestion-top: place-top
 
 # ------------------------------------------------------------------- checks
 check-top: place-top
-	$(CHECK) mlse_top build/mlse_top/detail_place.odb
+	$(CHECK) mlse_top build/mlse_top/detail_place.odb --spares build/mlse_top/spares.tsv
 
 early-top: place-top $(if $(TILE_VIEW_TARGET),tile-view-typical-top)
 	signoff run signoff/mlse_top.toml --early build/mlse_top/detail_place.odb -D tile_views=$(TILE_VIEWS)
