@@ -1152,3 +1152,74 @@ The findings below come from the 937.5 MHz grade, whose core period of
        the pair (0, 3) decides (specification section 12).
      - ``tb/mlse_tb.sv``, test ``minimum_survivor_tie``; sign-off
        ``mutants`` at both levels; run 24
+   * - R65
+     - Two builds of the same inputs gave different layouts. In the top's
+       ``cts_repair`` stage of runs 21 and 22, with equal stage keys and an
+       equal input database, the detailed placer's mirroring pass reported
+       ``DPL-0020 Mirrored 6053 instances`` in one and ``6054`` in the
+       other, and global and detailed routing differed from there on. The
+       pass visits the nets in the order of a table hashed by their
+       addresses, which change from run to run.
+     - serious
+     - fixed
+     - Every OpenROAD session runs without address randomization, and
+       ``optimize_mirroring`` is left out of the flow, because two builds
+       with fixed addresses still mirrored 12002 and 12003 tile instances
+       (run 26) after the multi-threaded repair (specification 12.5).
+     - two tile ``cts_repair`` sessions from one database; two builds of
+       one commit compared by GDS and DEF, run 27
+   * - R66
+     - The GDS of equal layouts differed in 822 bytes between runs 21 and
+       22, because KLayout dates the library and each cell.
+     - minor
+     - fixed
+     - ``flow/common/gds.py`` sets the dates of every BGNLIB and BGNSTR
+       record to zero and stops on a stream without an end of library.
+       Run 21's and run 22's tile streams are then byte-equal.
+     - run 27; a one-byte stream fails (``gds: ... has no end of library``)
+   * - R67
+     - Neither level had spare cells, so a late logic fix would need new
+       base layers.
+     - serious
+     - fixed
+     - Twelve spare groups in the tile and 25 at the top are placed and
+       fixed before global placement, tied low, held against sizing and
+       removal, and their flops clocked from the tree (specification
+       11.7). The floorplan check holds their count, cells, sites, ties,
+       open outputs and reach.
+     - ``scripts/check_floorplan.py``, which fails on a tile database with
+       one spare moved and one output tied back (run 26) and on release
+       1.2's tile, which has none; run 27
+   * - R68
+     - A release counted only the locked testbench, so the top read 26 of
+       30 mutants at its bar and the tile 29 of 30 at a release, although
+       the second testbench caught tile mutant 4 and top mutant 26.
+     - minor
+     - fixed
+     - The cases of the second testbench are runs of ``tb/mlse_tb.sv``,
+       chained after ``window_start`` in its twelfth run, since sign-off
+       allows twelve runs, and the second testbench is removed.
+     - sign-off ``mutants`` at both levels, run 24; ``--release`` in run 27
+   * - R69
+     - At 1129.4 ps the top's sign-off counted each tile at the 12.97 mW of
+       the tile's run at 1066.7 ps, so the base grade's block power erred
+       high by about 5.8 mW (240.58 mW in run 22).
+     - minor
+     - fixed
+     - ``make base-grade`` names the tile's own run at 1129.4 ps in
+       ``-D tile_report``, and that run contains ``lvs``, since sign-off
+       takes a tile run only where it read the tile's GDS (specification
+       12.4). On run 22's build the block reads 234.73 mW.
+     - ``make base-grade`` on run 22's build; run 27
+   * - R70
+     - On run 22's final top the input stage was clocked 24.2 ps ahead of
+       the balanced groups at SS, against 36.3 ps at release 1.1, and the
+       balanced groups spread over 48.9 ps against 39.2 ps.
+     - minor
+     - no fix
+     - The tile's mean latency rose 10.3 ps with the later clock of its
+       ``bm_min_q`` registers, which raised the tree's target, and each
+       input-stage gate took one whole delay buffer more. Every target of
+       the tree still holds, and no whole-buffer count does better inside
+       the port-register window (``runs/25_clock_groups.rst``).
+     - run 25
