@@ -534,6 +534,57 @@ taken from the full table.
 
 .. include:: integration_pins.rst
 
+7.3 Spare cells
+---------------
+
+Both levels carry spare cells for a fix of the logic in metal only
+(Datasheet, section 11.7). Each group is a row of abutted cells, 5.13 um
+long: one scan flop ``SDFHx1``, two ``INVx1``, two ``NAND2x1``, two
+``NOR2x1``, an ``XOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``
+that serves as a two-to-one select, and the ``TIELOx1`` that ties the
+group's inputs. The table below gives the groups. Every row site of a level
+lies within 47 um of a spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Level
+     - Groups
+     - Where
+   * - tile
+     - 12
+     - three on the north strip by the scheduler interface and the output
+       control, two beside the window control and the add-compare-select
+       columns, three down each datapath side and one in the south middle
+   * - top
+     - 25
+     - eight along the spine's lower band and its ends, ten along its upper
+       band above the gaps between register files, two in the middle
+       channel by the AHB-Lite registers and the commit core, and five at
+       the far ends of the channels
+
+The instances are named ``spare_GROUP_KIND`` (``spare_c0_xor``) or
+``spare_GROUP_KIND_INDEX`` (``spare_c0_nand_1``), and the tie net of a
+group is ``spare_GROUP_low``. Each level's build lists every spare with its
+cell and site in ``build/LEVEL/spares.tsv``, and the floorplan check writes
+the reach of each kind beside its report. The cells are fixed and marked
+not to be touched. A spare flop is clocked from its level's tree, from
+``hclk`` in the top's middle channel and from ``clk`` elsewhere, and holds
+0 with D, SI and SE tied low. It is on no scan chain, and it has no reset
+pin, so a fix that needs a reset gates D with a spare NOR or AOI.
+
+A metal-only fix is an ECO script on the final database of the frozen
+commit, which ``make`` rebuilds byte for byte (Datasheet, section 12.5).
+The script disconnects each input that the fix uses from the group's tie
+net, connects the spare's pins to the nets of the fix, destroys the wires
+of every net whose pins changed, and routes those nets again with
+``global_route -start_incremental`` and ``-end_incremental`` and
+``detailed_route``. Only the spares' connections change, so the base
+layers stay those of the release. The checksums in the hand-off manifest
+show whether the rebuilt database that the script starts from is the
+released one.
+
 8. Power and IR Drop
 ====================
 
