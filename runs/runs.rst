@@ -239,3 +239,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 
      - 
      - input stage 24.2 ps ahead of the balanced mean at SS (36.3 in run 19) and balanced spread 48.9 ps (39.2): the tile's mean latency raised the tree's target by 10.5 ps, each input-stage gate took one delay buffer more, 512 delay buffers against 438; no fix
+   * - 26
+     - tile
+     - two builds of ``5079227`` (spare cells, fixed addresses) to the tile's GDS, 8 threads; sign-off of the first tile
+     - +46.1
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 4,139.7 um2; SIGNOFF PASS; the builds part at ``cts_repair`` (12002 against 12003 instances mirrored), so the pass is left out
