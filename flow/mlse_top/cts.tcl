@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer   BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
+set spare_buffer BUFx4_ASAP7_75t_L
 set tap_level    5
 
 proc microns_xy {iterm} {
@@ -146,7 +147,8 @@ dict for {name iterms} $macros {
 }
 foreach iterm $flops {
     lassign [microns_xy $iterm] x y
-    lappend sinks [list flop [list [pin_name $iterm]] $x $y]
+    set kind [expr {[string match spare_* [[$iterm getInst] getName]] ? "spare" : "flop"}]
+    lappend sinks [list $kind [list [pin_name $iterm]] $x $y]
 }
 
 proc buffer_loads {net pins x y name {cell ""}} {
@@ -180,8 +182,11 @@ proc mean_y {sinks} {
 
 # A tap drives its clock gates directly, and each register file and the
 # group of ungated flops through a buffer beside them.
+# A spare flop stands up to 50 um from the flops of its tap, in a channel
+# or the spine's far band, so it gets a buffer of its own beside it. Its
+# arrival is not balanced, because its D is tied.
 proc build_tap {net sinks name} {
-    global tap_buffer
+    global tap_buffer spare_buffer
     set flop_pins {}
     set flop_x    0.0
     set flop_y    0.0
@@ -191,6 +196,8 @@ proc build_tap {net sinks name} {
             lappend flop_pins {*}$pins
             set flop_x [expr {$flop_x + $x}]
             set flop_y [expr {$flop_y + $y}]
+        } elseif {$kind eq "spare"} {
+            buffer_loads $net $pins $x $y ${name}_[lindex [split [lindex $pins 0] /] 0] $spare_buffer
         } elseif {[llength $pins] == 2} {
             buffer_loads $net $pins $x $y ${name}_macro $tap_buffer
         }
