@@ -248,3 +248,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - 4,139.7 um2; SIGNOFF PASS; the builds part at ``cts_repair`` (12002 against 12003 instances mirrored), so the pass is left out
+   * - 27
+     - both
+     - two clean builds of ``8588a6b``, 8 threads: ``make signoff`` and a twin layout build
+     - +55.9 tile, +88.3 top
+     - 0
+     - +4.6 tile, +6.5 top (FF)
+     - 0
+     - 0
+     - tile 4,137.5 um2, top 2,491.9 um2; GDS and final DEF byte-equal at both levels; tile SIGNOFF PASS; top failed clocks (234 ps on ``spare_s1_flop/CLK``) and record
