@@ -150,11 +150,15 @@ if {$mode eq "shift"} {
 # ------------------------------------------------------------- clock tree
 # The skew is taken over the flops of the balanced groups. Those of the
 # early groups (schedule.tcl) and the scan chains' lock-up latches, which
-# open on the falling edge, are given against the balanced mean.
+# open on the falling edge, are given against the balanced mean. The spare
+# flops hang on buffers of their own outside every group and are left out.
 set advance   [scheduled_groups]
 set by_corner {}
 set early     {}
 dict for {pin times} $latencies {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+        continue
+    }
     set group [clock_group [sta::sta_to_db_pin $pin]]
     if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq "fall"} {
         set kind latches
