@@ -33,6 +33,7 @@ LEVELS = {
 }
 BENCH      = Path("tb/scan_shift_tb.sv")
 SCAN_FLOP  = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_S?L$")
+SPARE_FLOP = re.compile(r"^spare_\w+_flop$")
 SCAN_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_S?L$")
 TILE       = "mlse_tile"
 
@@ -218,12 +219,14 @@ def expand(level, chains, netlist, tile_chains, tile_netlist):
             seen[path] = chain.scan_in
         expanded.append((chain, paths, int(inversion), *bits[len(expanded)]))
 
-    # Scan flops that no chain reaches
-    unchained = [name for name, cell in instances.items() if SCAN_FLOP.match(cell) and (name,) not in seen]
+    # Scan flops that no chain reaches. The spare flops stand outside the
+    # chains with SI and SE tied low.
+    unchained = [name for name, cell in instances.items()
+                 if SCAN_FLOP.match(cell) and (name,) not in seen and not SPARE_FLOP.match(name)]
     for name, cell in instances.items():
         if cell == TILE:
             unchained += [f"{name}.{flop}" for flop, flop_cell in tile_instances.items()
-                          if SCAN_FLOP.match(flop_cell) and (name, flop) not in seen]
+                          if SCAN_FLOP.match(flop_cell) and (name, flop) not in seen and not SPARE_FLOP.match(flop)]
     if unchained:
         raise CheckError(f"{len(unchained)} scan flops are in no chain, first {unchained[0]}")
     stray = [name for name, cell in instances.items() if SCAN_LATCH.match(cell) and (name,) not in latches]
