@@ -1223,3 +1223,14 @@ The findings below come from the 937.5 MHz grade, whose core period of
        the tree still holds, and no whole-buffer count does better inside
        the port-register window (``runs/25_clock_groups.rst``).
      - run 25
+   * - R71
+     - The top of run 28 took 1,069 hold buffers, over its target of
+       1,000 (746 behind the input ports, 308 behind top logic, 15 on
+       shift paths). Run 27, whose tree hung the spare flops on the
+       functional taps, took 835. The middle channel's tap of ungated
+       flops lost the two south spare flops and arrives 8.9 ps earlier,
+       and 23 more commit-core endpoints come within 10 ps of a hold miss.
+     - serious
+     - open
+     - Not fixed in run 28; release 1.3 waits for it.
+     - ``scripts/hold_buffers.py`` on the final top; run 28

@@ -35,7 +35,9 @@ clean checkout in run 22, and sign-off passed at both levels at 1066.7 ps
 levels passes in ``func`` and ``shift`` at 1066.7 ps, and it was not run at
 1129.4 ps. Release 1.1 (``c42b5d4``) and release 1.0 (``27546b8``) remain
 the builds of the 885.4 MHz grade at their own commits, because a released
-version is not changed.
+version is not changed. The spare cells of section 7.3 and the checksums
+of section 10 belong to version 1.3, which is built but not yet released
+(run 28).
 
 Release 1.2 differs from release 1.1 in the tile's RTL and flow, the
 constraints and the top's repair before routing (Datasheet, section 12.4).
@@ -571,8 +573,11 @@ cell and site in ``build/LEVEL/spares.tsv``, and the floorplan check writes
 the reach of each kind beside its report. The cells are fixed and marked
 not to be touched. A spare flop is clocked from its level's tree, from
 ``hclk`` in the top's middle channel and from ``clk`` elsewhere, and holds
-0 with D, SI and SE tied low. It is on no scan chain, and it has no reset
-pin, so a fix that needs a reset gates D with a spare NOR or AOI.
+0 with D, SI and SE tied low. At the top each spare flop on ``clk`` hangs
+on a buffer of its own, and its arrival is not balanced with the other
+registers, so a fix that uses one times it first. It is on no scan chain,
+and it has no reset pin, so a fix that needs a reset gates D with a spare
+NOR or AOI.
 
 A metal-only fix is an ECO script on the final database of the frozen
 commit, which ``make`` rebuilds byte for byte (Datasheet, section 12.5).
@@ -880,7 +885,10 @@ unless the last sign-off run of each level read exactly the databases and
 views that it hands off, because the SPEF comes from that run. It also
 stops unless that run timed ``clk`` at the period of
 ``constraints/mlse_grade.sdc``, because the ``func`` files source it and
-sign-off does not list it among its inputs. The views and their folders in
+sign-off does not list it among its inputs. The manifest ends with the
+SHA-256 of each level's GDS and final DEF as built, so that a rebuild of
+the release commit, or the database that an ECO starts from, can be
+compared with the release. The views and their folders in
 ``build/handoff/`` are given in the table below.
 
 .. list-table::

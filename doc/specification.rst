@@ -1307,7 +1307,12 @@ The spare flops are clocked from the tree like the design's registers, at
 the top from ``clk`` except the two groups of the middle channel, which
 take ``hclk`` beside the AHB-Lite registers. A metal-only fix cannot add a
 branch to the clock tree without changing the tree, so a flop that is not
-on it would be of no use. The tree builder balances them as sinks. SI and
+on it would be of no use. In the tile and on ``hclk`` the tree builder
+balances them as sinks. On the top's ``clk`` tree each hangs on a
+``BUFx4`` of its own beside it, outside the balanced groups, because the
+channel spares stand up to 91 um from the nearest tap of other flops
+(run 27). A fix that uses such a flop must therefore check its clock
+arrival against the registers it talks to. SI and
 SE are tied low, so a spare flop holds 0, and the spare flops are on no
 scan chain. A fix that uses one leaves it out of test unless the fix also
 threads it into a chain. The scan flop has no reset pin, and the design's
@@ -1565,10 +1570,6 @@ level with ``MLSE_CLK_PERIOD=1129.4``, the workload at 1.1294 ns, and an
 output folder of its own. The ``sdc`` check is left out of that run,
 because its target item holds the period to the design's target, which is
 the 937.5 MHz grade's. The SDC files are the ones that the main run checks.
-The top's run counts each tile at the power of the tile's run at
-1129.4 ps, which it names with ``-D tile_report``. Sign-off takes a tile
-run as the tile's own only if that run has read the tile's GDS, so the
-tile's run also contains ``lvs``.
 
 Release 1.2 is commit ``b4912eb``. Run 22 built it from a clean checkout
 with ``make signoff THREADS=8`` beside the locked limits
@@ -1605,6 +1606,48 @@ flow, since it shortened the wire by less than 1%. KLayout dates the GDS
 library and every cell with the time of writing, and
 ``flow/common/gds.py`` sets those dates to zero (review R66).
 
-The hand-off manifest gives the SHA-256 of each level's GDS and final DEF
+Runs 27 and 28 each built one commit twice from clean checkouts at 8
+threads, and both levels' GDS and final DEF were byte-equal. The hand-off
+manifest gives the SHA-256 of each level's GDS and final DEF
 (``scripts/handoff.py``), so that a rebuild, or the database that an ECO
 starts from, can be compared with the release.
+
+12.6 Version 1.3
+----------------
+
+Version 1.3 adds spare cells to both levels (section 11.7) and makes the
+build repeatable (section 12.5), so that a later fix can be made in metal
+only. Its function, ports, outlines, clocks, port budgets and margins are
+those of version 1.2. The changes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Change
+   * - both flows
+     - a ``spares`` stage before global placement, no ``optimize_mirroring``,
+       every OpenROAD session without address randomization, and GDS
+       without dates
+   * - top flow
+     - each spare flop on a ``BUFx4`` of its own in the clock tree
+   * - testbench
+     - the cases ``minimum_crosstalk`` and ``minimum_survivor_tie`` in
+       ``tb/mlse_tb.sv`` (section 12)
+   * - base grade
+     - the top counts each tile at the power of the tile's run at
+       1129.4 ps, named with ``-D tile_report``; that run also contains
+       ``lvs``, because sign-off takes a tile run as the tile's own only
+       if it has read the tile's GDS
+   * - hand-off
+     - the manifest gives the SHA-256 of each level's GDS and final DEF
+
+Version 1.3 has no release commit yet. Run 28 built commit ``9aae34c``
+from a clean checkout with ``make signoff THREADS=8`` beside the locked
+limits and a twin build beside it (``runs/28_release_candidate_1_3.rst``).
+The two builds' GDS and final DEF are byte-equal at both levels. The tile
+gave SIGNOFF PASS, also with ``signoff run --release``, and the top passed
+every check but ``record``, which then held run 27's figures. The top
+took 1,069 hold buffers against its target of 1,000 (review R71), so no
+release was made from that build.

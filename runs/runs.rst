@@ -257,3 +257,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile 4,137.5 um2, top 2,491.9 um2; GDS and final DEF byte-equal at both levels; tile SIGNOFF PASS; top failed clocks (234 ps on ``spare_s1_flop/CLK``) and record
+   * - 28
+     - both
+     - clean ``make signoff`` of ``9aae34c``, 8 threads, and a twin layout build; rerun on the same build folders at ``3b4cf4a`` after the first eco timing report stopped
+     - +55.9 tile, +110.4 top; at 1129.4 ps +118.6 tile, +141.8 top
+     - 0
+     - +4.6 tile, +2.8 top (FF)
+     - 0
+     - 0
+     - tile 4,137.5 um2, top 2,506.9 um2; GDS and final DEF byte-equal; tile SIGNOFF PASS, also ``--release``; top failed record only; 1,069 hold buffers, over the 1,000 target
