@@ -95,7 +95,8 @@ with ``121 scan flops are in no chain, first spare_a0_flop`` at the top
 and the tile's 12 spare flops likewise, because ``scripts/scan_shift.py``
 required every scan flop on a chain. Commit ``449a4bc`` leaves the spare
 flops out of that rule, and the check then passed on this build by hand:
-``scan shift mlse_tile: 4 of 4 chains pass``, and the top's run follows below. Every other own
+``scan shift mlse_tile: 4 of 4 chains pass`` and ``scan shift mlse_top:
+17 of 17 chains pass, 286 lock-up latches``. Every other own
 check passed: flat timing in both modes, model hold, both floorplan
 checks with the spares' count, sites, ties and reach, the IR sum (1.733%
 on VDD and 1.946% on VSS), the bit-slice report, xcheck and the mutant
