@@ -62,6 +62,9 @@ abstract and timing views or on the register files' typical-only models.
 | Core clock | 1066.7 ps goal; 1129.4 ps longest | setup +55.9 ps tile, +110.4 ps top (*est.*) | setup +118.6 ps tile, +141.8 ps top (*est.*) | +53.8 ps tile, +119.9 ps top |
 | Hold | 0 ps or more | tile +22.9 ps SS, +4.6 ps FF; top +8.2 ps SS, +2.8 ps FF (*est.*) | the same | tile +7.2 ps FF, top +3.7 ps FF |
 | Clock-pin slew at TT | 60 ps | tile 36.1 ps, top 35.5 ps | the same | tile 29.6 ps, top 39.5 ps |
+| Port-register skew at the top | 5% of the period | 44.3 ps of 53.3 ps | 44.3 ps of 56.5 ps | 40.1 ps of 53.3 ps |
+| Scan shift (100 MHz) | met | setup +3,290 ps tile, +4,576 ps top; every chain flushed (by hand after the check's fix): tile 4 of 4, top 17 of 17 through 286 lock-up latches | | every chain flushed |
+| Line and branch coverage | 90% | 100%, 100% at both levels | | 100% |
 | Engine throughput | at least 0.75 | 0.75 decisions per cycle per engine (bench `workload`) | | 0.75 |
 | Tile outline | at most 6,610 um2 | die 81.27 x 81.27 um (6,604.8 um2); 62.999% start utilization with the spares, 66.6% routed | | the same die; 62.7% and 66.5% |
 | Top outline | at most 86,900 um2 | die 365.09 x 237.87 um (86,844.9 um2), 9.88 um channels | | the same |
