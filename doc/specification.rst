@@ -1006,6 +1006,18 @@ margins are 10 ps at the top's clock tree and global route, 10 ps in the
 routed top's own repair when its hold is negative, and 10 ps in the tile
 (section 11.5).
 
+The top's hold repair uses the kit's LVT delay cells HB1xp67 to HB4xp67
+(``flow/mlse_top/hold.tcl``), which the platform bars with every other
+``*xp*`` cell to ease congestion. Without them the hold buffer is a BUFx2 of
+about 12 ps at FF. HB4xp67 gives about 30 ps at FF and 52 ps at SS for 1.4
+times the area, so a hold miss takes fewer cells: on the tree of run 28 the
+repair at the clock tree and global route put in 447 and 23 HB4xp67, where
+run 28 had put 995 and 74 BUFx2. The top's logic fills under a tenth of its
+core, so the cells' small pins cost no routing room. They are freed for the
+hold repair alone, so setup and electrical repair keep the platform's cells,
+and the tile, whose core stands at the top of its utilization window,
+does not use them.
+
 11. Sizes and Margins
 =====================
 

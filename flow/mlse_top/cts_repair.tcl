@@ -5,6 +5,7 @@
 # Repair sees the slow and the fast corner together.
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/mlse_top/setup.tcl
+source flow/mlse_top/hold.tcl
 open_database scan_order
 hold_spare_flops
 
@@ -18,7 +19,8 @@ estimate_parasitics -placement
 # against the routed extraction, which moved register-file inputs by +9.3
 # to -8.9 ps in run 07.
 repair_design
-repair_timing -setup -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+repair_timing -setup -verbose
+repair_hold_top -hold_margin 10 -max_buffer_percent 60 -verbose
 
 report_worst_slack -max
 report_worst_slack -min

@@ -4,6 +4,7 @@
 
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/mlse_top/setup.tcl
+source flow/mlse_top/hold.tcl
 open_database cts_repair
 
 # The router takes clock nets from the timer, so the constraints come first.
@@ -36,7 +37,8 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -verbose
+repair_timing -setup -verbose
+repair_hold_top -hold_margin 10 -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -4,6 +4,7 @@
 
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/mlse_top/setup.tcl
+source flow/mlse_top/hold.tcl
 open_database global_route
 
 set block [ord::get_db_block]
@@ -83,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_hold_top -hold_margin $hold_margin -verbose
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -76,17 +76,17 @@ cts-top: place-top
 	    $(TOP)/schedule.tcl)
 	$(call level_stage,mlse_top,scan_order,cts,$(TOP)/scan_order.tcl,$(TOP_SETUP) $(TOP_SDC) flow/common/scan_stitch.tcl \
 	    $(TOP)/schedule.tcl)
-	$(call level_stage,mlse_top,cts_repair,scan_order,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC))
+	$(call level_stage,mlse_top,cts_repair,scan_order,$(TOP)/cts_repair.tcl,$(TOP_SETUP) $(TOP_SDC) $(TOP)/hold.tcl)
 
 # ------------------------------------------------------------------ routing
 global-route-top: cts-top
-	$(call level_stage,mlse_top,global_route,cts_repair,$(TOP)/global_route.tcl,$(TOP_SETUP) $(TOP_SDC))
+	$(call level_stage,mlse_top,global_route,cts_repair,$(TOP)/global_route.tcl,$(TOP_SETUP) $(TOP_SDC) $(TOP)/hold.tcl)
 	@sed -n '/Final congestion report/,/^Total/p' build/mlse_top/logs/global_route.log
 
 # Detailed route, then hold and electrical repair on the routed top's own
 # extraction with the changed nets routed again, in one session.
 route-top: global-route-top
-	$(STAGE) mlse_top route --after global_route --inputs $(TOP)/route.tcl $(SETUP) $(TOP_SETUP) $(TOP_SDC) \
+	$(STAGE) mlse_top route --after global_route --inputs $(TOP)/route.tcl $(TOP)/hold.tcl $(SETUP) $(TOP_SETUP) $(TOP_SDC) \
 	    --outputs build/mlse_top/detail_route.odb build/mlse_top/eco.odb \
 	    -- env BUILD_DIR=build/mlse_top $(OPENROAD) $(TOP)/route.tcl
 
