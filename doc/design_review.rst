@@ -1231,6 +1231,11 @@ The findings below come from the 937.5 MHz grade, whose core period of
        flops lost the two south spare flops and arrives 8.9 ps earlier,
        and 23 more commit-core endpoints come within 10 ps of a hold miss.
      - serious
-     - open
-     - Not fixed in run 28; release 1.3 waits for it.
-     - ``scripts/hold_buffers.py`` on the final top; run 28
+     - fixed
+     - The top's hold repair uses the kit's LVT delay cells HB1xp67 to
+       HB4xp67, which give about 30 ps at FF against 12 ps for a BUFx2
+       (specification 10.3). The tree is unchanged, so the tap's earlier
+       arrival stands, and the rise behind the input ports from run 27 to
+       run 28 was not traced further. Run 29 took 470 HB4xp67: 263 behind
+       input ports, 201 behind top logic and 6 on shift paths.
+     - ``scripts/hold_buffers.py`` on the final top; runs 28 and 29

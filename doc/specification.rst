@@ -1618,16 +1618,16 @@ flow, since it shortened the wire by less than 1%. KLayout dates the GDS
 library and every cell with the time of writing, and
 ``flow/common/gds.py`` sets those dates to zero (review R66).
 
-Runs 27 and 28 each built one commit twice from clean checkouts at 8
+Runs 27, 28 and 29 each built one commit twice from clean checkouts at 8
 threads, and both levels' GDS and final DEF were byte-equal. The hand-off
 manifest gives the SHA-256 of each level's GDS and final DEF
 (``scripts/handoff.py``), so that a rebuild, or the database that an ECO
 starts from, can be compared with the release.
 
-12.6 Version 1.3
+12.6 Release 1.3
 ----------------
 
-Version 1.3 adds spare cells to both levels (section 11.7) and makes the
+Release 1.3 adds spare cells to both levels (section 11.7) and makes the
 build repeatable (section 12.5), so that a later fix can be made in metal
 only. Its function, ports, outlines, clocks, port budgets and margins are
 those of version 1.2. The changes are listed in the table below.
@@ -1643,7 +1643,9 @@ those of version 1.2. The changes are listed in the table below.
        every OpenROAD session without address randomization, and GDS
        without dates
    * - top flow
-     - each spare flop on a ``BUFx4`` of its own in the clock tree
+     - each spare flop on a ``BUFx4`` of its own in the clock tree, and
+       hold repair with the kit's delay cells HB1xp67 to HB4xp67
+       (section 10.3)
    * - testbench
      - the cases ``minimum_crosstalk`` and ``minimum_survivor_tie`` in
        ``tb/mlse_tb.sv`` (section 12)
@@ -1655,11 +1657,11 @@ those of version 1.2. The changes are listed in the table below.
    * - hand-off
      - the manifest gives the SHA-256 of each level's GDS and final DEF
 
-Version 1.3 has no release commit yet. Run 28 built commit ``9aae34c``
-from a clean checkout with ``make signoff THREADS=8`` beside the locked
-limits and a twin build beside it (``runs/28_release_candidate_1_3.rst``).
-The two builds' GDS and final DEF are byte-equal at both levels. The tile
-gave SIGNOFF PASS, also with ``signoff run --release``, and the top passed
-every check but ``record``, which then held run 27's figures. The top
-took 1,069 hold buffers against its target of 1,000 (review R71), so no
-release was made from that build.
+Release 1.3 is commit ``3d7684d``. Run 29 built it from a clean checkout
+with ``make signoff THREADS=8`` beside the locked limits
+(``runs/29_release_1_3.rst``), and both levels gave SIGNOFF PASS, the tile
+with 28 checks and the top with 30, and again with ``signoff run
+--release``. The top took 470 hold buffers, against 1,069 BUFx2 in run 28, the
+release candidate before the delay cells (review R71). The tile's GDS and
+final DEF are byte-equal to those of runs 27 and 28, and the top's to
+those of two more builds from the same stage inputs.

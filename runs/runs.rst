@@ -266,3 +266,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile 4,137.5 um2, top 2,506.9 um2; GDS and final DEF byte-equal; tile SIGNOFF PASS, also ``--release``; top failed record only; 1,069 hold buffers, over the 1,000 target
+   * - 29
+     - both
+     - clean ``make signoff`` of ``60d2c5a`` (release 1.3 at ``3d7684d``), 8 threads; ``--release`` and ``make handoff``; a twin build
+     - +55.9 tile, +95.1 top; at 1129.4 ps +118.6 tile, +126.4 top
+     - 0
+     - +4.6 tile, +2.5 top (FF)
+     - 0
+     - 0
+     - tile 4,137.5 um2, top 2,477.7 um2; SIGNOFF PASS at both levels, also ``--release``; 470 hold buffers (HB4xp67); GDS and final DEF byte-equal to the twin's
