@@ -322,10 +322,10 @@ pin is held at 1.
 
 On the final database of run 29 the input stage is clocked 30.9 ps ahead
 of the balanced groups at SS, against the 36 ps that its two delay buffers
-give at placement, and the balanced groups spread over 41.9 ps. Run 25
-traced the same kind of difference in release 1.2 to whole delay buffers
-and extraction. The input stage's registers stay inside the port-register
-window (44.3 ps of 53.3 ps).
+give at placement, and the balanced groups spread over 41.9 ps. Release
+1.2 read a lead of 24.2 ps, for the cause given in run 25, and run 29's
+larger lead was not analysed. The input stage's registers stay inside the
+port-register window (44.3 ps of 53.3 ps).
 
 4. Port Timing
 ==============
