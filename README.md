@@ -103,9 +103,10 @@ Still open:
 - Six stage databases per pair of builds differ in a few hundred bytes
   while their objects, guides, access points and wires compare equal, and
   the differing bytes were not decoded (run 27).
-- The input stage leads the balanced groups by less than in release 1.1
-  (24.2 against 36.3 ps at SS in run 22), for the reason given in
-  runs/25_clock_groups.rst, and no fix is needed.
+- The input stage leads the balanced groups by 30.9 ps at SS in run 29,
+  against 24.2 ps in release 1.2 and 36.3 ps in release 1.1.
+  runs/25_clock_groups.rst gives the cause of release 1.2's figure, and
+  run 29's was not analysed. Every target of the tree holds.
 - Sign-off adds the limits' macro power (1.1 and 1.8 mW) to the register
   files' Liberty power, so the top's power and IR drop err high (review
   R40).
