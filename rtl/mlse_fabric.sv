@@ -70,6 +70,8 @@ module mlse_fabric (
   logic                       hold_clk;
   logic                       first_window_load;
   logic                       commit_finishing;
+  logic [1:0]                 finishing_history;
+  logic                       commit_finished;
   logic                       first_window_clear;
   logic                       first_window_kept;
   logic                       first_window_clk;
@@ -189,19 +191,26 @@ module mlse_fabric (
   end
 
   // -------------------------------------------------------------- FIRST_WINDOW
-  // A commit pending at any time during the fabric reset must leave its
-  // window in FIRST_WINDOW after the reset, so the clear stops once the window
-  // has been loaded. A core reset in the same fabric reset abandons the commit
-  // and lets the clear resume, which also makes the register defined after
-  // power-up.
+  // A commit pending when hresetn falls, or at any time during the fabric
+  // reset, must leave its window in FIRST_WINDOW after the reset, so the clear
+  // stops once the window has been loaded. The fabric reset asserts two hclk
+  // edges after hresetn falls, so finishing_history carries the end of a
+  // commit in those two cycles into the reset's first cycle. A core reset in
+  // the same fabric reset abandons the commit and lets the clear resume, which
+  // also makes the register defined after power-up.
   assign first_window_load  = commit_req & ack_sync;
   assign commit_finishing   = ack_sync & ~commit_req;
-  assign first_window_clear = fabric_reset & ~first_window_kept & ~commit_finishing;
+  assign commit_finished    = commit_finishing | (|finishing_history);
+  assign first_window_clear = fabric_reset & ~first_window_kept & ~commit_finished;
+
+  always_ff @(posedge hclk) begin
+    finishing_history <= {finishing_history[0], commit_finishing};
+  end
 
   always_ff @(posedge hclk) begin
     if (!fabric_reset || core_reset_sync)
       first_window_kept <= 1'b0;
-    else if (first_window_load || commit_finishing)
+    else if (first_window_load || commit_finished)
       first_window_kept <= 1'b1;
   end
 
