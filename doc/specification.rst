@@ -1411,7 +1411,8 @@ because sign-off allows no thirteenth run.
    * - ``core_reset``
      - ``rst_n`` alone at its minimum length in mid-traffic
    * - ``fabric_reset``
-     - ``hresetn`` alone at its minimum length in mid-traffic
+     - ``hresetn`` alone at its minimum length in mid-traffic, and in each
+       ``hclk`` cycle around the end of a commit at full rate
    * - ``resets``
      - both resets from a random start, then both at their minimum length
        in each ``hclk`` cycle of a commit

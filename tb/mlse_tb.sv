@@ -940,6 +940,97 @@ module mlse_tb;
       @(posedge clk);
   endtask
 
+  // Stops the source 9 steps before the start of a window w with w mod 4 = 1,
+  // so that commits made in such stops meet the same schedule at the restart.
+  task automatic stop_before_window(output int window);
+    int previous;
+
+    previous = first_window_from(ACCEPTED_STEPS * accepted_count + 4);
+    while (previous % 4 != 0)
+      previous++;
+    stream_limit = (window_start(previous) + 9) / ACCEPTED_STEPS;
+    wait_accepted(stream_limit);
+    wait_clk(IN_DELAY + 6);
+    window = first_window_from(ACCEPTED_STEPS * accepted_count);
+  endtask
+
+  // restarts the source at the first falling clk edge from 'target' on
+  task automatic restart_source(real period, real target, output real restart);
+    do
+      @(posedge clk);
+    while ($realtime + 0.75 * period < target);
+    stream_limit = 1 << 30;
+    restart      = $realtime + period / 2.0;
+  endtask
+
+  // clk cycles after which clk meets hclk at the same phase again, within 3 ps
+  function automatic int phase_cycles(real period);
+    real hclk_cycles;
+    real error;
+
+    for (int cycles = 1; cycles <= 400; cycles++) begin
+      hclk_cycles = cycles * period / HCLK_PERIOD;
+      error       = (hclk_cycles - $rtoi(hclk_cycles + 0.5)) * HCLK_PERIOD;
+      if (error < 0.003 && error > -0.003)
+        return cycles;
+    end
+    return 0;
+  endfunction
+
+  // FIRST_WINDOW read in every hclk cycle until it shows 'window', then STATUS
+  // until COMMIT_PENDING is 0. Gives the edge at which FIRST_WINDOW took the
+  // window and the edge that ends the address phase of the first STATUS read of 0.
+  task automatic time_commit(int window, output longint load_edge, output longint end_edge);
+    int          ids       [$];
+    logic [11:0] addresses [$];
+    logic [11:0] address;
+    int          id;
+    bit          old_seen;
+    bit          pending_seen;
+
+    load_edge    = -1;
+    end_edge     = -1;
+    old_seen     = 1'b0;
+    pending_seen = 1'b0;
+    for (int cycle = 0; cycle < 400 && end_edge < 0; cycle++) begin
+      @(posedge hclk);
+
+      // reads that have ended
+      while (ids.size() > 0 && transfer_done[ids[0]]) begin
+        id      = ids.pop_front();
+        address = addresses.pop_front();
+        if (address == ADDR_FIRST_WINDOW && load_edge < 0) begin
+          if (transfer_rdata[id] != window) begin
+            old_seen = 1'b1;
+          end else begin
+            if (!old_seen)
+              fail($sformatf("FIRST_WINDOW reads %0d in the first read, so its load is not timed", window));
+            load_edge = transfer_end[id] - 1;
+          end
+        end else if (address == ADDR_STATUS && end_edge < 0) begin
+          if (transfer_rdata[id][0] === 1'b1) begin
+            pending_seen = 1'b1;
+          end else begin
+            if (!pending_seen)
+              fail("STATUS.COMMIT_PENDING reads 0 in the first read after the load, so its end is not timed");
+            end_edge = transfer_end[id];
+          end
+        end
+      end
+
+      // next read, back to back
+      if (end_edge < 0) begin
+        address = load_edge < 0 ? ADDR_FIRST_WINDOW : ADDR_STATUS;
+        issue(make_transfer(1'b0, address, 32'h0), id);
+        ids.push_back(id);
+        addresses.push_back(address);
+      end
+    end
+    wait_bus_idle();
+    if (end_edge < 0)
+      fail($sformatf("the commit of window %0d was not timed: FIRST_WINDOW load at edge %0d", window, load_edge));
+  endtask
+
   task automatic expect_reset_values(logic [11:0] skip);
     logic [31:0] value;
 
@@ -1170,10 +1261,120 @@ module mlse_tb;
 
     commit(0, 0, region);
     finish_commit(region, first);
+    sweep_commit_end();
     wait_accepted(D_OUT + 400);
     stream_on = 1'b0;
     wait_group(399);
     wait_clk(DEC_DELAY + 4);
+  endtask
+
+  // hresetn falls in each hclk cycle from the one before FIRST_WINDOW takes the
+  // window of a commit to the first one after COMMIT_PENDING ends, with samples
+  // at full rate. The handshake's crossings move those edges with the phase of
+  // clk to hclk, so each trial follows a reference commit without reset whose
+  // source restarted a whole number of common clk and hclk periods earlier.
+  task automatic sweep_commit_end();
+    real         start;
+    real         period;
+    real         span;
+    real         reference_start;
+    real         trial_start;
+    real         target;
+    int          region;
+    int          reference_window;
+    int          window;
+    int          offset;
+    int          last;
+    int          shift;
+    int          releases;
+    int          cycles;
+    int          step;
+    int          id;
+    int          ids [$];
+    longint      load_edge;
+    longint      end_edge;
+    longint      fall_edge;
+    bit          pending;
+    logic [31:0] expected;
+    logic [31:0] value;
+    string       outcome;
+
+    // clk period as simulated, and the restart spacing that keeps the hclk phase
+    @(posedge clk);
+    start = $realtime;
+    @(posedge clk);
+    period = $realtime - start;
+    cycles = phase_cycles(period);
+    if (cycles == 0) begin
+      fail($sformatf("no count of clk cycles up to 400 returns to the hclk phase at %0.4f ns", period));
+      return;
+    end
+    span = cycles * period;
+
+    offset = -1;
+    last   = 0;
+    while (offset <= last) begin
+      // reference commit
+      stop_before_window(reference_window);
+      commit(0, 0, region);
+      wait_hclk(8);
+      restart_source(period, 0.0, reference_start);
+      time_commit(reference_window, load_edge, end_edge);
+      if (offset == -1) begin
+        last = int'(end_edge - load_edge) - 1;
+        $display("commit end: FIRST_WINDOW loads at edge L, COMMIT_PENDING reads 0 from L+%0d; hresetn is swept over L-1 to L+%0d",
+                 last + 1, last);
+      end
+
+      // trial at the phase of the reference, with its edges moved by whole hclk cycles
+      stop_before_window(window);
+      commit(0, 0, region);
+      wait_hclk(8);
+      target = reference_start + ($rtoi(($realtime - reference_start) / span) + 1) * span;
+      restart_source(period, target, trial_start);
+      if (trial_start - target > 0.01 || target - trial_start > 0.01)
+        fail($sformatf("the source restarted at %0.3f ns, not at %0.3f ns", trial_start, target));
+      shift     = $rtoi((trial_start - reference_start) / HCLK_PERIOD + 0.5);
+      load_edge = load_edge + shift;
+      end_edge  = end_edge + shift;
+      fall_edge = load_edge + offset;
+      if (hclk_count >= fall_edge - 1)
+        fail($sformatf("offset %0d: hresetn cannot fall after edge %0d, it is already edge %0d", offset, fall_edge, hclk_count));
+
+      // FIRST_WINDOW in every cycle up to the fall of hresetn
+      ids.delete();
+      while (hclk_count < fall_edge - 1) begin
+        @(posedge hclk);
+        if (hclk_count < fall_edge - 1) begin
+          issue(make_transfer(1'b0, ADDR_FIRST_WINDOW, 32'h0), id);
+          ids.push_back(id);
+        end
+      end
+      releases            = fabric_releases;
+      fabric_reset_length = $urandom_range(6, FABRIC_RESET_MIN);
+      fabric_request      = 1'b1;
+      while (fabric_releases == releases)
+        @(posedge hclk);
+      fabric_reset_length = FABRIC_RESET_MIN;
+      foreach (ids[i]) begin
+        expected = transfer_end[ids[i]] > load_edge ? window : reference_window;
+        if (transfer_rdata[ids[i]] != expected)
+          fail($sformatf("offset %0d: FIRST_WINDOW reads %0d in the read ending at edge %0d, expected %0d with the load at edge %0d as in the reference commit",
+                         offset, transfer_rdata[ids[i]], transfer_end[ids[i]], expected, load_edge));
+      end
+
+      // the window stays only for a commit pending in the cycle of the fall
+      wait_commit(4000, cycles, step);
+      read_register(ADDR_FIRST_WINDOW, value);
+      pending  = fall_edge + 2 <= end_edge;
+      expected = pending ? window : 0;
+      outcome  = pending ? "pending at the fall" : "ended before the fall";
+      $display("hresetn at offset %0d of the commit end: FIRST_WINDOW %0d, %s", offset, value, outcome);
+      if (value != expected)
+        fail($sformatf("hresetn at offset %0d from the load of FIRST_WINDOW: FIRST_WINDOW reads %0d, expected %0d",
+                       offset, value, expected));
+      offset++;
+    end
   endtask
 
   // Both resets from a random start, then both at their minimum length in each
