@@ -442,8 +442,9 @@ flop after the synchronizers is reset synchronously.
      - asserted at any time, released synchronously to ``hclk``. The fabric
        reset asserts at the second rising ``hclk`` edge after ``hresetn``
        falls and releases at once.
-     - no transfer is accepted. ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY
-       and ``ahb_rdata`` is 0. The core and its ports run on.
+     - no transfer is accepted. ``ahb_readyout``, ``ahb_resp`` and
+       ``ahb_rdata`` are as Datasheet, section 7.2, gives them. The core and
+       its ports run on.
    * - both
      - 8 ``hclk`` cycles of overlap (16 ns)
      - together
@@ -479,7 +480,7 @@ bring-up sequence is given in the table below.
      - the configuration is undefined until the first commit
    * - 2
      - write the six tap registers and ``SEGMENT``
-     - a read returns the written value at once
+     - a read returns the new value at once
    * - 3
      - write 1 to ``CONTROL.COMMIT``
      - before the first samples

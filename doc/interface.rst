@@ -283,9 +283,11 @@ unmapped.
 ``CONTROL`` is write-only: a read of it returns 0 with an OKAY response.
 ``STATUS`` is not cleared by ``hresetn``: COMMIT_PENDING follows the commit
 handshake and CORE_RESET follows the core reset. ``FIRST_WINDOW`` is cleared by
-``hresetn``, except that a commit that is still pending while the fabric reset
-is asserted completes and leaves its window index in ``FIRST_WINDOW``. ``FIRST_WINDOW`` counts windows from 0 after the core reset that preceded the
-commit and wraps at 2^32.
+``hresetn``, except that a commit that is still pending when ``hresetn``
+falls, or while the fabric reset is asserted, completes and leaves its window
+index in ``FIRST_WINDOW`` (Datasheet, section 7.2). ``FIRST_WINDOW`` counts
+windows from 0 after the core reset that preceded the commit and wraps at
+2^32.
 
 4. Ordering
 ===========
@@ -300,7 +302,7 @@ shown in the table below.
    * - Requests
      - Outcome
    * - write, then read of the same register in the next transfer
-     - the read returns the written value
+     - the read returns the register's new value, as section 3 reads it
    * - tap or ``SEGMENT`` write, then ``CONTROL`` write in the next transfer
      - the commit holds the written value
    * - ``CONTROL`` write while COMMIT_PENDING is 1
@@ -316,7 +318,8 @@ shown in the table below.
    * - ``CONTROL`` write or ``STATUS`` read right after a commit write
      - the commit is seen as pending
    * - both resets during a commit, overlapping by 8 ``hclk`` cycles
-     - the commit is abandoned, the core keeps its configuration
+     - the commit is abandoned, and the core keeps the configuration that it
+       holds, the new one if a window took the commit before the core reset
    * - commit that meets a window start in the core
      - that window or the next uses the new configuration, as
        ``FIRST_WINDOW`` reports

@@ -435,14 +435,20 @@ the core. The core takes the held values as its new configuration, applies
 them to the next window that it issues, records the index of that window, and
 acknowledges. The fabric then copies the window index into ``FIRST_WINDOW``.
 ``STATUS.COMMIT_PENDING`` is 1 from the commit write until the handshake has
-ended.
+ended. The request reaches the core within 4 ``clk`` cycles after the data
+phase of the ``CONTROL`` write ends, and the core applies it at step
+START(w) - 3 of the next window w that it issues. COMMIT_PENDING reads 0
+within 4 ``clk`` and 8 ``hclk`` cycles after that step.
 
 Neither an AHB write nor ``hresetn`` changes the hold register while a commit
 is pending. A write to ``CONTROL`` while a commit is pending gets an ERROR
 response and changes nothing. A commit made while the core is in reset stays
 pending and is applied to window 0 after the core reset ends. A core reset
 during a commit that the core has already applied keeps the new
-configuration and ends the commit with the window index from before the reset.
+configuration and ends the commit with the window index from before the reset,
+within 1 ``clk`` and 4 ``hclk`` cycles after the core reset asserts. A core
+reset that asserts at the edge at which the core applies the commit may
+instead leave the commit to window 0 after the reset.
 A write to ``CONTROL`` or a read of ``STATUS`` in the transfer right after a
 commit write already sees the commit as pending. A commit also
 stays pending while no samples arrive, because the core applies it only at a
@@ -474,7 +480,7 @@ valid flag. ``dec_valid`` is 0 from the third rising edge after ``rst_n``
 falls until decisions of the new stream arrive. Samples presented during the
 core reset are dropped. The core's configuration is kept. ``STATUS.CORE_RESET``
 reads 1 within one ``clk`` cycle and three ``hclk`` cycles of the core reset
-asserting.
+asserting, counted to the end of the read's address phase.
 
 7.2 Fabric reset
 ----------------
@@ -495,7 +501,8 @@ reset values. It leaves a commit in flight to complete, leaves the hold
 register and the core's configuration unchanged, and does not disturb the
 core. A commit that completes while ``hresetn`` is low still updates
 ``FIRST_WINDOW``. While the fabric reset is asserted, ``ahb_readyout`` is 1 and
-``ahb_resp`` is OKAY.
+``ahb_resp`` is OKAY, and from the next rising ``hclk`` edge ``ahb_rdata`` is
+0.
 
 7.3 Both resets
 ---------------
@@ -503,12 +510,12 @@ core. A commit that completes while ``hresetn`` is low still updates
 When both resets are asserted together for at least 8 ``hclk`` cycles, a
 pending commit is abandoned. At power-up both resets must be asserted
 together for at least that long, because the commit handshake starts in an
-unknown state. ``STATUS.CORE_RESET`` follows the core reset with
-up to one ``clk`` cycle and 3 ``hclk`` cycles of delay, so a fabric reset that overlaps the core
-reset, or begins within 3 ``hclk`` cycles after it ends, may also abandon a
-pending commit. Software that must keep a commit across a fabric reset must
-therefore wait until ``STATUS.CORE_RESET`` reads 0. With less than 8 cycles
-of overlap the commit is either abandoned or kept.
+unknown state. ``STATUS.CORE_RESET`` follows the core reset with the delay
+of section 7.1, so a fabric reset that overlaps the core reset, or begins
+within 3 ``hclk`` cycles after it ends, may also abandon a pending commit.
+Software that must keep a commit across a fabric reset must therefore wait
+until ``STATUS.CORE_RESET`` reads 0. With less than 8 cycles of overlap the
+commit is either abandoned or kept.
 
 7.4 Minimum lengths
 -------------------
@@ -546,7 +553,7 @@ write to ``CONTROL`` while a commit is pending get the two-cycle ERROR
 response and change nothing. Every OKAY transfer completes with no wait
 state. ``ahb_burst`` and ``ahb_prot`` are ignored, and each beat of a burst
 is decoded alone. A read that follows a write to the same register returns
-the written value.
+the register's new value, as Ports and Registers, section 3, reads it.
 
 9. Test
 =======
