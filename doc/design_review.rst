@@ -440,10 +440,15 @@ at the place given.
      - minor
      - fixed
      - ``FIRST_WINDOW`` is cleared by ``hresetn``, except that a commit
-       still pending during the fabric reset completes and leaves its
-       window index there (interface section 3).
+       still pending when ``hresetn`` falls, or while the fabric reset is
+       asserted, completes and leaves its window index there (interface
+       section 3). ``mlse_fabric`` carries the end of a commit in the two
+       cycles of the assertion synchronizer into the reset's first cycle.
      - Testbench ``commit``, with ``hresetn`` swept over each ``hclk``
-       cycle of a commit in mid-traffic.
+       cycle of a commit in mid-traffic. Testbench ``fabric_reset``, with
+       ``hresetn`` falling in each ``hclk`` cycle from the one before
+       ``FIRST_WINDOW`` takes the index to the first after COMMIT_PENDING
+       ends, and ``FIRST_WINDOW`` checked exactly.
    * - R26
      - A ``CONTROL`` write with COMMIT = 1 is followed in the next transfer
        by a second ``CONTROL`` write or by a ``STATUS`` read. The second
