@@ -21,16 +21,16 @@ mlse_top,bench_cycles,4446
 mlse_top,bench_engine_throughput,0.75
 mlse_top,bench_steady_end_ns,4609
 mlse_top,bench_steady_start_ns,376.3
-mlse_top,cell_area_um2,2477.73
+mlse_top,cell_area_um2,2472.21
 mlse_top,core_area_um2,80739.2
 mlse_top,die_area_um2,86844.9
 mlse_top,excepted_endpoints,1318
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.002479
+mlse_top,hold_slack_ns,0.002557
 mlse_top,max_delays_ns,11.0667
 mlse_top,period_ns,1.0667
-mlse_top,power_mw,246.866
-mlse_top,setup_slack_ns,0.09509
-mlse_top,synth_cells,10919
-mlse_top,timed_endpoints,19243
-mlse_top,wire_length_um,236590
+mlse_top,power_mw,246.805
+mlse_top,setup_slack_ns,0.09915
+mlse_top,synth_cells,11016
+mlse_top,timed_endpoints,19213
+mlse_top,wire_length_um,233331
