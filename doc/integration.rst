@@ -27,42 +27,38 @@ handed off, and ``MLSE_CLK_PERIOD=1129.4`` in the environment times the
 885.4 MHz grade with the same files. The hand-off manifest names the grade
 of its views.
 
-These notes describe release 1.3 (commit ``3d7684d``), the 937.5 MHz
+These notes describe release 1.4 (commit ``4e905fc``), the 937.5 MHz
 grade. Both levels were built to GDS by ``make signoff`` from a clean
-checkout in run 29, and sign-off passed at both levels at 1066.7 ps
+checkout in run 30, and sign-off passed at both levels at 1066.7 ps
 (section 11). The same layout passed the timing checks and power at
 1129.4 ps in the base-grade runs of that build. The flat timing of both
 levels passes in ``func`` and ``shift`` at 1066.7 ps, and it was not run at
-1129.4 ps. Release 1.2 (``b4912eb``) remains the earlier build of the
-937.5 MHz grade, and release 1.1 (``c42b5d4``) and release 1.0
-(``27546b8``) the builds of the 885.4 MHz grade, each at its own commit,
-because a released version is not changed.
+1129.4 ps. Release 1.3 (``3d7684d``) and release 1.2 (``b4912eb``) remain
+the earlier builds of the 937.5 MHz grade, and release 1.1 (``c42b5d4``)
+and release 1.0 (``27546b8``) the builds of the 885.4 MHz grade, each at
+its own commit, because a released version is not changed.
 
-Release 1.3 differs from release 1.2 in the flows of both levels, the
-testbench and the base grade (Datasheet, section 12.6). Both levels carry
-spare cells for a fix in metal only (section 7.3), and at the top each
-spare flop on ``clk`` hangs on a BUFx4 of its own. The build repeats byte
-for byte, because the detailed placer's mirroring pass is left out, every
-OpenROAD session runs under ``setarch --addr-no-randomize`` and the GDS
-carries no dates (Datasheet, section 12.5). The hand-off manifest gives the
-SHA-256 of each level's GDS and final DEF (section 10). The top's hold
-repair uses the kit's LVT delay cells HB1xp67 to HB4xp67 instead of BUFx2
-(Datasheet, section 10.3). The top has 470 hold buffers in run 29, all
-HB4xp67, against 955 in release 1.2 and 1,069 in run 28 (section 9). In
-run 29 the top's first detailed route left no negative hold and no slew or
-capacitance violation, so no repair round ran after it (section 11). The
-testbench carries the two minimum cases in ``tb/mlse_tb.sv``, and the base
-grade counts each tile at the power of the tile's own run at 1129.4 ps
-(section 8.2). The function, the ports, the outlines, the pin positions,
-the clocks, the port budgets and the margins are those of release 1.2,
-which added the 937.5 MHz grade to release 1.1 by changes to the tile's RTL
-and flow, the constraints and the top's repair before routing (Datasheet,
-section 12.4).
+The only design change of release 1.4 against release 1.3 is in the fabric
+(Datasheet, section 12.7). ``FIRST_WINDOW`` now keeps the window index of a
+commit that is still pending when ``hresetn`` falls (section 5), and the
+testbench's ``fabric_reset`` run checks it with ``hresetn`` falling in each
+``hclk`` cycle around the end of a commit. The flows, constraints, ports,
+outlines, clocks, pin positions, port budgets and margins are those of
+release 1.3. The tile is unchanged, and its GDS and final DEF in run 30 are
+byte-equal to those of run 29, so every figure of the tile alone holds for
+both runs. The top was synthesized and laid out again, and in run 30 it has
+340 hold buffers, all HB4xp67, against 470 in release 1.3 (section 9). Its
+first detailed route left no negative hold and no slew or capacitance
+violation, so no repair round ran after it (section 11). Release 1.3 brought
+the spare cells of both levels for a fix in metal only (section 7.3), a
+build that repeats byte for byte (Datasheet, section 12.5), and the top's
+hold repair with the kit's LVT delay cells HB1xp67 to HB4xp67 (Datasheet,
+section 10.3).
 
 The tile's TT and FF models time each output at every load of their tables
 and move it 6 ps (TT) or 5 ps (FF) earlier, so that they read the top's
 hold from a tile output no better than flat timing (Datasheet, section
-10.3). In run 29 they read it no better at any of the 1,088 tile pins.
+10.3). In run 30 they read it no better at any of the 1,088 tile pins.
 
 1.1 Throughput and block count
 ------------------------------
@@ -73,7 +69,7 @@ clock, so it needs ten blocks, and the four lane pairs of an
 eight-wavelength die need forty. This is twice the five per lane pair and
 twenty per die that two engines per tile would give. The figures are
 derived below, with the rates measured by the testbench run ``workload`` in
-the sign-off of run 29. Both grades give the lane pair the same symbols per
+the sign-off of run 30. Both grades give the lane pair the same symbols per
 clock::
 
     lane pair  = 56.25 GBd / 937.5 MHz           = 60 joint symbols per clock
@@ -193,7 +189,7 @@ is bounded by one ``clk`` period.
      - 500 MHz (2000 ps)
      - 100 MHz
      - 60 ps setup, 8 ps hold
-     - AHB-Lite slave and registers (194 flops)
+     - AHB-Lite slave and registers (196 flops)
 
 The modes are set by two static inputs, as given in the table below. In
 each mode they are fixed by case analysis, so their own transitions are not
@@ -219,35 +215,35 @@ timed.
 Each clock is timed with a ``BUFx4_ASAP7_75t_L`` driving its pin. The die's
 tree sees the block's ``clk`` and ``hclk`` pins as sinks with the insertion
 delays in the table below, the mean clock arrival at the block's registers
-as measured by sign-off in run 29. The port budgets of section 4 count from
+as measured by sign-off in run 30. The port budgets of section 4 count from
 this mean arrival, not from the pin. The layout is the same at both
-periods, so the base-grade sign-off of run 29 reads the same arrivals at
+periods, so the base-grade sign-off of run 30 reads the same arrivals at
 1129.4 ps, where the port-register limit is 56.5 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figure (run 29)
+   * - Figure (run 30)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 379.4 ps
-     - 288.1 ps
-     - 237.0 ps
+     - 375.2 ps
+     - 285.3 ps
+     - 234.9 ps
    * - ``hclk``, mean arrival
-     - 146.0 ps
-     - 108.6 ps
-     - 88.0 ps
+     - 148.1 ps
+     - 110.1 ps
+     - 89.4 ps
    * - ``clk``, widest port register from the mean (limit 53.3 ps)
-     - 44.3 ps
-     - 31.6 ps
-     - 24.6 ps
+     - 37.3 ps
+     - 25.4 ps
+     - 18.9 ps
    * - ``hclk``, widest port register from the mean (limit 100 ps)
-     - 5.6 ps
-     - 4.2 ps
-     - 3.7 ps
+     - 7.2 ps
+     - 5.5 ps
+     - 5.7 ps
 
 The widest ``clk`` port register is ``u_input_stage.capture_q``, which is
 clocked ahead of the mean by plan (below).
@@ -279,38 +275,38 @@ the top registers that feed them. The lock-up latches of the scan chains
 them. Each spare flop on ``clk`` hangs on a BUFx4 of its own beside it,
 outside the balanced groups (section 7.3).
 
-The figures of the tree in run 29 are given in the table below. They come
+The figures of the tree in run 30 are given in the table below. They come
 from the flow's report on the final database, and the slew from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 29)
+   * - Figure (run 30)
      - SS
      - TT
      - FF
    * - register skew of the balanced groups at the top (target under
        70 ps at SS)
-     - 41.9 ps
-     - 29.5 ps
-     - 31.6 ps
+     - 36.5 ps
+     - 31.1 ps
+     - 35.0 ps
    * - mean arrival of the input stage from that of the balanced groups
-     - -30.9 ps
-     - -20.2 ps
-     - -13.8 ps
+     - -35.3 ps
+     - -23.0 ps
+     - -15.2 ps
    * - largest offset of a tile's mean register from the top registers
        that feed it (target 20 ps), ``func``
-     - 7.7 ps
      - 7.3 ps
-     - 7.5 ps
+     - 7.9 ps
+     - 8.9 ps
    * - the same in ``shift``
-     - 11.6 ps
-     - 15.3 ps
-     - 17.0 ps
+     - 6.9 ps
+     - 7.0 ps
+     - 7.1 ps
    * - clock-pin slew (limit 60 ps at TT)
      -
-     - 35.3 ps
+     - 38.7 ps
      -
 
 A negative offset means that the tile's registers are clocked before the
@@ -320,12 +316,13 @@ chains, which end on balanced groups (section 9), timed with the tree's
 arrivals because the timer passes no clock through a clock gate whose SE
 pin is held at 1.
 
-On the final database of run 29 the input stage is clocked 30.9 ps ahead
+On the final database of run 30 the input stage is clocked 35.3 ps ahead
 of the balanced groups at SS, against the 36 ps that its two delay buffers
-give at placement, and the balanced groups spread over 41.9 ps. Release
-1.2 read a lead of 24.2 ps, for the cause given in run 25, and run 29's
-larger lead was not analysed. The input stage's registers stay inside the
-port-register window (44.3 ps of 53.3 ps).
+give at placement, and the balanced groups spread over 36.5 ps. The lead
+differs from layout to layout. Release 1.2 read 24.2 ps, for the cause
+given in run 25, and release 1.3 read 30.9 ps (run 29), which was not
+analysed. The input stage's registers stay inside the port-register window
+(37.3 ps of 53.3 ps).
 
 4. Port Timing
 ==============
@@ -399,16 +396,16 @@ setup uncertainty::
     AHB-Lite    2000   - 1000 - 60 = 940 ps     pin to register and back
 
 The samples, the decisions and the AHB-Lite response are registered at the
-edge. In run 29 every port path met its budget at SS, TT and FF in both
-modes. The worst setup slack of any ``clk`` path was +95.1 ps at SS, from
-the scan output of ``u_tile7`` to ``scan_out[14]`` in ``func``, and
-+126.4 ps at 1129.4 ps. The worst output hold slack was +40.4 ps at FF
-(``scan_out[16]``). The ``rst_n`` recovery check at the synchronizer passed
-by +1,027.1 ps at SS. Sign-off of the top times each tile through its
+edge. In run 30 every port path met its budget at SS, TT and FF in both
+modes. The worst setup slack of any ``clk`` path was +99.2 ps at SS, from
+the scan output of ``u_tile4`` to ``scan_out[8]`` in ``func``, and +130.5 ps
+at 1129.4 ps. The worst output hold slack was +42.7 ps at FF
+(``ahb_rdata[15]``). The ``rst_n`` recovery check at the synchronizer passed
+by +1,007.1 ps at SS. Sign-off of the top times each tile through its
 Liberty model. Flat timing of both levels, which times the tiles as laid
-out, passes in run 29 in both modes at 1066.7 ps. It gives +55.9 ps of
-setup at SS in ``func``, and +25.0 ps of hold at SS and +2.5 ps at FF in
-``func`` and ``shift``.
+out, passes in run 30 in both modes at 1066.7 ps. It gives +55.9 ps of setup
+at SS in ``func``, and +22.5 ps of hold at SS and +2.6 ps at FF in ``func``
+and ``shift``.
 
 5. Resets
 =========
@@ -444,7 +441,8 @@ flop after the synchronizers is reset synchronously.
        falls and releases at once.
      - no transfer is accepted. ``ahb_readyout``, ``ahb_resp`` and
        ``ahb_rdata`` are as Datasheet, section 7.2, gives them. The core and
-       its ports run on.
+       its ports run on. A commit that is pending when ``hresetn`` falls
+       completes and leaves its window index in ``FIRST_WINDOW``.
    * - both
      - 8 ``hclk`` cycles of overlap (16 ns)
      - together
@@ -506,7 +504,7 @@ arrive.
 ----------------------
 
 The block's physical frame is summarized in the table below (Datasheet,
-sections 10.2 and 11.2, run 29).
+sections 10.2 and 11.2, run 30).
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +534,11 @@ sections 10.2 and 11.2, run 29).
 7.2 Pin table
 -------------
 
-The pin and supply tables below are generated from the routed top of run 11
-by ``scripts/pin_table.py``. The routed tops of runs 12, 14, 22 and 29 have
-their pins and supply straps in the same places. The south pins are not in
-bit order (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should be
-taken from the full table.
+The pin and supply tables below are generated from the routed top of run
+11 by ``scripts/pin_table.py``. The routed tops of runs 12, 14, 22, 29 and
+30 have their pins and supply straps in the same places. The south pins are
+not in bit order (``ahb_addr[10]`` follows ``ahb_addr[0]``), so they should
+be taken from the full table.
 
 .. include:: integration_pins.rst
 
@@ -553,7 +551,7 @@ long: one scan flop ``SDFHx1``, two ``INVx1``, two ``NAND2x1``, two
 ``NOR2x1``, an ``XOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``
 that serves as a two-to-one select, and the ``TIELOx1`` that ties the
 group's inputs. The table below gives the groups. Every row site of a level
-lies within 47 um of a spare of each kind, and in run 29 within 27.3 um in
+lies within 47 um of a spare of each kind, and in run 30 within 27.3 um in
 the tile and 45.3 um at the top.
 
 .. list-table::
@@ -663,63 +661,63 @@ own share.
      - 0.5%
      - 0.28%
      - 0.28%
-     - run 29
+     - runs 29 and 30
    * - Top
      - 2.5%
      - 1.45%
-     - 1.66%
-     - run 29
+     - 1.78%
+     - run 30
    * - Both levels
      - 3%
      - 1.73%
-     - 1.95%
-     - run 29
+     - 2.06%
+     - run 30
    * - Left to the die
      -
      - 1.27%
-     - 1.05%
+     - 0.94%
      -
 
 The worst drops at the top are 10.2 mV on VDD at the register file
-``u_corner_turn.g_bank[3].u_bank.u_macro`` (142.4, 118.9 um) and 11.6 mV on
-VSS at the clock-trunk buffer ``clktrunk_wwew_macro5440`` (69.5, 134.2 um),
-both in run 29. These drops are estimates. They rest on the register files'
-typical-only models and on activity at 1066.7 ps from a simulation without
-cell delays, which leaves out glitch power. Sign-off adds the
-specification's 1.1 mW per ``fakeregfile_64x64`` and 1.8 mW per
-``fakeregfile_128x64`` to the 5.2 mW that the register files' Liberty gives
-for each of them in the workload at 1066.7 ps (4.9 mW at 1129.4 ps), so the
-twenty macros count 131.3 mW where the specification assumes 27.6 mW, and
-the power and the drops err high. The power in the testbench workload on
-this count is given in the table below (run 29, *est.*).
+``u_corner_turn.g_bank[3].u_bank.u_macro`` (142.4, 118.9 um) and 12.4 mV on
+VSS at the buffer ``place3771`` (69.8, 134.2 um), both in run 30. These
+drops are estimates. They rest on the register files' typical-only models
+and on activity at 1066.7 ps from a simulation without cell delays, which
+leaves out glitch power. Sign-off adds the specification's 1.1 mW per
+``fakeregfile_64x64`` and 1.8 mW per ``fakeregfile_128x64`` to the 5.2 mW
+that the register files' Liberty gives for each of them in the workload at
+1066.7 ps (4.9 mW at 1129.4 ps), so the twenty macros count 131.3 mW where
+the specification assumes 27.6 mW, and the power and the drops err high. The
+power in the testbench workload on this count is given in the table below
+(run 30, *est.*).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Part (run 29, *est.*)
+   * - Part (run 30, *est.*)
      - 1066.7 ps
      - 1129.4 ps
      - Source
    * - top standard cells
-     - 11.836 mW
-     - 11.172 mW
+     - 11.776 mW
+     - 11.116 mW
      - ``scripts/cell_classes.py``
    * - register files, Liberty
-     - 103.734 mW
-     - 98.000 mW
+     - 103.733 mW
+     - 97.999 mW
      - ``scripts/cell_classes.py``
    * - register files, added by sign-off
      - 27.6 mW
      - 27.6 mW
      - specification
-   * - each tile
+   * - each tile (runs 29 and 30)
      - 12.962 mW
      - 12.232 mW
      - tile sign-off
    * - block
-     - 246.87 mW
-     - 234.63 mW
+     - 246.81 mW
+     - 234.57 mW
      - top sign-off
 
 At 1129.4 ps the top's sign-off counts each tile at the power of the
@@ -731,22 +729,22 @@ tile's own run at that period. Forty blocks draw at most about 9.9 W at
 
 Every flop is a scan flop except the two flops with an asynchronous clear at
 the head of the core reset synchronizer. Every scan flop is on a chain
-except the spare flops (section 7.3). In ``shift`` (section 3) both
-clocks run at 100 MHz, ``scan_en`` drives the SE pin of every scan flop and
-every clock gate, and ``test_mode`` bypasses the core reset synchronizer, so
-that ``rst_n`` drives the core reset directly. Chains never mix the clock
+except the spare flops (section 7.3). In ``shift`` (section 3) both clocks
+run at 100 MHz, ``scan_en`` drives the SE pin of every scan flop and every
+clock gate, and ``test_mode`` bypasses the core reset synchronizer, so that
+``rst_n`` drives the core reset directly. Chains never mix the clock
 domains. Core chain k runs through a share of the top's ``clk`` flops near
-tile k/2 and then through two of that tile's four chains (758 and 757
-flops, run 12). The chains are stitched at placement and ordered again
-after the clock tree (Datasheet, section 9). The new order takes the top's
-flops of a chain by clock branch, keeping the flops below one tree cell
-together, and ends the top part of each core chain on a flop of a balanced
-group, which is clocked with the tile that it feeds. Each chain
-keeps its length and its tile segments, so the chains listed in the table
-below, from the routed top of run 12, have the same counts in run 29. Where
-a chain crosses between clock branches with too little hold, a lock-up
-latch (DLLx1, transparent while its clock is low) follows the launching
-flop. A latch adds no position to its chain, and run 29 has 286 of them.
+tile k/2 and then through two of that tile's four chains (758 and 757 flops,
+run 12). The chains are stitched at placement and ordered again after the
+clock tree (Datasheet, section 9). The new order takes the top's flops of a
+chain by clock branch, keeping the flops below one tree cell together, and
+ends the top part of each core chain on a flop of a balanced group, which is
+clocked with the tile that it feeds. Each chain keeps its length and its
+tile segments through the new order. The chains of the routed top of run 30
+are listed in the table below. Where a chain crosses between clock branches
+with too little hold, a lock-up latch (DLLx1, transparent while its clock is
+low) follows the launching flop. A latch adds no position to its chain, and
+run 30 has 267 of them.
 
 .. list-table::
    :header-rows: 1
@@ -857,24 +855,24 @@ flop. A latch adds no position to its chain, and run 29 has 286 of them.
    * - 16
      - ``hclk``
      - none
-     - 194
-     - 194
+     - 196
+     - 196
      - no
 
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The SDFH
 scan flops have an inverting output only, so a chain with an odd number of
 flops inverts the shifted data. A full load takes 1,705 shift cycles,
-17.05 us at 100 MHz. In run 29 sign-off timed ``shift`` with +4,561.7 ps of
-setup at SS and +2.5 ps of hold at FF, with each tile through its model.
-Flat timing of both levels passes in ``shift`` with +4,583.5 ps of setup at
-SS, and +25.0 ps of hold at SS and +2.5 ps at FF. Of the top's 470 hold
-buffers on the final database of run 29 (``scripts/hold_buffers.py``), 6
-lie on shift paths, against 969 of 3,228 in run 15 with release 1.0's flow.
-In run 29 a logic simulation of the final netlist
-(``scripts/scan_shift.py``) shifted a pattern through all 17 chains and
-their 286 lock-up latches with both resets high and ``scan_en`` and
-``test_mode`` at 1, matching every chain's length, inversion and flop
-order.
+17.05 us at 100 MHz. In run 30 sign-off timed ``shift`` with +4,566.2 ps of
+setup at SS and +2.6 ps of hold at FF, with each tile through its model.
+Flat timing of both levels passes in ``shift`` in the same run with
++4,598.5 ps of setup at SS, and +22.5 ps of hold at SS and +2.6 ps at FF. Of
+the top's 340 hold buffers on the final database of run 30
+(``scripts/hold_buffers.py``), 7 lie on shift paths, all behind ``scan_in``
+ports, against 969 of 3,228 in run 15 with release 1.0's flow. In run 30 a
+logic simulation of the final netlist (``scripts/scan_shift.py``) shifted a
+pattern through all 17 chains and their 267 lock-up latches with both resets
+high and ``scan_en`` and ``test_mode`` at 1, matching every chain's length,
+inversion and flop order.
 
 The chains exist only in the placed and routed netlists. In the RTL and the
 synthesized netlists ``scan_out`` is 0. Only ``func`` and ``shift`` are
@@ -972,7 +970,7 @@ moves the outputs of a hold corner's model to their earliest arrival
 be one of these. The tile's model gives the shortest and longest clock tree
 paths from ``clk``, and the latency files give the mean over its 3,030
 registers and 12 spare flops (183.7 ps at SS, 137.1 ps at TT and 110.7 ps
-at FF in run 29). Release 1.2's tile read 185.9, 138.7 and 112.0 ps
+at FF in runs 29 and 30). Release 1.2's tile read 185.9, 138.7 and 112.0 ps
 (run 22). Release 1.1's tile read 175.6, 131.3 and 106.2 ps in runs 12 to
 14 and in run 18, and 80.3 ps at FF up to run 11, whose views carried no
 wire delay. The top's clock tree reads the SS file to bring each tile's
@@ -982,20 +980,24 @@ common SDC file of each level takes ``at_mean_arrival`` from the sign-off
 installation (``/opt/signoff/sdc.tcl``), so the constraints need that
 procedure wherever they are read.
 
-In run 29 ``make signoff THREADS=8`` built the GDS and netlists of both
+In run 30 ``make signoff THREADS=8`` built the GDS and netlists of both
 levels and the tile's LEF, Liberty and latency files from a clean checkout
-of ``60d2c5a`` with an empty build folder, and sign-off extracted the SPEF
-of both levels. Before the top's sign-off the checkout was moved on to
-``3d7684d``, which adds only the sign-off record (``runs/signoff.csv``) and
-changes no input of a layout stage. Sign-off passed at both levels at
-1066.7 ps, with ``SIGNOFF PASS mlse_tile: 28 passed`` and
-``SIGNOFF PASS mlse_top: 30 passed``. The base grade and each of the
-project's own checks passed in the same run
+of ``141cba8`` with an empty build folder, and sign-off extracted the SPEF
+of both levels. Before the top's sign-off the checkout was moved on through
+``3cf9a77`` to ``4e905fc``, which add only a review entry and the top's
+sign-off record (``runs/signoff.csv``), and no flow stage reads either. A
+second layout build of ``4c3cffd`` from an empty folder gave byte-equal GDS
+and final DEF at both levels, and every stage database equal as well.
+Sign-off passed at both levels at 1066.7 ps, with
+``SIGNOFF PASS mlse_tile: 28 passed`` and
+``SIGNOFF PASS mlse_top: 30 passed``, and again with
+``signoff run --release``. The base grade and each of the project's own
+checks passed in the same run
 (``signoff at 8 threads: 17 passed, 0 failed``).
 ``make signoff`` does not run ``scripts/handoff.py``, so the top's LEF and
 Liberty and the hand-off folder are written only by ``make handoff``. The
-views of release 1.3 are written by ``make handoff`` at ``3d7684d`` on run
-29's build, with the manifest ``runs/29_handoff_manifest.txt``.
+views of release 1.4 are written by ``make handoff`` at ``4e905fc`` on run
+30's build, with the manifest ``runs/30_handoff_manifest.txt``.
 
 The sources of the views stay in the repository and are listed in the table
 below.
@@ -1024,11 +1026,11 @@ below.
 
 Every row that ``signoff/pending`` held for the top (IR drop, port-register
 skew, hold at FF, slew and the RTL comparison) was met in run 10 and again
-in runs 11 to 14, 18, 22 and 29, and the list is empty. In run 29 sign-off
-passed at both levels (SIGNOFF PASS), ``record`` included, and the flat
-timing of both levels passed in ``func`` and ``shift``. The top's hold
-buffers, which exceeded their target of 1,000 in run 28 (1,069), number
-470 in run 29. The items in the table below are still open.
+in runs 11 to 14, 18, 22, 29 and 30, and the list is empty. In run 30
+sign-off passed at both levels (SIGNOFF PASS), ``record`` included, and the
+flat timing of both levels passed in ``func`` and ``shift``. The top's hold
+buffers, which exceeded their target of 1,000 in run 28 (1,069), number 340
+in run 30. The items in the table below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -1040,10 +1042,10 @@ buffers, which exceeded their target of 1,000 in run 28 (1,069), number
      - the ``fakeregfile`` macros have a typical view only, derated by 10% at
        both corners and with 50 ps of hold at every corner, so timing
        through their pins, the top's Liberty, the macro power and the IR
-       drop are estimates (sign-off notes them as such in run 29)
+       drop are estimates (sign-off notes them as such in run 30)
    * - Register-file power
      - sign-off adds the specification's 1.1 and 1.8 mW per register file
-       to the 5.2 mW of its Liberty at 1066.7 ps (run 29), so the top's
+       to the 5.2 mW of its Liberty at 1066.7 ps (run 30), so the top's
        power and IR drop count 131.3 mW for the twenty macros where 27.6 mW
        is assumed, and err high (section 8.2, design review, R40)
    * - Reroute after the hold repair
@@ -1051,9 +1053,9 @@ buffers, which exceeded their target of 1,000 in run 28 (1,069), number
        session, and the second detailed route visits every routing region
        again. The repair runs only while the top's own extraction reads
        negative hold or a slew or capacitance violation, and each round
-       repairs hold to 10 ps (Datasheet, section 11.5). In run 29 the first
-       detailed route ended with 0 violations after 33 minutes, with hold at
-       +2.5 ps and no slew or capacitance violation, so no round ran. The
+       repairs hold to 10 ps (Datasheet, section 11.5). In run 30 the first
+       detailed route ended with 0 violations after 44 minutes, with hold at
+       +2.6 ps and no slew or capacitance violation, so no round ran. The
        last round measured is run 18's on release 1.1, which added 3 buffers
        for slew and 79 hold buffers, changed the wires of 478 of 16,591 nets
        and took 32.1 minutes to reroute.
@@ -1065,11 +1067,13 @@ buffers, which exceeded their target of 1,000 in run 28 (1,069), number
        start utilization window leaves no room for more (Datasheet, section
        11.7)
    * - Rebuilt databases
-     - two builds of one commit give byte-equal GDS and final DEF, but six
-       stage databases, the top's ``final.odb`` among them, differ in a few
-       hundred bytes while they compare equal object by object (runs 27 and
-       28). An ECO therefore compares the rebuilt final DEF with the
-       checksum in the manifest, not the database.
+     - two builds of one commit give byte-equal GDS and final DEF. In runs
+       27 and 28 six stage databases, the top's ``final.odb`` among them,
+       differed in a few hundred bytes while they compared equal object by
+       object. In run 30 and the second build of section 10 every stage
+       database of both levels is byte-equal, and the earlier difference was
+       not explained. An ECO therefore compares the rebuilt final DEF with
+       the checksum in the manifest, not the database.
    * - ``hresetn`` high time
      - the rule of 2 ``hclk`` cycles between two fabric resets binds the
        die's reset controller and is not checked in the block (design
