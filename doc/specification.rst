@@ -1673,3 +1673,39 @@ with 28 checks and the top with 30, and again with ``signoff run
 release candidate before the delay cells (review R71). The tile's GDS and
 final DEF are byte-equal to those of runs 27 and 28, and the top's to
 those of two more builds from the same stage inputs.
+
+12.7 Release 1.4
+----------------
+
+Release 1.4 mends the fabric so that ``FIRST_WINDOW`` keeps the window
+index of a commit that is still pending when ``hresetn`` falls (section
+7.2). Release 1.3 cleared it when the commit ended in the two ``hclk``
+cycles before the fabric reset asserted. The flows, ports, outlines,
+clocks, port budgets and margins are those of release 1.3, and the tile is
+unchanged. The changes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Change
+   * - ``mlse_fabric``
+     - two flops carry the end of a commit over the two cycles of the
+       ``hresetn`` assertion synchronizer, and hold off the clear of
+       ``FIRST_WINDOW`` in the fabric reset's first cycle
+   * - testbench
+     - the ``fabric_reset`` run drops ``hresetn`` in each ``hclk`` cycle
+       from the one before ``FIRST_WINDOW`` takes a commit's index to the
+       first after COMMIT_PENDING ends, and checks ``FIRST_WINDOW``
+       exactly
+   * - documents
+     - commit and reset timing in sections 6, 7 and 8, and the
+       ``FIRST_WINDOW`` rule in Ports and Registers, section 3
+
+Release 1.4 is commit ``4e905fc``. Run 30 built it from a clean checkout
+with ``make signoff THREADS=8`` beside the locked limits
+(``runs/30_release_1_4.rst``), and both levels gave SIGNOFF PASS, and again
+with ``signoff run --release``. The tile's GDS and final DEF are
+byte-equal to release 1.3's, and the top's to those of a second build from
+the same stage inputs.

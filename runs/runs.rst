@@ -275,3 +275,12 @@ OCV, setup and hold in ``func`` mode, unless a corner is named.
      - 0
      - 0
      - tile 4,137.5 um2, top 2,477.7 um2; SIGNOFF PASS at both levels, also ``--release``; 470 hold buffers (HB4xp67); GDS and final DEF byte-equal to the twin's
+   * - 30
+     - both
+     - clean ``make signoff`` of ``141cba8`` (release 1.4 at ``4e905fc``), 8 threads; ``--release`` and ``make handoff``; a twin build
+     - +55.9 tile, +99.2 top; at 1129.4 ps +118.6 tile, +130.5 top
+     - 0
+     - +4.6 tile, +2.6 top (FF)
+     - 0
+     - 0
+     - tile 4,137.5 um2, top 2,472.2 um2; SIGNOFF PASS at both levels, also ``--release``; 340 hold buffers (HB4xp67); the tile's GDS and final DEF equal run 29's, the top's the twin's
